@@ -88,8 +88,10 @@ Bits       Field        Format
 Every ray gives exactly one record with ``last`` set, and it is the ray's
 last record. An empty record has ``count``, ``t_enter`` and ``t_exit`` zero
 and ``last`` set. It is sent for a ray that has no interval, and for a ray
-whose last interval closed before the ray ended (the interval then goes out
-with ``last`` clear and is followed by the empty record). The records of one
+whose last interval closed in an earlier pass than the one that finishes the
+ray (the interval then goes out with ``last`` clear and is followed by the
+empty record). An interval that closes in the finishing pass itself carries
+``last``. The records of one
 ray leave in order of increasing ``t_enter``. Records of different rays can
 interleave in any order.
 
@@ -184,8 +186,9 @@ are 32 bits wide and wrap. They are cleared by a core reset and by writing 1
 to ``CONTROL`` bit 1. ``ERRORS`` is cleared the same way.
 
 Registers on the core side are reached through a request and acknowledge
-handshake between the clock domains. Such an access takes about four
-``pclk`` cycles. While the core is in reset, as seen through the reset
+handshake between the clock domains. Such an access takes 4 to 7 ``pclk``
+cycles in its access phase, depending on where the synchronizers resolve.
+An access to ``ID``, ``CONTEXTS`` or an unlisted address takes 2. While the core is in reset, as seen through the reset
 status synchronizer, an access to a core-side register completes in its
 access phase with ``apb_slverr``, returns zero and has no effect.
 

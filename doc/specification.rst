@@ -416,13 +416,17 @@ Three ceilings bound the cluster:
 
 * the step units, one step per cycle per tile: 8 steps per cycle;
 * ray setup, one ray per 8 cycles per tile: ``steps per ray`` steps per
-  cycle, about 14 on the sustained scene;
-* the interval port, one record per cycle: ``1 / (records per step)``.
+  cycle, 29 steps per ray on the sustained scene;
+* the interval port, one record per cycle: ``1 / (records per step)``,
+  about 21 steps per cycle on the sustained scene (0.048 records per step).
 
 A context steps at most once per five cycles, and a descent parks it for the
 7-cycle return plus a cycle each to issue and to load. With ``k`` steps
 between descents, a tile's demand is about ``CONTEXTS * k / (5k + 9)``
 passes a cycle, which saturates the step unit near ``k = 3`` at 8 contexts.
+The sustained scene gives ``k = 4.6`` (the reference model's count), so the
+step units bind, and a tile retires about ``k / (k + 1) = 0.82`` steps per
+cycle, 6.6 for the cluster, less the passes that start and finish rays.
 The requirement is 5 steps per cycle at 8 contexts, scaled by
 ``CONTEXTS / 8`` at other sizes. ``CONTEXTS`` is chosen within 6 to 10
 after the first synthesis, which caps the scaled target at 6.25, below the
