@@ -162,7 +162,7 @@ The APB port follows the AMBA APB protocol (setup phase with ``apb_sel``
 high and ``apb_enable`` low, access phase with both high until
 ``apb_ready``). Registers are 32 bits wide at word addresses; ``apb_addr[1:0]``
 is ignored. An access to an address that is not listed completes with
-``apb_slverr`` and has no effect. A write to a read-only register completes
+``apb_slverr``, returns zero and has no effect. A write to a read-only register completes
 without error and has no effect.
 
 =======  ============  ======  ====  ==========================================================
@@ -171,14 +171,19 @@ Address  Name          Access  Side  Content
 0x000    ``ID``        RO      pclk  0x0DDA0001
 0x004    ``CONTEXTS``  RO      pclk  contexts per tile (8)
 0x008    ``CONTROL``   WO      core  bit 0: start BIST; bit 1: clear the counters below; reads 0
-0x00C    ``STATUS``    RO      core  bit 0: frame open; bit 1: BIST pending or running; bit 2: BIST done; bit 3: BIST failed; bit 4: cluster idle
+0x00C    ``STATUS``    RO      core  bit 0: frame open; bit 1: BIST pending or running; bit 2: BIST done; bit 3: BIST failed; bit 4: cluster idle; others 0
 0x010    ``STEPS``     RO      core  DDA steps since the last clear; reading it also captures ``CYCLES``
 0x014    ``CYCLES``    RO      core  ``clk`` cycles since the last clear, as captured by the last read of ``STEPS``
 0x018    ``RAYS``      RO      core  rays taken on the ray port
 0x01C    ``RECORDS``   RO      core  interval records sent on the interval port
-0x020    ``ERRORS``    RO      core  [7:0] bad target, [15:8] bad index, [23:16] bad parity, each saturating at 255
+0x020    ``ERRORS``    RO      core  [7:0] bad target, [15:8] bad index, [23:16] bad parity, each saturating at 255; [31:24] 0
 0x024    ``FRAMES``    RO      core  frames closed
 =======  ============  ======  ====  ==========================================================
+
+The cluster is idle (``STATUS`` bit 4) when no frame is open, no BIST is
+pending or running, every context credit is home, and dispatch, spine,
+request queues and collector are empty. ``STATUS`` passes through a short
+pipeline to the west end of the spine, so it lags the core by a few cycles.
 
 ``STEPS`` counts every pass of a context through a step unit that is not a
 descent (see the specification), summed over the eight tiles. The counters
@@ -196,9 +201,12 @@ BIST
 ~~~~
 
 Writing 1 to ``CONTROL`` bit 0 requests a March C- test of all eight SRAMs.
-While the request is pending, ``ray_ready`` and ``upd_ready`` are low. The
-test starts when no frame is open and the cluster is idle, so a request
-made inside a frame waits for the end-of-frame beat. At the start, the
+From the request on, ``ray_ready`` is low. A request made inside a frame
+lets the frame go on to its end-of-frame beat, and no new frame opens while
+the request is pending, so ``upd_ready`` is low outside that frame. The test
+starts when no frame is open and the cluster is idle. An update offered
+while the request is pending or the test runs waits, and its frame opens
+when the test ends. At the start, the
 macrocell bitmap in every tile is cleared, as after a core reset, and
 ``STATUS`` bit 2 and bit 3 are cleared. When the test ends, ``STATUS`` bit 2
 is set, bit 3 is set if any read compared wrong, and both streams are
@@ -220,9 +228,11 @@ Reset      Minimum length   What it does
 =========  ===============  =================================================================
 
 Both clocks must run during a reset. The lengths are derived in the
-specification. While the core is in reset, and until the reset has reached
-every tile, ``ray_ready`` and ``upd_ready`` are low. ``ivl_valid`` is low
-during a core reset. While ``presetn`` is low, ``apb_ready`` is low.
+specification. Each reset passes a two-flop synchronizer first, so it acts
+from the third rising edge after its pin falls. From then on, ``ray_ready``,
+``upd_ready`` and ``ivl_valid`` are low until at least the fifth ``clk`` edge
+after ``rst_n`` rises, by which time the reset has left every tile, and
+``apb_ready`` is low until ``presetn`` has risen.
 A core reset alone drops every ray and record inside the cluster. A reset of
 the APB side alone abandons an access in progress and leaves the core
 running. In neither case is a register access repeated or completed

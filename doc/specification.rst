@@ -355,12 +355,23 @@ The handshake between the domains is four-phase (request up, acknowledge up,
 request down, acknowledge down), so each side recovers from a reset of the
 other:
 
-* A core reset alone drops the acknowledge. If a request is still up, the
-  core serves it again after the reset, and the APB side completes it once,
-  or with ``apb_slverr`` if it saw the core in reset first.
-* An APB reset alone drops the request. The ``pclk`` side starts in a state
-  that waits for the acknowledge to fall before it raises a new request, so
-  a stale acknowledge completes nothing.
+* A core reset alone drops the acknowledge. An access in flight ends
+  exactly once: normally, with the data from before the reset, if the
+  acknowledge reached ``pclk`` first, or else with ``apb_slverr``, read data
+  zero and no effect. The core side serves nothing until ``core_up`` has
+  been high for 31 cycles, because a request that the ``pclk`` side has
+  already abandoned can still look high for about 43 ns after the reset at
+  its minimum length. The holding register of the read data is kept through
+  a core reset while the request is up, so an acknowledge raised just
+  before the reset still returns its data.
+* An APB reset alone drops the request and abandons the access. A core
+  write already issued takes effect once. The ``pclk`` side starts in a
+  state that waits for the acknowledge to fall before it raises a new
+  request, so a stale acknowledge completes nothing. The request payload is
+  cleared by the APB reset only once the request is low, because the core
+  side can still take it in the two or three ``clk`` cycles after the
+  request falls.
+* A core-side access takes 4 to 7 ``pclk`` cycles in its access phase.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -1,0 +1,54 @@
+{
+  "top": "dda_tile",
+  "files": [
+    "rtl/dda_pkg.sv",
+    "rtl/dda_clock_gate.sv",
+    "rtl/dda_float_to_fixed.sv",
+    "rtl/dda_setup_multiplier.sv",
+    "rtl/dda_setup_axis.sv",
+    "rtl/dda_ray_setup.sv",
+    "rtl/dda_context_file.sv",
+    "rtl/dda_step_unit.sv",
+    "rtl/dda_level_switch.sv",
+    "rtl/dda_interval_merger.sv",
+    "rtl/dda_macro_bitmap.sv",
+    "rtl/dda_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "dda_cluster_tb",
+    "instance": "dut.u_tile0",
+    "files": [
+      "rtl/dda_sync.sv",
+      "rtl/dda_reset_sync.sv",
+      "rtl/dda_spine_stage.sv",
+      "rtl/dda_sram_256x64.sv",
+      "rtl/dda_sram_128x64.sv",
+      "rtl/dda_sram_256x128.sv",
+      "rtl/dda_ray_dispatch.sv",
+      "rtl/dda_mem_arbiter.sv",
+      "rtl/dda_return_xbar.sv",
+      "rtl/dda_interval_collector.sv",
+      "rtl/dda_update_writer.sv",
+      "rtl/dda_mbist.sv",
+      "rtl/dda_apb_regs.sv",
+      "rtl/dda_status_regs.sv",
+      "rtl/dda_cluster.sv",
+      "tb/dda_cluster_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=sustained", "+test=peak", "+test=random", "+test=backpressure", "+test=flood",
+                 "+test=frames", "+test=resets", "+test=apb", "+test=bist", "+test=edges"]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tile/config.mk", "sdc": ["flow/constraints/dda_tile.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,213 @@
+// Ray dispatch
+
+module dda_ray_dispatch
+  import dda_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     scan_en,
+
+  // ray port
+  input  logic                     ray_valid,
+  output logic                     ray_ready,
+  input  logic [RAY_BITS-1:0]      ray_data,
+  input  logic                     ray_allow,
+
+  // broadcast words from the update writer
+  input  logic                     broadcast_valid,
+  input  logic [1:0]               broadcast_kind,
+  input  logic [74:0]              broadcast_data,
+
+  // credits coming home
+  input  logic [7:0]               queue_credit,
+  input  logic [7:0]               context_return,
+
+  // dispatch bus, one register per half
+  output logic [7:0]               disp_valid,
+  output logic [1:0]               disp_kind_west,
+  output logic [RAY_BITS-1:0]      disp_data_west,
+  output logic [1:0]               disp_kind_east,
+  output logic [RAY_BITS-1:0]      disp_data_east,
+
+  // status
+  output logic                     ray_taken,
+  output logic                     drained
+);
+
+  localparam logic [CONTEXT_BITS-1:0] CONTEXT_FULL = CONTEXT_BITS'(CONTEXTS);
+  localparam logic [1:0] QUEUE_FULL = 2'd2;
+
+  logic [1:0]                      entry_valid;
+  logic [RAY_BITS-1:0]             entry_head;
+  logic [RAY_BITS-1:0]             entry_skid;
+  logic [1:0]                      entry_load;
+  logic [1:0]                      entry_clk;
+  logic                            push;
+  logic                            pop;
+  logic [1:0]                      entry_valid_next;
+
+  logic [7:0]                      queue_credit_edge;
+  logic [7:0][CONTEXT_BITS-1:0]    context_count;
+  logic [7:0][1:0]                 queue_count;
+  logic [7:0]                      eligible;
+  logic [7:0]                      grant;
+  logic [7:0]                      priority_mask;
+  logic [7:0]                      bus_valid;
+  logic [1:0]                      bus_kind;
+  logic [RAY_BITS-1:0]             bus_data;
+  logic [7:0]                      home;
+
+  // bit i set when any bit below i is set
+  function automatic logic [7:0] below(input logic [7:0] bits);
+    logic [7:0] result;
+    result[0] = 1'b0;
+    for (int i = 1; i < 8; i++) begin
+      result[i] = result[i-1] || bits[i-1];
+    end
+    return result;
+  endfunction
+
+  // pick the first request above the last grant, else the first one
+  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0] mask);
+    logic [7:0] masked;
+    masked = request & mask;
+    if (masked != 8'd0) begin
+      return masked & ~below(masked);
+    end
+    return request & ~below(request);
+  endfunction
+
+  // take a ray when the buffer can hold it
+  assign push = ray_valid && ray_ready;
+
+  // pick a tile that holds both credits; broadcasts take the bus first
+  for (genvar tile = 0; tile < 8; tile++) begin : gen_eligible
+    assign eligible[tile] = (context_count[tile] != '0) && (queue_count[tile] != '0);
+    assign home[tile] = context_count[tile] == CONTEXT_FULL;
+  end
+
+  assign grant = (entry_valid[0] && !broadcast_valid) ? round_robin(eligible, priority_mask) : 8'd0;
+  assign pop = grant != 8'd0;
+
+  // Two entries in shift order: entry 0 is the head, entry 1 the skid.
+  // The port only writes entry 1 when entry 0 stays full.
+  assign entry_load[0] = (push && !entry_valid[0]) || (push && pop && !entry_valid[1]) || (pop && entry_valid[1]);
+  assign entry_load[1] = push && entry_valid[0] && !pop;
+  assign entry_valid_next[0] = entry_valid[1] || (entry_valid[0] && !pop) || push;
+  assign entry_valid_next[1] = (entry_valid[1] && !pop) || entry_load[1];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= '0;
+      ray_ready <= 1'b0;
+      ray_taken <= 1'b0;
+    end else begin
+      entry_valid <= entry_valid_next;
+      ray_ready <= ray_allow && !entry_valid_next[1];
+      ray_taken <= push;
+    end
+  end
+
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry_gate
+    dda_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_load[entry] || rst),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[entry])
+    );
+  end
+
+  always_ff @(posedge entry_clk[0]) begin
+    if (rst) begin
+      entry_head <= '0;
+    end else if (pop && entry_valid[1]) begin
+      entry_head <= entry_skid;
+    end else begin
+      entry_head <= ray_data;
+    end
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
+    if (rst) begin
+      entry_skid <= '0;
+    end else begin
+      entry_skid <= ray_data;
+    end
+  end
+
+  // count credits per tile
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_credit_edge <= '0;
+      priority_mask <= '0;
+      for (int tile = 0; tile < 8; tile++) begin
+        context_count[tile] <= CONTEXT_FULL;
+        queue_count[tile] <= QUEUE_FULL;
+      end
+    end else begin
+      queue_credit_edge <= queue_credit;
+      if (pop) begin
+        priority_mask <= below(grant);
+      end
+      for (int tile = 0; tile < 8; tile++) begin
+        context_count[tile] <= context_count[tile] - CONTEXT_BITS'(grant[tile]) + CONTEXT_BITS'(context_return[tile]);
+        queue_count[tile] <= queue_count[tile] - 2'(grant[tile]) + 2'(queue_credit_edge[tile]);
+      end
+    end
+  end
+
+  // drive the dispatch bus
+  always_comb begin
+    if (broadcast_valid) begin
+      bus_valid = 8'hFF;
+      bus_kind = broadcast_kind;
+      bus_data = {{(RAY_BITS - 75){1'b0}}, broadcast_data};
+    end else begin
+      bus_valid = grant;
+      bus_kind = DISP_RAY;
+      bus_data = entry_head;
+    end
+  end
+
+  dda_spine_stage #(
+    .VALIDS(4),
+    .WIDTH(2 + RAY_BITS)
+  ) u_bus_west (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .valid_in(bus_valid[3:0]),
+    .data_in({bus_kind, bus_data}),
+    .valid_out(disp_valid[3:0]),
+    .data_out({disp_kind_west, disp_data_west})
+  );
+
+  dda_spine_stage #(
+    .VALIDS(4),
+    .WIDTH(2 + RAY_BITS)
+  ) u_bus_east (
+    .clk(clk),
+    .rst(rst),
+    .scan_en(scan_en),
+    .valid_in(bus_valid[7:4]),
+    .data_in({bus_kind, bus_data}),
+    .valid_out(disp_valid[7:4]),
+    .data_out({disp_kind_east, disp_data_east})
+  );
+
+  // Every ray holds a context credit from dispatch to its last record, so
+  // full counters and an empty buffer mean no ray is inside the cluster.
+  assign drained = !entry_valid[0] && (home == 8'hFF);
+
+  // check the credit counters
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        assert (!(grant[tile] && !eligible[tile]));
+        assert (!(context_return[tile] && !grant[tile] && home[tile]));
+        assert (!(queue_credit_edge[tile] && !grant[tile] && (queue_count[tile] == QUEUE_FULL)));
+      end
+    end
+  end
+
+endmodule

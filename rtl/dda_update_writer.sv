@@ -1,0 +1,308 @@
+// Update writer and frame state
+
+module dda_update_writer
+  import dda_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
+
+  // update port
+  input  logic                 upd_valid,
+  output logic                 upd_ready,
+  input  logic [UPD_BITS-1:0]  upd_data,
+
+  // cluster state
+  input  logic                 core_up,
+  input  logic                 drained,
+  output logic                 ray_allow,
+
+  // macrocell bitmap words and the clear, over the dispatch bus
+  output logic                 broadcast_valid,
+  output logic [1:0]           broadcast_kind,
+  output logic [74:0]          broadcast_data,
+
+  // SRAM access, macros 0-1 brick, 2-3 base, 4-7 pool
+  output logic [7:0]           write_ce,
+  output logic                 write_we,
+  output logic [7:0]           write_addr,
+  output logic [127:0]         write_data,
+  input  logic [1:0][63:0]     brick_rdata,
+  input  logic [1:0][63:0]     base_rdata,
+  input  logic [3:0][127:0]    pool_rdata,
+
+  // BIST
+  input  logic                 bist_request,
+  output logic                 bist_start,
+  input  logic                 bist_busy,
+
+  // status and events
+  output logic                 frame_open,
+  output logic                 bist_waiting,
+  output logic                 writer_idle,
+  output logic                 error_target,
+  output logic                 error_index,
+  output logic                 error_parity,
+  output logic                 frame_closed
+);
+
+  typedef enum logic [2:0] {
+    STATE_IDLE,
+    STATE_DRAIN,
+    STATE_OPEN,
+    STATE_CLOSE,
+    STATE_BIST
+  } state_t;
+
+  localparam logic [3:0] TARGET_MACRO = 4'd0;
+  localparam logic [3:0] TARGET_BRICK = 4'd1;
+  localparam logic [3:0] TARGET_BASE = 4'd2;
+  localparam logic [3:0] TARGET_POOL = 4'd3;
+  localparam logic [3:0] TARGET_END = 4'd4;
+
+  state_t                      state;
+  state_t                      state_next;
+  logic                        pending;
+  logic                        pending_next;
+  logic                        start_now;
+  logic                        bist_seen;
+  logic [1:0]                  hold;
+  logic [1:0]                  hold_next;
+  logic                        accept;
+  logic [3:0]                  port_target;
+
+  logic                        beat_valid;
+  logic [UPD_BITS-1:0]         beat;
+  logic                        beat_clk;
+  logic [63:0]                 beat_word;
+  logic [7:0]                  beat_parity;
+  logic [7:0]                  beat_enable;
+  logic [11:0]                 beat_index;
+  logic [3:0]                  beat_target;
+  logic                        bad_target;
+  logic                        index_in_range;
+  logic                        bad_index;
+  logic [7:0]                  parity_wrong;
+  logic                        bad_parity;
+  logic                        good;
+  logic                        sram_target;
+
+  logic                        read_phase;
+  logic                        wait_phase;
+  logic                        write_phase;
+  logic [7:0]                  target_macro;
+  logic [7:0]                  target_addr;
+  logic                        pool_half;
+  logic [63:0]                 old_word;
+  logic [127:0]                old_pool;
+  logic [63:0]                 merged;
+
+  // A beat for an SRAM holds the port for two more cycles, an end of frame
+  // for one, so that its checks can close the frame first.
+  assign accept = upd_valid && upd_ready;
+  assign port_target = upd_data[95:92];
+
+  always_comb begin
+    if (accept && (port_target >= TARGET_BRICK) && (port_target <= TARGET_POOL)) begin
+      hold_next = 2'd2;
+    end else if (accept && (port_target == TARGET_END)) begin
+      hold_next = 2'd1;
+    end else if (hold != 2'd0) begin
+      hold_next = hold - 2'd1;
+    end else begin
+      hold_next = 2'd0;
+    end
+  end
+
+  // capture the beat
+  dda_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(accept || rst),
+    .scan_en(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (rst) begin
+      beat <= '0;
+    end else begin
+      beat <= upd_data;
+    end
+  end
+
+  assign {beat_target, beat_index, beat_enable, beat_parity, beat_word} = beat;
+
+  // check target, index and parity in that order
+  assign bad_target = beat_target > TARGET_END;
+
+  always_comb begin
+    case (beat_target)
+      TARGET_MACRO: index_in_range = beat_index < 12'd8;
+      TARGET_BRICK: index_in_range = beat_index < 12'd512;
+      TARGET_BASE: index_in_range = beat_index < 12'd256;
+      TARGET_POOL: index_in_range = beat_index < 12'd2048;
+      default: index_in_range = beat_index == 12'd0;
+    endcase
+  end
+
+  for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : gen_parity
+    assign parity_wrong[byte_index] = (^beat_word[8 * byte_index +: 8]) != beat_parity[byte_index];
+  end
+
+  assign bad_index = !bad_target && !index_in_range;
+  assign bad_parity = !bad_target && index_in_range && (parity_wrong != 8'd0);
+  assign good = beat_valid && !bad_target && index_in_range && (parity_wrong == 8'd0);
+  assign sram_target = (beat_target >= TARGET_BRICK) && (beat_target <= TARGET_POOL);
+
+  // read in the cycle after the beat, write two cycles later
+  assign read_phase = good && sram_target;
+
+  always_comb begin
+    target_macro = 8'd0;
+    target_addr = 8'd0;
+    case (beat_target)
+      TARGET_BRICK: begin
+        target_macro[int'(beat_index[0])] = 1'b1;
+        target_addr = beat_index[8:1];
+      end
+      TARGET_BASE: begin
+        target_macro[2 + int'(beat_index[0])] = 1'b1;
+        target_addr = {1'b0, beat_index[7:1]};
+      end
+      default: begin
+        target_macro[4 + int'(beat_index[1:0])] = 1'b1;
+        target_addr = beat_index[10:3];
+      end
+    endcase
+  end
+
+  assign pool_half = beat_index[2];
+  assign old_pool = pool_rdata[beat_index[1:0]];
+
+  always_comb begin
+    case (beat_target)
+      TARGET_BRICK: old_word = brick_rdata[beat_index[0]];
+      TARGET_BASE: old_word = base_rdata[beat_index[0]];
+      default: old_word = pool_half ? old_pool[127:64] : old_pool[63:0];
+    endcase
+  end
+
+  // No access follows the read, so the macro still holds the word in the
+  // write cycle. Merge the enabled bytes into it there.
+  for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : gen_merge
+    assign merged[8 * byte_index +: 8] = beat_enable[byte_index] ? beat_word[8 * byte_index +: 8] : old_word[8 * byte_index +: 8];
+  end
+
+  always_comb begin
+    if (beat_target != TARGET_POOL) begin
+      write_data = {64'd0, merged};
+    end else if (pool_half) begin
+      write_data = {merged, old_pool[63:0]};
+    end else begin
+      write_data = {old_pool[127:64], merged};
+    end
+  end
+
+  assign write_ce = (read_phase || write_phase) ? target_macro : 8'd0;
+  assign write_we = write_phase;
+  assign write_addr = target_addr;
+
+  // step the frame state
+  assign start_now = (state == STATE_IDLE) && pending && drained;
+
+  always_comb begin
+    state_next = state;
+    pending_next = pending;
+    if (bist_request && !pending && (state != STATE_BIST)) begin
+      pending_next = 1'b1;
+    end
+    case (state)
+      STATE_IDLE: begin
+        if (start_now) begin
+          state_next = STATE_BIST;
+          pending_next = 1'b0;
+        end else if (!pending && upd_valid && core_up) begin
+          state_next = STATE_DRAIN;
+        end
+      end
+      STATE_DRAIN: begin
+        if (drained) begin
+          state_next = STATE_OPEN;
+        end
+      end
+      STATE_OPEN: begin
+        if (good && (beat_target == TARGET_END)) begin
+          state_next = STATE_CLOSE;
+        end
+      end
+      STATE_CLOSE: begin
+        if (!wait_phase && !write_phase) begin
+          state_next = STATE_IDLE;
+        end
+      end
+      default: begin
+        if (bist_seen && !bist_busy && upd_valid) begin
+          state_next = STATE_DRAIN;
+        end else if (bist_seen && !bist_busy) begin
+          state_next = STATE_IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      pending <= 1'b0;
+      bist_seen <= 1'b0;
+      bist_start <= 1'b0;
+      hold <= '0;
+      upd_ready <= 1'b0;
+      beat_valid <= 1'b0;
+      wait_phase <= 1'b0;
+      write_phase <= 1'b0;
+      error_target <= 1'b0;
+      error_index <= 1'b0;
+      error_parity <= 1'b0;
+      frame_closed <= 1'b0;
+    end else begin
+      state <= state_next;
+      pending <= pending_next;
+      bist_seen <= (state == STATE_BIST) && (bist_seen || bist_busy);
+      bist_start <= start_now;
+      hold <= hold_next;
+      upd_ready <= (state_next == STATE_OPEN) && (hold_next == 2'd0);
+      beat_valid <= accept;
+      wait_phase <= read_phase;
+      write_phase <= wait_phase;
+      error_target <= beat_valid && bad_target;
+      error_index <= beat_valid && bad_index;
+      error_parity <= beat_valid && bad_parity;
+      frame_closed <= (state == STATE_CLOSE) && (state_next == STATE_IDLE);
+    end
+  end
+
+  // Rays wait while a frame or a BIST request is open. The port flop sees
+  // the next state, so ray_ready falls in the cycle after upd_valid. A
+  // frame offered during a BIST opens as the BIST ends, so rays stay out.
+  assign ray_allow = core_up && (state_next == STATE_IDLE) && !pending_next;
+
+  // send macrocell bitmap words, and the clear at the BIST start
+  assign broadcast_valid = start_now || (good && (beat_target == TARGET_MACRO));
+  assign broadcast_kind = start_now ? DISP_MACRO_CLEAR : DISP_MACRO_WORD;
+  assign broadcast_data = {beat_index[2:0], beat_enable, beat_word};
+
+  // report the state
+  assign frame_open = (state == STATE_DRAIN) || (state == STATE_OPEN) || (state == STATE_CLOSE);
+  assign bist_waiting = pending || (state == STATE_BIST);
+  assign writer_idle = (state == STATE_IDLE) && !pending;
+
+  // beats arrive only inside an open frame
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(accept && (state != STATE_OPEN)));
+      assert (!(start_now && good));
+    end
+  end
+
+endmodule
