@@ -169,7 +169,7 @@ without error and has no effect.
 Address  Name          Access  Side  Content
 =======  ============  ======  ====  ==========================================================
 0x000    ``ID``        RO      pclk  0x0DDA0001
-0x004    ``CONTEXTS``  RO      pclk  contexts per tile (8)
+0x004    ``CONTEXTS``  RO      pclk  contexts per tile (6)
 0x008    ``CONTROL``   WO      core  bit 0: start BIST; bit 1: clear the counters below; reads 0
 0x00C    ``STATUS``    RO      core  bit 0: frame open; bit 1: BIST pending or running; bit 2: BIST done; bit 3: BIST failed; bit 4: cluster idle; others 0
 0x010    ``STEPS``     RO      core  DDA steps since the last clear; reading it also captures ``CYCLES``

@@ -236,8 +236,11 @@ it, and the cluster's ``STEPS`` counter adds the pulses of all tiles.
 Tile
 ----
 
-``CONTEXTS`` contexts (8) sit in each tile. The parameter stands in the
-package ``dda_pkg`` and is read by the ``CONTEXTS`` register.
+``CONTEXTS`` contexts sit in each tile. The parameter stands in the package
+``dda_pkg`` and is read by the ``CONTEXTS`` register. It is 6, the value in
+the allowed range of 6 to 10 that comes nearest the planned 26,000 cells a
+tile: the first synthesis gave 48,916 cells at 8 contexts, about 2,000 of
+them a context (see the run record of the first synthesis).
 
 ==========================  ==========================  ==============================================================
 Unit                        Module                      Function
@@ -435,9 +438,13 @@ A context steps at most once per five cycles, and a descent parks it for the
 7-cycle return plus a cycle each to issue and to load. With ``k`` steps
 between descents, a tile's demand is about ``CONTEXTS * k / (5k + 9)``
 passes a cycle, which saturates the step unit near ``k = 3`` at 8 contexts.
-The sustained scene gives ``k = 4.6`` (the reference model's count), so the
-step units bind, and a tile retires about ``k / (k + 1) = 0.82`` steps per
-cycle, 6.6 for the cluster, less the passes that start and finish rays.
+The sustained scene gives ``k = 4.6`` (the reference model's count). At 8
+contexts the step units bind, and a tile retires about ``k / (k + 1) = 0.82``
+steps per cycle, 6.6 for the cluster, less the passes that start and finish
+rays. At 6 contexts the demand is about ``6 * 5.6 / 37 = 0.91`` passes a
+cycle, or 0.75 steps, 6.0 for the cluster. The bench measured 6.311 steps
+per cycle at 8 contexts and 5.409 at 6, in ``+test=sustained`` at the RTL
+commit that set the value.
 The requirement is 5 steps per cycle at 8 contexts, scaled by
 ``CONTEXTS / 8`` at other sizes. ``CONTEXTS`` is chosen within 6 to 10
 after the first synthesis, which caps the scaled target at 6.25, below the

@@ -3,7 +3,7 @@
 package dda_pkg;
 
   // contexts per tile
-  localparam int CONTEXTS = 8;
+  localparam int CONTEXTS = 6;
   localparam int CONTEXT_BITS = 4;
 
   // fixed-point times, U20.12
