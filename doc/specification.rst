@@ -247,16 +247,29 @@ Unit                        Module                      Function
 ==========================  ==========================  ==============================================================
 ray queue and setup         ``dda_ray_setup``           2-entry ray queue with its own dispatch credit; conversion,
                                                         slab clip, entry macrocell; a ray every 8 cycles or better
-context file                ``dda_context_file``        per context: cell, crossing times at three levels, inverse
-                                                        direction, signs, static flags, level, bitmaps, base,
-                                                        ``t_cur``, ``t_exit``, ray ID, open interval; one clock gate
-                                                        per context
+context file                ``dda_context_file``        per context: cell, crossing times of the current level,
+                                                        inverse direction, signs, static flags, level, bitmaps,
+                                                        base, ``t_cur``, ``t_exit``, ray ID, open interval; seven
+                                                        clock gates per context, one per group of fields
 step unit                   ``dda_step_unit``           five stages (pick and read; crossing times; axis select and
                                                         bounds; occupancy and decision; write-back)
 level-switch controller     ``dda_level_switch``        slot address, request register, re-alignment, return load
 interval merger             ``dda_interval_merger``     fixed point to FP32, output FIFO, four collector credits
 macrocell bitmap copy       ``dda_macro_bitmap``        512 flip-flops written by broadcast, byte enables, clear
 ==========================  ==========================  ==============================================================
+
+The context file keeps the crossing times of the current level only. On an
+ascent the parent's planes are recomputed from them, which is exact because
+a coarser plane is also a finer one: from brick to macrocell
+``tn + (3 - c[3:2]) * 4 * ifix``, from voxel to brick ``tn + (3 - c[1:0]) *
+ifix``, and from voxel to macrocell ``tn + (15 - c[3:0]) * ifix``. This saves
+192 flip-flops a context against keeping all three levels. ``t_cur``,
+``t_exit`` and ``t_open`` are held in 24 bits, since they stay below 2^24.
+The re-alignment of a descent is computed on every pass beside the step, as
+``k`` = the number of ``j`` in 1 to 3 with ``j * d < T - t_cur``, and written
+at the descent's write-back. The request register loads at the end of stage
+4, so a descent costs 12 cycles from pick to a ready context, against 5 for
+a step.
 
 A context is free, loading, ready, in the step pipeline or parked. The step
 unit picks one ready context per cycle by round robin, and a context in the
