@@ -137,10 +137,13 @@ Updates are taken in frames between ray batches.
 2. The first beat is taken only when every ray in the cluster has returned its
    last record to the interval collector and no ray is on its way to a tile.
    Records still waiting on ``ivl_valid`` may be drained at any time.
-3. Inside a frame, ``upd_ready`` follows the update writer. A beat into an
-   SRAM takes three cycles (read, merge, write), and ``upd_ready`` is low for
-   the two cycles after each accepted beat. A macrocell bitmap beat takes
-   one cycle. Gaps in ``upd_valid`` inside a frame are harmless.
+3. Inside a frame, ``upd_ready`` follows the update writer. A beat with
+   target 1 to 3 takes three cycles (read, merge, write), and ``upd_ready``
+   is low for the two cycles after it is accepted, even when its checks
+   then drop it. An end-of-frame beat holds ``upd_ready`` low for one cycle
+   while its checks decide. A macrocell bitmap beat, and a beat with a
+   target above 4, take one cycle. Gaps in ``upd_valid`` inside a frame are
+   harmless.
 4. An end-of-frame beat closes the frame. ``ray_ready`` rises again only after
    every beat before it has been written. Rays taken after that see every
    beat of the frame.

@@ -306,6 +306,13 @@ wrappers                        ``dda_clock_gate``,           ICGx1, two-flop sy
                                 ``dda_reset_sync``
 ==============================  ============================  ====================================================
 
+Tiles 0 to 3 stand west of the center and tiles 4 to 7 east, and each half
+has its own dispatch register, placed between that half's two tile columns.
+The collector picks by round robin within each half into a register at each
+center edge, then alternates between the halves. The status registers and
+counters sit at the west end of the spine, three register stages from the
+center.
+
 Each context has at most one request in flight, so a tile queue of
 ``CONTEXTS`` entries never overflows and no ready signal crosses the spine.
 A tile queue offers only its head, so one bank at most grants a tile in a
@@ -324,8 +331,8 @@ Edge  Where             Stage
 1     spine, at tile    request slice
 2     center edge       request slice, written into the tile queue
 3     SRAM              round robin and address multiplexer, captured by the SRAM
-4     center            SRAM output register
-5     center edge       half select, return crossbar and slice
+4     center            half select on the SRAM output, output register
+5     center edge       return crossbar and slice
 6     spine, at tile    return slice
 7     tile              input register
 ====  ================  ==============================================================

@@ -92,7 +92,9 @@ module dda_cluster
   logic [7:0]                        write_ce;
   logic                              write_we;
   logic [7:0]                        write_addr;
-  logic [127:0]                      write_data;
+  logic [1:0][63:0]                  brick_wdata;
+  logic [1:0][63:0]                  base_wdata;
+  logic [3:0][127:0]                 pool_wdata;
   logic [7:0]                        sram_ce;
   logic [7:0]                        sram_we;
   logic [7:0][7:0]                   sram_addr;
@@ -488,7 +490,7 @@ module dda_cluster
     .ce(sram_ce[0]),
     .we(sram_we[0]),
     .addr(sram_addr[0]),
-    .wdata(write_data[63:0]),
+    .wdata(brick_wdata[0]),
     .rdata(brick_rdata[0]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -502,7 +504,7 @@ module dda_cluster
     .ce(sram_ce[1]),
     .we(sram_we[1]),
     .addr(sram_addr[1]),
-    .wdata(write_data[63:0]),
+    .wdata(brick_wdata[1]),
     .rdata(brick_rdata[1]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -516,7 +518,7 @@ module dda_cluster
     .ce(sram_ce[2]),
     .we(sram_we[2]),
     .addr(sram_addr[2][6:0]),
-    .wdata(write_data[63:0]),
+    .wdata(base_wdata[0]),
     .rdata(base_rdata[0]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -530,7 +532,7 @@ module dda_cluster
     .ce(sram_ce[3]),
     .we(sram_we[3]),
     .addr(sram_addr[3][6:0]),
-    .wdata(write_data[63:0]),
+    .wdata(base_wdata[1]),
     .rdata(base_rdata[1]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -546,7 +548,7 @@ module dda_cluster
     .ce(sram_ce[4]),
     .we(sram_we[4]),
     .addr(sram_addr[4]),
-    .wdata(write_data),
+    .wdata(pool_wdata[0]),
     .rdata(pool_rdata[0]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -560,7 +562,7 @@ module dda_cluster
     .ce(sram_ce[5]),
     .we(sram_we[5]),
     .addr(sram_addr[5]),
-    .wdata(write_data),
+    .wdata(pool_wdata[1]),
     .rdata(pool_rdata[1]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -574,7 +576,7 @@ module dda_cluster
     .ce(sram_ce[6]),
     .we(sram_we[6]),
     .addr(sram_addr[6]),
-    .wdata(write_data),
+    .wdata(pool_wdata[2]),
     .rdata(pool_rdata[2]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -588,7 +590,7 @@ module dda_cluster
     .ce(sram_ce[7]),
     .we(sram_we[7]),
     .addr(sram_addr[7]),
-    .wdata(write_data),
+    .wdata(pool_wdata[3]),
     .rdata(pool_rdata[3]),
     .bist_active(bist_active),
     .bist_ce(bist_ce),
@@ -648,7 +650,9 @@ module dda_cluster
     .write_ce(write_ce),
     .write_we(write_we),
     .write_addr(write_addr),
-    .write_data(write_data),
+    .brick_wdata(brick_wdata),
+    .base_wdata(base_wdata),
+    .pool_wdata(pool_wdata),
     .brick_rdata(brick_rdata),
     .base_rdata(base_rdata),
     .pool_rdata(pool_rdata),

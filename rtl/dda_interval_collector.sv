@@ -27,16 +27,20 @@ module dda_interval_collector
   localparam int FILL_BITS = 3;
   localparam int LAST_BIT = 15;
 
-  logic [IVL_BITS-1:0]             queue [8][DEPTH];
+  logic [8*DEPTH-1:0][IVL_BITS-1:0] queue;
   logic [7:0][DEPTH-1:0]           entry_load;
-  logic [7:0][DEPTH-1:0]           entry_select;
+  logic [8*DEPTH-1:0]              entry_select;
   logic [7:0][1:0]                 write_pointer;
   logic [7:0][1:0]                 read_pointer;
-  logic [7:0][DEPTH-1:0]           entry_clk;
   logic [7:0][FILL_BITS-1:0]      count;
   logic [7:0]                      head_valid;
   logic [7:0]                      grant;
-  logic [7:0]                      priority_mask;
+  logic [1:0]                      half_valid;
+  logic [1:0]                      half_ready;
+  logic [1:0]                      half_taken;
+  logic [1:0][3:0]                 half_mask;
+  logic [1:0][IVL_BITS-1:0]        half_data;
+  logic                            east_first;
   logic                            push;
   logic [IVL_BITS-1:0]             push_data;
   logic                            space;
@@ -50,20 +54,19 @@ module dda_interval_collector
   logic                            pop;
 
   // bit i set when any bit below i is set
-  function automatic logic [7:0] below(input logic [7:0] bits);
-    logic [7:0] result;
-    result[0] = 1'b0;
-    for (int i = 1; i < 8; i++) begin
-      result[i] = result[i-1] || bits[i-1];
+  function automatic logic [3:0] below(input logic [3:0] bits);
+    logic [3:0] result;
+    for (int i = 0; i < 4; i++) begin
+      result[i] = (bits & ((4'd1 << i) - 4'd1)) != 4'd0;
     end
     return result;
   endfunction
 
   // pick the first request above the last grant, else the first one
-  function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0] mask);
-    logic [7:0] masked;
+  function automatic logic [3:0] round_robin(input logic [3:0] request, input logic [3:0] mask);
+    logic [3:0] masked;
     masked = request & mask;
-    if (masked != 8'd0) begin
+    if (masked != 4'd0) begin
       return masked & ~below(masked);
     end
     return request & ~below(request);
@@ -73,19 +76,20 @@ module dda_interval_collector
   // the tile, and the output picks one of all 32 entries.
   for (genvar tile = 0; tile < 8; tile++) begin : gen_queue
     for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+      logic                entry_clk;
       logic [IVL_BITS-1:0] stored;
 
       assign entry_load[tile][entry] = tile_valid[tile] && (int'(write_pointer[tile]) == entry);
-      assign entry_select[tile][entry] = grant[tile] && (int'(read_pointer[tile]) == entry);
+      assign entry_select[tile * DEPTH + entry] = grant[tile] && (int'(read_pointer[tile]) == entry);
 
       dda_clock_gate u_gate (
         .clk(clk),
         .enable(entry_load[tile][entry] || rst),
         .scan_en(scan_en),
-        .gated_clk(entry_clk[tile][entry])
+        .gated_clk(entry_clk)
       );
 
-      always_ff @(posedge entry_clk[tile][entry]) begin
+      always_ff @(posedge entry_clk) begin
         if (rst) begin
           stored <= '0;
         end else begin
@@ -93,7 +97,7 @@ module dda_interval_collector
         end
       end
 
-      assign queue[tile][entry] = stored;
+      assign queue[tile * DEPTH + entry] = stored;
     end
 
     // count entries, free a credit per pop, return the context on a last record
@@ -123,31 +127,82 @@ module dda_interval_collector
     end
   end
 
-  // pick a tile when the output stage has room
-  assign grant = space ? round_robin(head_valid, priority_mask) : 8'd0;
-  assign push = grant != 8'd0;
+  // Each half of the cluster picks one of its four tiles into a half
+  // register at its center edge, and the output stage picks between the
+  // two halves. The register keeps the wide selection local to each edge.
+  for (genvar half = 0; half < 2; half++) begin : gen_half
+    logic [3:0]          pick;
+    logic                half_clk;
+    logic [IVL_BITS-1:0] selected;
+    logic [IVL_BITS-1:0] stored;
 
-  always_comb begin
-    push_data = '0;
-    for (int tile = 0; tile < 8; tile++) begin
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        if (entry_select[tile][entry]) begin
-          push_data = push_data | queue[tile][entry];
+    assign half_ready[half] = !half_valid[half] || half_taken[half];
+    assign pick = round_robin(head_valid[4 * half +: 4], half_mask[half]);
+    assign grant[4 * half +: 4] = half_ready[half] ? pick : 4'd0;
+
+    always_comb begin
+      selected = '0;
+      for (int slot = 4 * DEPTH * half; slot < 4 * DEPTH * (half + 1); slot++) begin
+        if (entry_select[slot]) begin
+          selected = selected | queue[slot];
         end
       end
     end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        half_valid[half] <= 1'b0;
+        half_mask[half] <= '0;
+      end else begin
+        half_valid[half] <= (grant[4 * half +: 4] != 4'd0) || (half_valid[half] && !half_taken[half]);
+        if (grant[4 * half +: 4] != 4'd0) begin
+          half_mask[half] <= below(pick);
+        end
+      end
+    end
+
+    dda_clock_gate u_gate (
+      .clk(clk),
+      .enable((grant[4 * half +: 4] != 4'd0) || rst),
+      .scan_en(scan_en),
+      .gated_clk(half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      if (rst) begin
+        stored <= '0;
+      end else begin
+        stored <= selected;
+      end
+    end
+
+    assign half_data[half] = stored;
   end
+
+  // take a half when the output stage has room, alternating when both wait
+  always_comb begin
+    half_taken = 2'b00;
+    if (space && half_valid[0] && half_valid[1]) begin
+      half_taken[east_first ? 1 : 0] = 1'b1;
+    end else if (space) begin
+      half_taken = half_valid;
+    end
+  end
+
+  assign push = half_taken != 2'b00;
+  assign push_data = half_taken[1] ? half_data[1] : half_data[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      priority_mask <= '0;
+      east_first <= 1'b0;
     end else if (push) begin
-      priority_mask <= below(grant);
+      east_first <= half_taken[0];
     end
   end
 
   // The output stage has two entries in shift order. Entry 0 drives the
-  // port, and only its load and the skid depend on ivl_ready.
+  // port and always refills from a full skid, so ivl_ready only reaches
+  // the load enables.
   assign pop = out_valid[0] && ivl_ready;
   assign out_load[0] = (push && !out_valid[0]) || (push && pop && !out_valid[1]) || (pop && out_valid[1]);
   assign out_load[1] = push && out_valid[0] && !pop;
@@ -178,7 +233,7 @@ module dda_interval_collector
   always_ff @(posedge out_clk[0]) begin
     if (rst) begin
       out_head <= '0;
-    end else if (pop && out_valid[1]) begin
+    end else if (out_valid[1]) begin
       out_head <= out_skid;
     end else begin
       out_head <= push_data;
@@ -195,7 +250,7 @@ module dda_interval_collector
 
   assign ivl_valid = out_valid[0];
   assign ivl_data = out_head;
-  assign empty = (head_valid == 8'd0) && !out_valid[0];
+  assign empty = (head_valid == 8'd0) && (half_valid == 2'b00) && !out_valid[0];
 
   // the output stage never overflows
   always_ff @(posedge clk) begin

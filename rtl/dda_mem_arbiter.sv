@@ -36,10 +36,11 @@ module dda_mem_arbiter
 );
 
   localparam int ENTRY_BITS = 1 + CONTEXT_BITS + 11;
-  localparam int HEAD_BITS = 6 + CONTEXT_BITS + 11;
+  localparam int HEAD_BITS = CONTEXT_BITS + 11;
   localparam int RING = CONTEXTS - 1;
   localparam int RING_BITS = CONTEXT_BITS;
 
+  logic [7:0][RING:0][ENTRY_BITS-1:0]  ring_chain;
   logic [7:0]                          head_valid;
   logic [7:0]                          fresh;
   logic [7:0][5:0]                     head_bank;
@@ -58,9 +59,8 @@ module dda_mem_arbiter
   // bit i set when any bit below i is set
   function automatic logic [7:0] below(input logic [7:0] bits);
     logic [7:0] result;
-    result[0] = 1'b0;
-    for (int i = 1; i < 8; i++) begin
-      result[i] = result[i-1] || bits[i-1];
+    for (int i = 0; i < 8; i++) begin
+      result[i] = (bits & ((8'd1 << i) - 8'd1)) != 8'd0;
     end
     return result;
   endfunction
@@ -95,8 +95,6 @@ module dda_mem_arbiter
   // so no ring enable waits for the grant.
   for (genvar tile = 0; tile < 8; tile++) begin : gen_queue
     logic [ENTRY_BITS-1:0]   request;
-    logic [ENTRY_BITS-1:0]   ring [RING];
-    logic [RING-1:0]         ring_clk;
     logic [RING_BITS-1:0]    write_pointer;
     logic [RING_BITS-1:0]    read_pointer;
     logic [RING_BITS-1:0]    ring_count;
@@ -106,22 +104,24 @@ module dda_mem_arbiter
     logic                    take_request;
     logic [ENTRY_BITS-1:0]   ring_head;
     logic [HEAD_BITS-1:0]    head_next;
+    logic [5:0]              bank_next;
     logic                    head_clk;
     logic [HEAD_BITS-1:0]    head_stored;
 
     assign request = {req_kind[tile], req_context[tile], req_addr[tile]};
 
     for (genvar entry = 0; entry < RING; entry++) begin : gen_ring
+      logic                  entry_clk;
       logic [ENTRY_BITS-1:0] stored;
 
       dda_clock_gate u_gate (
         .clk(clk),
         .enable((req_valid[tile] && (int'(write_pointer) == entry)) || rst),
         .scan_en(scan_en),
-        .gated_clk(ring_clk[entry])
+        .gated_clk(entry_clk)
       );
 
-      always_ff @(posedge ring_clk[entry]) begin
+      always_ff @(posedge entry_clk) begin
         if (rst) begin
           stored <= '0;
         end else begin
@@ -129,26 +129,24 @@ module dda_mem_arbiter
         end
       end
 
-      assign ring[entry] = stored;
+      // pick the entry at the read pointer
+      localparam int NEXT = entry + 1;
+
+      assign ring_chain[tile][NEXT] = ring_chain[tile][entry] | ((int'(read_pointer) == entry) ? stored : '0);
     end
 
     // refill the head from the ring, else from the new request
     assign ring_empty = ring_count == '0;
 
-    always_comb begin
-      ring_head = '0;
-      for (int entry = 0; entry < RING; entry++) begin
-        if (int'(read_pointer) == entry) begin
-          ring_head = ring_head | ring[entry];
-        end
-      end
-    end
+    assign ring_chain[tile][0] = '0;
+    assign ring_head = ring_chain[tile][RING];
 
     assign head_free = !head_valid[tile] || granted[tile];
     assign take_ring = head_free && !ring_empty;
     assign take_request = head_free && ring_empty && req_valid[tile];
-    assign head_next = take_ring ? {bank_of(ring_head[ENTRY_BITS-1], ring_head[1:0]), ring_head[ENTRY_BITS-2:0]}
-                                 : {bank_of(request[ENTRY_BITS-1], request[1:0]), request[ENTRY_BITS-2:0]};
+    assign head_next = take_ring ? ring_head[ENTRY_BITS-2:0] : request[ENTRY_BITS-2:0];
+    assign bank_next = take_ring ? bank_of(ring_head[ENTRY_BITS-1], ring_head[1:0])
+                                 : bank_of(request[ENTRY_BITS-1], request[1:0]);
 
     dda_clock_gate u_head_gate (
       .clk(clk),
@@ -162,6 +160,18 @@ module dda_mem_arbiter
         head_stored <= '0;
       end else begin
         head_stored <= head_next;
+      end
+    end
+
+    // The bank bits of the head stay on the free clock and clear when it
+    // leaves, so they are the bank requests themselves
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_bank[tile] <= '0;
+      end else if (take_ring || take_request) begin
+        head_bank[tile] <= bank_next;
+      end else if (granted[tile]) begin
+        head_bank[tile] <= '0;
       end
     end
 
@@ -186,7 +196,7 @@ module dda_mem_arbiter
       end
     end
 
-    assign {head_bank[tile], head_context[tile], head_addr[tile]} = head_stored;
+    assign {head_context[tile], head_addr[tile]} = head_stored;
     assign fast_grant[tile] = fresh[tile] && granted[tile];
     assign fast_context[tile] = head_context[tile];
 
@@ -201,7 +211,7 @@ module dda_mem_arbiter
   // arbitrate each bank over the queue heads
   for (genvar bank = 0; bank < 6; bank++) begin : gen_bank
     for (genvar tile = 0; tile < 8; tile++) begin : gen_request
-      assign bank_request[bank][tile] = head_valid[tile] && head_bank[tile][bank];
+      assign bank_request[bank][tile] = head_bank[tile][bank];
     end
 
     assign bank_grant[bank] = round_robin(bank_request[bank], priority_mask[bank]);
@@ -243,14 +253,14 @@ module dda_mem_arbiter
   end
 
   for (genvar side = 0; side < 2; side++) begin : gen_brick_map
-    assign ray_ce[side] = bank_grant[side] != 8'd0;
+    assign ray_ce[side] = bank_request[side] != 8'd0;
     assign ray_addr[side] = bank_addr[side][8:1];
-    assign ray_ce[2 + side] = bank_grant[side] != 8'd0;
+    assign ray_ce[2 + side] = bank_request[side] != 8'd0;
     assign ray_addr[2 + side] = {1'b0, bank_addr[side][8:2]};
   end
 
   for (genvar pool = 0; pool < 4; pool++) begin : gen_pool_map
-    assign ray_ce[4 + pool] = bank_grant[2 + pool] != 8'd0;
+    assign ray_ce[4 + pool] = bank_request[2 + pool] != 8'd0;
     assign ray_addr[4 + pool] = bank_addr[2 + pool][10:3];
   end
 
@@ -270,7 +280,7 @@ module dda_mem_arbiter
       tag_half <= '0;
     end else begin
       for (int bank = 0; bank < 6; bank++) begin
-        tag_valid[bank] <= bank_grant[bank] != 8'd0;
+        tag_valid[bank] <= bank_request[bank] != 8'd0;
         tag_tile[bank] <= bank_grant[bank];
         tag_context[bank] <= bank_context[bank];
         tag_half[bank] <= bank_half[bank];

@@ -60,9 +60,8 @@ module dda_ray_dispatch
   // bit i set when any bit below i is set
   function automatic logic [7:0] below(input logic [7:0] bits);
     logic [7:0] result;
-    result[0] = 1'b0;
-    for (int i = 1; i < 8; i++) begin
-      result[i] = result[i-1] || bits[i-1];
+    for (int i = 0; i < 8; i++) begin
+      result[i] = (bits & ((8'd1 << i) - 8'd1)) != 8'd0;
     end
     return result;
   endfunction
@@ -90,7 +89,8 @@ module dda_ray_dispatch
   assign pop = grant != 8'd0;
 
   // Two entries in shift order: entry 0 is the head, entry 1 the skid.
-  // The port only writes entry 1 when entry 0 stays full.
+  // The port only writes entry 1 when entry 0 stays full, and entry 0
+  // always refills from a full skid, so its data select is a flop.
   assign entry_load[0] = (push && !entry_valid[0]) || (push && pop && !entry_valid[1]) || (pop && entry_valid[1]);
   assign entry_load[1] = push && entry_valid[0] && !pop;
   assign entry_valid_next[0] = entry_valid[1] || (entry_valid[0] && !pop) || push;
@@ -120,7 +120,7 @@ module dda_ray_dispatch
   always_ff @(posedge entry_clk[0]) begin
     if (rst) begin
       entry_head <= '0;
-    end else if (pop && entry_valid[1]) begin
+    end else if (entry_valid[1]) begin
       entry_head <= entry_skid;
     end else begin
       entry_head <= ray_data;

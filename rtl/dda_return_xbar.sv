@@ -30,8 +30,8 @@ module dda_return_xbar
   logic [5:0]                          word_valid;
   logic [5:0][7:0]                     word_tile;
   logic [5:0][CONTEXT_BITS-1:0]        word_context;
-  logic [63:0]                         word_data [6];
-  logic [10:0]                         word_base [6];
+  logic [5:0][63:0]                    word_data;
+  logic [5:0][10:0]                    word_base;
   logic [5:0][63:0]                    bank_data;
   logic [5:0][10:0]                    bank_base;
 

@@ -65,7 +65,7 @@ module dda_step_unit
   output logic step_pulse
 );
 
-  // pick stage
+  // stage 1 pick
   logic [CONTEXTS-1:0] eligible;
   logic [CONTEXTS-1:0] above_last;
   logic [CONTEXTS-1:0] high;

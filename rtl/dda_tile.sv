@@ -41,6 +41,9 @@ module dda_tile
   logic [1:0] disp_kind_q;
   logic [RAY_BITS-1:0] disp_data_q;
   logic disp_clk;
+  logic disp_ray;
+  logic disp_macro_word;
+  logic disp_macro_clear;
 
   // ray setup
   logic setup_queue_credit;
@@ -135,6 +138,12 @@ module dda_tile
     end
   end
 
+  // Decode the kind here rather than in the port connections, because Icarus
+  // reads a package constant in a port expression as unknown.
+  assign disp_ray = disp_valid_q && (disp_kind_q == DISP_RAY);
+  assign disp_macro_word = disp_valid_q && (disp_kind_q == DISP_MACRO_WORD);
+  assign disp_macro_clear = disp_valid_q && (disp_kind_q == DISP_MACRO_CLEAR);
+
   // register the single-bit outputs
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,7 +159,7 @@ module dda_tile
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .ray_valid(disp_valid_q && (disp_kind_q == DISP_RAY)),
+    .ray_valid(disp_ray),
     .ray_data(disp_data_q),
     .queue_credit(setup_queue_credit),
     .load_valid(load_valid),
@@ -178,11 +187,11 @@ module dda_tile
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
-    .write_valid(disp_valid_q && (disp_kind_q == DISP_MACRO_WORD)),
+    .write_valid(disp_macro_word),
     .write_word(disp_data_q[74:72]),
     .write_enables(disp_data_q[71:64]),
     .write_data(disp_data_q[63:0]),
-    .clear(disp_valid_q && (disp_kind_q == DISP_MACRO_CLEAR)),
+    .clear(disp_macro_clear),
     .lookup_index(macro_index),
     .lookup_bit(macro_bit)
   );

@@ -26,7 +26,9 @@ module dda_update_writer
   output logic [7:0]           write_ce,
   output logic                 write_we,
   output logic [7:0]           write_addr,
-  output logic [127:0]         write_data,
+  output logic [1:0][63:0]     brick_wdata,
+  output logic [1:0][63:0]     base_wdata,
+  output logic [3:0][127:0]    pool_wdata,
   input  logic [1:0][63:0]     brick_rdata,
   input  logic [1:0][63:0]     base_rdata,
   input  logic [3:0][127:0]    pool_rdata,
@@ -87,15 +89,15 @@ module dda_update_writer
   logic                        good;
   logic                        sram_target;
 
+  logic                        broadcast_next;
+  logic                        broadcast_clk;
   logic                        read_phase;
   logic                        wait_phase;
   logic                        write_phase;
   logic [7:0]                  target_macro;
   logic [7:0]                  target_addr;
   logic                        pool_half;
-  logic [63:0]                 old_word;
-  logic [127:0]                old_pool;
-  logic [63:0]                 merged;
+  logic [15:0]                 pool_enable;
 
   // A beat for an SRAM holds the port for two more cycles, an end of frame
   // for one, so that its checks can close the frame first.
@@ -154,8 +156,9 @@ module dda_update_writer
   assign good = beat_valid && !bad_target && index_in_range && (parity_wrong == 8'd0);
   assign sram_target = (beat_target >= TARGET_BRICK) && (beat_target <= TARGET_POOL);
 
-  // read in the cycle after the beat, write two cycles later
-  assign read_phase = good && sram_target;
+  // Read in the cycle after the beat, before the checks have settled, and
+  // write two cycles later only if the beat passed them
+  assign read_phase = beat_valid && sram_target;
 
   always_comb begin
     target_macro = 8'd0;
@@ -176,30 +179,25 @@ module dda_update_writer
     endcase
   end
 
+  // No access follows the read, so each macro still holds the old word in
+  // the write cycle. Merge the enabled bytes into it next to each macro,
+  // which keeps the path from the macro's output back to its input short.
   assign pool_half = beat_index[2];
-  assign old_pool = pool_rdata[beat_index[1:0]];
+  assign pool_enable = {pool_half ? beat_enable : 8'd0, pool_half ? 8'd0 : beat_enable};
 
-  always_comb begin
-    case (beat_target)
-      TARGET_BRICK: old_word = brick_rdata[beat_index[0]];
-      TARGET_BASE: old_word = base_rdata[beat_index[0]];
-      default: old_word = pool_half ? old_pool[127:64] : old_pool[63:0];
-    endcase
-  end
-
-  // No access follows the read, so the macro still holds the word in the
-  // write cycle. Merge the enabled bytes into it there.
   for (genvar byte_index = 0; byte_index < 8; byte_index++) begin : gen_merge
-    assign merged[8 * byte_index +: 8] = beat_enable[byte_index] ? beat_word[8 * byte_index +: 8] : old_word[8 * byte_index +: 8];
+    for (genvar side = 0; side < 2; side++) begin : gen_side
+      assign brick_wdata[side][8 * byte_index +: 8] = beat_enable[byte_index] ? beat_word[8 * byte_index +: 8]
+                                                                              : brick_rdata[side][8 * byte_index +: 8];
+      assign base_wdata[side][8 * byte_index +: 8] = beat_enable[byte_index] ? beat_word[8 * byte_index +: 8]
+                                                                             : base_rdata[side][8 * byte_index +: 8];
+    end
   end
 
-  always_comb begin
-    if (beat_target != TARGET_POOL) begin
-      write_data = {64'd0, merged};
-    end else if (pool_half) begin
-      write_data = {merged, old_pool[63:0]};
-    end else begin
-      write_data = {old_pool[127:64], merged};
+  for (genvar byte_index = 0; byte_index < 16; byte_index++) begin : gen_pool_merge
+    for (genvar pool = 0; pool < 4; pool++) begin : gen_pool
+      assign pool_wdata[pool][8 * byte_index +: 8] = pool_enable[byte_index] ? beat_word[8 * (byte_index % 8) +: 8]
+                                                                             : pool_rdata[pool][8 * byte_index +: 8];
     end
   end
 
@@ -273,7 +271,7 @@ module dda_update_writer
       hold <= hold_next;
       upd_ready <= (state_next == STATE_OPEN) && (hold_next == 2'd0);
       beat_valid <= accept;
-      wait_phase <= read_phase;
+      wait_phase <= good && sram_target;
       write_phase <= wait_phase;
       error_target <= beat_valid && bad_target;
       error_index <= beat_valid && bad_index;
@@ -287,10 +285,33 @@ module dda_update_writer
   // frame offered during a BIST opens as the BIST ends, so rays stay out.
   assign ray_allow = core_up && (state_next == STATE_IDLE) && !pending_next;
 
-  // send macrocell bitmap words, and the clear at the BIST start
-  assign broadcast_valid = start_now || (good && (beat_target == TARGET_MACRO));
-  assign broadcast_kind = start_now ? DISP_MACRO_CLEAR : DISP_MACRO_WORD;
-  assign broadcast_data = {beat_index[2:0], beat_enable, beat_word};
+  // register macrocell bitmap words, and the clear at the BIST start
+  assign broadcast_next = start_now || (good && (beat_target == TARGET_MACRO));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      broadcast_valid <= 1'b0;
+    end else begin
+      broadcast_valid <= broadcast_next;
+    end
+  end
+
+  dda_clock_gate u_broadcast_gate (
+    .clk(clk),
+    .enable(broadcast_next || rst),
+    .scan_en(scan_en),
+    .gated_clk(broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    if (rst) begin
+      broadcast_kind <= DISP_RAY;
+      broadcast_data <= '0;
+    end else begin
+      broadcast_kind <= start_now ? DISP_MACRO_CLEAR : DISP_MACRO_WORD;
+      broadcast_data <= {beat_index[2:0], beat_enable, beat_word};
+    end
+  end
 
   // report the state
   assign frame_open = (state == STATE_DRAIN) || (state == STATE_OPEN) || (state == STATE_CLOSE);

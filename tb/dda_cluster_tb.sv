@@ -158,6 +158,7 @@ module dda_cluster_tb;
   int release_edges;
   longint release_cycle;
   bit reset_seen;
+  bit release_bypassed;
 
   // APB reset tracking
   int apb_reset_edges;
@@ -197,6 +198,7 @@ module dda_cluster_tb;
 
   // port values just before each rising edge
   logic s_rst_n;
+  logic s_test_mode;
   logic s_ray_valid;
   logic s_ray_ready;
   logic s_ivl_valid;
@@ -285,6 +287,38 @@ module dda_cluster_tb;
       end
     end
     return 0;
+  endfunction
+
+  // a beat of class 1 (bad target), 2 (bad index) or 3 (bad parity)
+  function automatic logic [95:0] bad_beat(input int kind);
+    logic [95:0] beat;
+    int target;
+    int limit;
+    int flipped;
+    beat = random_beat();
+    target = pick(RANDOM_UPDATE, 0, 4);
+    case (target)
+      0: limit = 7;
+      1: limit = 511;
+      2: limit = 255;
+      3: limit = 2047;
+      default: limit = 0;
+    endcase
+    if (kind == 1) begin
+      beat[95:92] = 4'(pick(RANDOM_UPDATE, 5, 15));
+    end else if (kind == 2) begin
+      beat[95:92] = 4'(target);
+      beat[91:80] = 12'(pick(RANDOM_UPDATE, limit + 1, 4095));
+    end else begin
+      beat[95:92] = 4'(target);
+      beat[91:80] = 12'(pick(RANDOM_UPDATE, 0, limit));
+      for (int i = 0; i < 8; i++) begin
+        beat[64+i] = ^beat[8*i +: 8];
+      end
+      flipped = pick(RANDOM_UPDATE, 0, 7);
+      beat[64+flipped] = !beat[64+flipped];
+    end
+    return beat;
   endfunction
 
   function automatic logic [31:0] expected_errors();
@@ -558,6 +592,7 @@ module dda_cluster_tb;
   // handshake decision reads these copies instead.
   always @(negedge clk) begin
     s_rst_n = rst_n;
+    s_test_mode = test_mode;
     s_ray_valid = ray_valid;
     s_ray_ready = ray_ready;
     s_ivl_valid = ivl_valid;
@@ -623,6 +658,7 @@ module dda_cluster_tb;
         reset_edges = 0;
         release_edges = 1;
         release_cycle = cycle;
+        release_bypassed = s_test_mode;
         if (last_reset_length >= 6) begin
           drop_in_flight();
           rays_counted = 0;
@@ -637,8 +673,12 @@ module dda_cluster_tb;
       end
     end
 
-    // ports stay closed in reset and until the synchronizer has let go
-    if ((reset_edges >= 6 || (reset_seen && last_reset_length >= 6 && release_edges >= 1 && release_edges <= 2))
+    // Ports close from the third edge after rst_n falls and stay closed up
+    // to the fifth edge after it rises. Each sample here is the value after
+    // the previous edge. In scan test the synchronizer is bypassed, so the
+    // ports may open earlier.
+    if ((reset_edges >= 4
+         || (reset_seen && last_reset_length >= 6 && !release_bypassed && release_edges >= 1 && release_edges <= 5))
         && (s_ray_ready || s_upd_ready || s_ivl_valid)) begin
       if (!reset_ports_failing) begin
         fail($sformatf("core reset: ray_ready %0d upd_ready %0d ivl_valid %0d, all must be low", s_ray_ready,
@@ -887,6 +927,27 @@ module dda_cluster_tb;
     read_expect(REG_ERRORS, expected_errors(), "ERRORS");
   endtask
 
+  // Read STEPS, which captures CYCLES, then CYCLES. The count started
+  // between bench cycles start_low and start_high, and the capture lies
+  // within the STEPS read.
+  task automatic check_cycles(input longint start_low, input longint start_high, input string what);
+    logic [31:0] steps_value;
+    logic [31:0] cycles_value;
+    longint read_start;
+    longint read_end;
+    longint low;
+    longint high;
+    read_start = cycle;
+    read_value(REG_STEPS, steps_value);
+    read_end = cycle;
+    read_value(REG_CYCLES, cycles_value);
+    low = read_start - start_high - 8;
+    high = read_end - start_low;
+    if (longint'(cycles_value) < low || longint'(cycles_value) > high) begin
+      fail($sformatf("CYCLES reads %0d %s, expected %0d to %0d", cycles_value, what, low, high));
+    end
+  endtask
+
   // stream sources
 
   // Start driving a stream only right after a rising clk edge, so that the
@@ -1005,6 +1066,23 @@ module dda_cluster_tb;
     end
     upd_valid <= #(DRIVE_NS) 1'b0;
     upd_data <= #(DRIVE_NS) random_beat();
+  endtask
+
+  // Send rounds of one bad beat of each class, then close the frame. Past
+  // 255 beats of a class its ERRORS field must hold at 255.
+  task automatic send_bad_frame(input int rounds);
+    logic [95:0] beat;
+    note($sformatf("frame of %0d bad beats", 3 * rounds));
+    for (int i = 0; i < rounds; i++) begin
+      for (int kind = 1; kind <= 3; kind++) begin
+        beat = bad_beat(kind);
+        if (beat_class(beat) != kind) begin
+          fail($sformatf("bench: beat %024h drawn as class %0d is class %0d", beat, kind, beat_class(beat)));
+        end
+        send_single_beat(beat, "a bad beat");
+      end
+    end
+    send_single_beat(END_OF_FRAME, "the end-of-frame beat after the bad beats");
   endtask
 
   // waits
@@ -1272,6 +1350,7 @@ module dda_cluster_tb;
     logic [15:0] old_add;
     logic [31:0] status;
     int middle;
+    int last;
     bit complete;
     load_case("frames");
     start_run();
@@ -1332,6 +1411,15 @@ module dda_cluster_tb;
     // later phases
     run_phases(2, 20, 20);
     check_counters();
+
+    // saturate every ERRORS field, then trace rays on the unchanged scene
+    send_bad_frame(260);
+    wait_frame_closed("of bad beats");
+    check_frame_registers(0, 1'b0);
+    last = phase_count - 1;
+    send_rays(last, 0, (phase_rays[last] < 128) ? phase_rays[last] : 128, 16'h4000, 1'b0, 0);
+    wait_records("rays after the bad beats");
+    check_counters();
   endtask
 
   task automatic test_apb();
@@ -1339,6 +1427,8 @@ module dda_cluster_tb;
     logic [31:0] other;
     logic [31:0] rays_value;
     bit error;
+    longint start;
+    longint clear_end;
     logic [11:0] unlisted [13];
     load_case("random");
     start_run();
@@ -1354,10 +1444,8 @@ module dda_cluster_tb;
     end
     read_expect(REG_CYCLES, 32'd0, "CYCLES before the first STEPS read");
     read_expect(REG_STEPS, 32'd0, "STEPS after reset");
+    check_cycles(release_cycle, release_cycle + 10, "after reset");
     read_value(REG_CYCLES, data);
-    if (longint'(data) > cycle - release_cycle || longint'(data) + 120 < cycle - release_cycle) begin
-      fail($sformatf("CYCLES reads %0d, %0d clk cycles after the reset", data, cycle - release_cycle));
-    end
     read_value(REG_CYCLES, other);
     if (other !== data) begin
       fail($sformatf("CYCLES changed from %0d to %0d without a STEPS read", data, other));
@@ -1377,6 +1465,7 @@ module dda_cluster_tb;
     if (data == 0 || data > 8 * other) begin
       fail($sformatf("STEPS reads %0d over %0d cycles", data, other));
     end
+    check_cycles(release_cycle, release_cycle + 10, "after traffic");
 
     // writes to read-only registers have no effect and no error
     rays_value = 32'(rays_counted);
@@ -1415,7 +1504,9 @@ module dda_cluster_tb;
     check_counters();
 
     // clear the counters
+    start = cycle;
     write_value(REG_CONTROL, 32'd2);
+    clear_end = cycle;
     rays_counted = 0;
     records_counted = 0;
     frames_counted = 0;
@@ -1424,9 +1515,10 @@ module dda_cluster_tb;
     bad_parity_count = 0;
     read_expect(REG_STEPS, 32'd0, "STEPS after clear");
     read_value(REG_CYCLES, data);
-    if (data > 32'd300) begin
-      fail($sformatf("CYCLES reads %0d soon after clear", data));
+    if (longint'(data) > cycle - start) begin
+      fail($sformatf("CYCLES reads %0d, %0d clk cycles after the clear started", data, cycle - start));
     end
+    check_cycles(start, clear_end, "after clear");
     check_counters();
 
     // core-side access while the core is in reset
@@ -1460,6 +1552,19 @@ module dda_cluster_tb;
     end
     if (data[STATUS_BIST_BUSY] || data[STATUS_BIST_DONE]) begin
       fail($sformatf("STATUS %08h: a CONTROL write during core reset started BIST", data));
+    end
+    check_counters();
+
+    // Every capture lands on the same clk parity, because pclk is exactly
+    // ten clk cycles and each access starts at a pclk edge. Resets of both
+    // parities make CYCLES captured at odd and at even counts.
+    for (int length = 32; length < 34; length++) begin
+      core_reset(length);
+      error = 1'b1;
+      for (int i = 0; i < 10 && error; i++) begin
+        apb_read(REG_STATUS, data, error);
+      end
+      check_cycles(release_cycle, release_cycle + 10, $sformatf("after a %0d-cycle core reset", length));
     end
     check_counters();
   endtask
@@ -1769,12 +1874,46 @@ module dda_cluster_tb;
     join
     wait_records("empty-grid rays after both resets");
     check_counters();
+
+    // In scan test both synchronizers are bypassed, so the core reset acts
+    // at the first edge after its pin falls, two edges ahead of the
+    // synchronized one. scan_en stays low, so the clock gates still open.
+    note("both resets with test_mode high");
+    wait_ray_ready("before the resets with test_mode high");
+    @(posedge pclk);
+    align_clk();
+    test_mode <= #(DRIVE_NS) 1'b1;
+    @(posedge clk);
+    fork
+      begin
+        rst_n <= #(DRIVE_NS) 1'b0;
+        repeat (2) @(posedge clk);
+        if (s_ray_ready) begin
+          fail("with test_mode high, ray_ready still high at the second edge after rst_n fell");
+        end
+        repeat (30) @(posedge clk);
+        rst_n <= #(DRIVE_NS) 1'b1;
+        repeat (4) @(posedge clk);
+        test_mode <= #(DRIVE_NS) 1'b0;
+      end
+      begin
+        @(posedge pclk);
+        apb_reset(4);
+      end
+    join
+    wait_ray_ready("after the resets with test_mode high");
+    epoch = epoch + 16'h2000;
+    send_rays(0, 0, (count < 64) ? count : 64, epoch, 1'b1, 0);
+    wait_records("empty-grid rays after the resets with test_mode high");
+    read_contexts();
+    check_counters();
   endtask
 
   // sequence
   initial begin
     rst_n = 1'b0;
     s_rst_n = 1'b0;
+    s_test_mode = 1'b0;
     s_ray_valid = 1'b0;
     s_ray_ready = 1'b0;
     s_ivl_valid = 1'b0;
@@ -1826,6 +1965,7 @@ module dda_cluster_tb;
     release_edges = 0;
     release_cycle = 0;
     reset_seen = 1'b0;
+    release_bypassed = 1'b0;
     apb_reset_edges = 0;
     ivl_held = 1'b0;
     ivl_held_data = '0;
