@@ -45,7 +45,7 @@
                  "+test=frames", "+test=resets", "+test=apb", "+test=bist", "+test=edges"]
   },
   "spec": "doc/specification.rst",
-  "model": null,
+  "model": "model/dda_model.py",
   "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/tile/config.mk", "sdc": ["flow/constraints/dda_tile.sdc"]},

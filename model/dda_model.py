@@ -256,7 +256,7 @@ class Memory:
         return (self.pool_words[bank][word] >> shift) & WORD_MASK
 
 
-# Index helpers from grid coordinates
+# Indexes from grid coordinates
 def macro_index(position):
     x, y, z = position
     return ((z >> 4) << 6) | ((y >> 4) << 3) | (x >> 4)

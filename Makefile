@@ -1,0 +1,220 @@
+# Hangzhou-DDA build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+PROJECT_ROOT := $(CURDIR)
+export PROJECT_ROOT
+export TMPDIR ?= /tmp
+
+# Tool runs are kept to four threads
+NUM_CORES ?= 4
+export NUM_CORES
+
+BUILD := build
+TILE := $(BUILD)/dda_tile
+CLUSTER := $(BUILD)/dda_cluster
+STAMP := python3 scripts/stamp.py
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+SIGNOFF := signoff run
+
+# The platform overwrites DONT_USE_CELLS, so it is passed on the command line
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+.PHONY: all ci synth floorplan place cts route final views signoff \
+	tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-views tile-signoff tile-early \
+	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-signoff cluster-early \
+	check-floorplan image clean FORCE
+
+all: final views
+
+synth: tile-synth cluster-synth
+floorplan: tile-floorplan cluster-floorplan
+place: tile-place cluster-place
+cts: tile-cts cluster-cts
+route: tile-route cluster-route
+final: tile-final cluster-final
+views: tile-views cluster-views
+signoff: tile-signoff cluster-signoff
+
+# Tile sources from its design file
+TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dda_tile.json"))["files"]))')
+TILE_STAGE_INPUTS := flow/tile/setup.tcl flow/constraints/dda_tile.sdc
+
+# Tile synthesis, ORFS
+TILE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk \
+	WORK_HOME=$(PROJECT_ROOT)/$(TILE)/synth \
+	RESULTS_DIR=$(PROJECT_ROOT)/$(TILE)/synth/results LOG_DIR=$(PROJECT_ROOT)/$(TILE)/synth/logs \
+	REPORTS_DIR=$(PROJECT_ROOT)/$(TILE)/synth/reports OBJECTS_DIR=$(PROJECT_ROOT)/$(TILE)/synth/objects \
+	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+
+$(TILE)/stamps/synth: FORCE
+	@$(STAMP) $@ designs/dda_tile.json $(TILE_RTL) flow/tile/config.mk -- "$(DONT_USE)"
+
+$(TILE)/synth.v: $(TILE)/stamps/synth
+	rm -rf $(TILE)/synth
+	$(TILE_ORFS) $(PROJECT_ROOT)/$(TILE)/synth/results/1_2_yosys.v
+	cp $(TILE)/synth/results/1_2_yosys.v $@
+	python3 scripts/count_cells.py $(TILE)/synth/reports/synth_stat.txt dda_tile | tee $(TILE)/synth_cells.txt
+
+tile-synth: $(TILE)/synth.v
+
+# Tile floorplan: scan swap, outline, taps, grid and pins
+$(TILE)/stamps/floorplan: $(TILE)/synth.v FORCE
+	@$(STAMP) $@ $(TILE)/synth.v $(TILE_STAGE_INPUTS) flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl flow/tile/pins.tcl
+
+$(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
+	mkdir -p $(TILE)/logs $(TILE)/reports
+	TILE_BUILD=$(TILE) TILE_NETLIST=$(TILE)/synth.v $(OPENROAD) flow/tile/floorplan.tcl 2>&1 | tee $(TILE)/logs/2_floorplan.log
+	test -f $@ -a $@ -nt $<
+
+tile-floorplan: $(TILE)/2_floorplan.odb
+
+# Tile global placement and scan stitching
+$(TILE)/stamps/global_place: $(TILE)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(TILE)/2_floorplan.odb $(TILE_STAGE_INPUTS) flow/tile/global_place.tcl flow/tile/pins.tcl flow/tile/scan_stitch.tcl
+
+$(TILE)/3_1_global_place.odb: $(TILE)/stamps/global_place
+	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/global_place.tcl 2>&1 | tee $(TILE)/logs/3_1_global_place.log
+	test -f $@ -a $@ -nt $<
+
+tile-global-place: $(TILE)/3_1_global_place.odb
+
+# Tile repair and legal placement
+$(TILE)/stamps/place: $(TILE)/3_1_global_place.odb FORCE
+	@$(STAMP) $@ $(TILE)/3_1_global_place.odb $(TILE_STAGE_INPUTS) flow/tile/place.tcl
+
+$(TILE)/3_place.odb: $(TILE)/stamps/place
+	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/place.tcl 2>&1 | tee $(TILE)/logs/3_place.log
+	test -f $@ -a $@ -nt $<
+
+tile-place: $(TILE)/3_place.odb
+
+# Tile clock tree
+$(TILE)/stamps/cts: $(TILE)/3_place.odb FORCE
+	@$(STAMP) $@ $(TILE)/3_place.odb $(TILE_STAGE_INPUTS) flow/tile/cts.tcl
+
+$(TILE)/4_cts.odb: $(TILE)/stamps/cts
+	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/cts.tcl 2>&1 | tee $(TILE)/logs/4_cts.log
+	test -f $@ -a $@ -nt $<
+
+tile-cts: $(TILE)/4_cts.odb
+
+# Tile routing
+$(TILE)/stamps/route: $(TILE)/4_cts.odb FORCE
+	@$(STAMP) $@ $(TILE)/4_cts.odb $(TILE_STAGE_INPUTS) flow/tile/route.tcl
+
+$(TILE)/5_route.odb: $(TILE)/stamps/route
+	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/route.tcl 2>&1 | tee $(TILE)/logs/5_route.log
+	test -f $@ -a $@ -nt $<
+
+tile-route: $(TILE)/5_route.odb
+
+# Tile fill and GDS
+$(TILE)/stamps/final: $(TILE)/5_route.odb FORCE
+	@$(STAMP) $@ $(TILE)/5_route.odb $(TILE_STAGE_INPUTS) flow/tile/final.tcl
+
+$(TILE)/6_final.odb: $(TILE)/stamps/final
+	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/final.tcl 2>&1 | tee $(TILE)/logs/6_final.log
+	test -f $@ -a $@ -nt $<
+
+tile-final: $(TILE)/6_final.odb
+
+# Tile abstract and timing views, one session a corner, from the latest layout
+# They stand for the routed tile's until it is routed, so the cluster's figures
+# from them are estimates.
+TILE_VIEW_SOURCE = $(lastword $(wildcard $(TILE)/3_1_global_place.odb $(TILE)/3_place.odb $(TILE)/4_cts.odb $(TILE)/5_route.odb $(TILE)/6_final.odb))
+$(TILE)/stamps/views: FORCE
+	@test -n "$(TILE_VIEW_SOURCE)" || { echo "no placed tile to write views from"; exit 1; }
+	@$(STAMP) $@ $(TILE_VIEW_SOURCE) $(TILE_STAGE_INPUTS) flow/tile/views.tcl
+
+$(TILE)/views/dda_tile.lef: $(TILE)/stamps/views
+	mkdir -p $(TILE)/views
+	for corner in slow fast; do \
+	  TILE_BUILD=$(TILE) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
+	    $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE)/logs/views_$$corner.log || exit 1; \
+	done
+	test -f $@ -a $@ -nt $<
+
+tile-views: $(TILE)/views/dda_tile.lef
+
+# Tile sign-off
+tile-signoff: tile-final
+	$(SIGNOFF) signoff/dda_tile.toml
+
+tile-early: $(TILE)/3_1_global_place.odb
+	$(SIGNOFF) signoff/dda_tile.toml --early $(TILE)/3_1_global_place.odb --out $(BUILD)/ci/tile_early
+
+# Floorplan and scan targets of the placed tile
+check-floorplan: $(TILE)/3_1_global_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py $(TILE)/3_1_global_place.odb
+
+# Cluster synthesis, ORFS, with the tile as a hardened block
+CLUSTER_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CLUSTER_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/cluster/config.mk \
+	WORK_HOME=$(PROJECT_ROOT)/$(CLUSTER)/synth \
+	RESULTS_DIR=$(PROJECT_ROOT)/$(CLUSTER)/synth/results LOG_DIR=$(PROJECT_ROOT)/$(CLUSTER)/synth/logs \
+	REPORTS_DIR=$(PROJECT_ROOT)/$(CLUSTER)/synth/reports OBJECTS_DIR=$(PROJECT_ROOT)/$(CLUSTER)/synth/objects \
+	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)"
+
+$(CLUSTER)/stamps/synth: $(TILE)/views/dda_tile.lef FORCE
+	@$(STAMP) $@ design.json $(CLUSTER_RTL) flow/cluster/config.mk $(TILE)/views/dda_tile.lef $(TILE)/views/dda_tile_slow.lib -- "$(DONT_USE)"
+
+$(CLUSTER)/synth.v: $(CLUSTER)/stamps/synth
+	rm -rf $(CLUSTER)/synth
+	$(CLUSTER_ORFS) $(PROJECT_ROOT)/$(CLUSTER)/synth/results/1_2_yosys.v
+	cp $(CLUSTER)/synth/results/1_2_yosys.v $@
+
+cluster-synth: $(CLUSTER)/synth.v
+
+# Cluster floorplan, grid, placement and global route
+include flow/cluster.mk
+
+# Later cluster stages, each an openroad script under flow/cluster
+define cluster_stage
+$(CLUSTER)/stamps/$(2): $(3) FORCE
+	@$$(STAMP) $$@ $(3) $$(CLUSTER_INPUTS) flow/cluster/$(2).tcl
+
+$(CLUSTER)/$(1).odb: $(CLUSTER)/stamps/$(2)
+	$$(CLUSTER_ENV) $$(OPENROAD) flow/cluster/$(2).tcl 2>&1 | tee $(CLUSTER)/logs/$(1).log
+	test -f $$@ -a $$@ -nt $$<
+
+cluster-$(2): $(CLUSTER)/$(1).odb
+endef
+
+$(eval $(call cluster_stage,4_cts,cts,$(CLUSTER)/3_place.odb))
+$(eval $(call cluster_stage,5_route,route,$(CLUSTER)/4_cts.odb))
+$(eval $(call cluster_stage,6_final,final,$(CLUSTER)/5_route.odb))
+
+# Cluster hand-off views
+cluster-views: $(CLUSTER)/6_final.odb
+	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views.log
+
+cluster-signoff: cluster-final
+	$(SIGNOFF) signoff/dda_cluster.toml
+
+cluster-early: $(CLUSTER)/synth.v
+	$(SIGNOFF) signoff/dda_cluster.toml --early $(CLUSTER)/synth.v --out $(BUILD)/ci/cluster_early
+
+# What CI runs
+ci:
+	$(SIGNOFF) signoff/dda_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/tile
+	$(SIGNOFF) signoff/dda_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/ci/cluster
+	$(MAKE) tile-global-place
+	$(MAKE) tile-early
+	$(MAKE) check-floorplan
+	$(MAKE) cluster-early
+
+clean:
+	rm -rf $(TILE) $(CLUSTER) $(BUILD)/ci
+
+FORCE:
+
+# Layout picture of the placed tile
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+runs/dda_tile_placed.png: $(TILE)/3_place.odb flow/tile/image.tcl scripts/layout_image.py
+	IMAGE_SOURCE=$(TILE)/3_place.odb IMAGE_DEF=$(TILE)/3_place.def $(OPENROAD) flow/tile/image.tcl
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(TILE)/3_place.def -rd out=$@ -rd width=800 \
+	  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)"
+
+image: runs/dda_tile_placed.png

@@ -1,0 +1,130 @@
+# Cluster constraints
+
+source /opt/signoff/sdc.tcl
+
+# Pick the mode
+if {[info exists ::mode]} {
+  set mode $::mode
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "dda_cluster.sdc: unknown mode $mode"
+}
+
+# Core clock
+if {$mode eq "func"} {
+  create_clock -name clk -period 1000 [get_ports clk]
+} else {
+  create_clock -name clk -period 10000 [get_ports clk]
+}
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# APB clock
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks pclk]
+
+# Derates for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAMs have only a typical view, so they take twice the derate
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeram_256x128} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# Test controls
+# Hold scan_en and test_mode by mode, so that functional paths see the
+# capture values and shift paths the shift values.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# Port drivers and loads
+# Timing views are written without the driving cell, which the model would
+# otherwise count into every arc.
+if {![info exists ::env(TIMING_VIEWS)] || !$::env(TIMING_VIEWS)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# Ray input, north edge
+set_input_delay {*}$core -max 450 [get_ports {ray_valid ray_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {ray_valid ray_data[*]}]
+set_output_delay {*}$core -max 450 [get_ports ray_ready]
+set_output_delay {*}$core -min 0 [get_ports ray_ready]
+
+# Interval output, south edge
+set_output_delay {*}$core -max 400 [get_ports {ivl_valid ivl_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {ivl_valid ivl_data[*]}]
+set_input_delay {*}$core -max 400 [get_ports ivl_ready]
+set_input_delay {*}$core -min 0 [get_ports ivl_ready]
+
+# Update stream, south edge
+set_input_delay {*}$core -max 500 [get_ports {upd_valid upd_data[*]}]
+set_input_delay {*}$core -min 0 [get_ports {upd_valid upd_data[*]}]
+set_output_delay {*}$core -max 500 [get_ports upd_ready]
+set_output_delay {*}$core -min 0 [get_ports upd_ready]
+
+# APB, west edge
+set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
+set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay {*}$apb -max 4000 $apb_inputs
+set_input_delay {*}$apb -min 0 $apb_inputs
+set_output_delay {*}$apb -max 4000 $apb_outputs
+set_output_delay {*}$apb -min 0 $apb_outputs
+
+# Scan chains 0 to 18 on clk, 19 on pclk
+set core_scan_in [get_ports scan_en]
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[19]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
+if {$mode eq "func"} {
+  # Scan data moves only in shift mode, where these paths are timed.
+  set_false_path -from [get_ports {scan_in[*]}]
+  # Scan data moves only in shift mode, where these paths are timed.
+  set_false_path -to [get_ports {scan_out[*]}]
+}
+
+# Resets
+# rst_n and presetn are asynchronous and enter two-flop synchronizers, so
+# they keep a one-cycle bound and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Asynchronous resets are synchronized on entry, so they have no hold check.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# Clock crossings
+# clk and pclk are asynchronous. Every crossing is a four-phase handshake or
+# a synchronized flag, so each path keeps a bound of one core cycle and no
+# hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# Asynchronous, as above.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Asynchronous crossings have no hold relation.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Asynchronous crossings have no hold relation.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,0 +1,4 @@
+# Tile layout picture, first step: the DEF that KLayout draws from
+
+read_db $::env(IMAGE_SOURCE)
+write_def $::env(IMAGE_DEF)

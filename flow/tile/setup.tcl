@@ -1,0 +1,44 @@
+# Tile session setup
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TILE_BUILD)
+set sdc_file flow/constraints/dda_tile.sdc
+set threads 4
+set_thread_count $threads
+
+# Libraries for the slow and fast corners
+set vts {L R SL}
+define_corners slow fast
+source $platform/liberty_suppressions.tcl
+foreach {corner kit_corner} {slow SS fast FF} {
+  foreach vt $vts {
+    foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+      lassign [split $group _] name release
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${kit_corner}_nldm_$release
+    }
+  }
+}
+
+# Technology and cell abstracts
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Cells kept from repair
+# The platform bars the small and fractional drives; flops with no scan twin
+# and the SDF and ICG cells are placed only by the scan and clock gate steps.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Signal routing stays on M2 to M6, since M7 carries the supply straps
+proc tile_routing_layers {} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_global_routing_layer_adjustment M2-M6 0.2
+}
+
+# Parasitics estimate
+proc tile_wire_rc {} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  # Clock wires run on M5, which the platform's clock estimate overstates
+  set_wire_rc -clock -layer M5
+}

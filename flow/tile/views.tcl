@@ -1,0 +1,33 @@
+# Tile abstract and timing view
+
+# One corner a session, since a second corner's clock-to-output leaks into
+# the first one's model
+set corner $::env(VIEW_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(TILE_BUILD)
+set kit_corner [dict get {slow SS fast FF} $corner]
+source $platform/liberty_suppressions.tcl
+foreach vt {L R SL} {
+  foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
+    lassign [split $group _] name release
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${name}_${vt}VT_${kit_corner}_nldm_$release
+  }
+}
+read_db $::env(VIEW_SOURCE)
+
+# Constraints without driving cells; clocks are ideal until the tree is built
+set ::mode func
+set ::clock_tree_built [regexp {/[456]_[a-z_]+\.odb$} $::env(VIEW_SOURCE)]
+read_sdc flow/constraints/dda_tile.sdc
+# Parasitics: extracted once routed, else estimated from placement
+source $platform/setRC.tcl
+if {[regexp {/[56]_[a-z]+\.odb$} $::env(VIEW_SOURCE)]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name dda_tile_$corner $build/views/dda_tile_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/views/dda_tile.lef
+}

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the tile flow at the slow corner (SS, 0.63 V, 100 C)
+with 5% derates and 30 ps setup uncertainty. Figures before the clock tree
+use ideal clocks and placement parasitics, so they are estimates.
+
+============================  ============  ========  ========  =========  ========  =====  ==========
+Run                           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+============================  ============  ========  ========  =========  ========  =====  ==========
+tile_first_synthesis, RTL 1   synthesis                                                     7,967
+tile_first_placement, RTL 1   placement     +16.2     0         not run                     8,129
+tile_first_placement, RTL 2   placement     -7.4      -38.5     not run                     7,658
+tile_first_placement, RTL 3   placement     +10.2     0         not run                     6,666
+tile_first_placement, RTL 4   placement     +26.8     0         not run                     6,077
+tile_first_placement, RTL 5   placement     +29.6     0         not run                     6,079
+tile_first_clock_tree, RTL 1  clock tree    -44.9     -269.3    -11.9 (1)                   +10%
+tile_first_clock_tree, RTL 3  clock tree    +5.1      0         +14.8                       +4.9%
+tile_first_clock_tree, RTL 4  clock tree    +0.9      0         +14.8                       +5%
+tile_first_clock_tree, RTL 5  clock tree    +0.6      0         +14.7                       +5%
+tile_first_route, RTL 3       global route  -6.3      -17.4     +15.0      0                +0.1%
+tile_first_route, RTL 3       detail route                                           4 (2)
+============================  ============  ========  ========  =========  ========  =====  ==========
+
+(1) stopped in hold repair with RSZ-0060.
+
+(2) violations after the sixth iteration, when the run was stopped.
