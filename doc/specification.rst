@@ -358,7 +358,8 @@ Resets
 Every flip-flop except the synchronizers has a synchronous reset, because no
 ASAP7 scan flip-flop has an asynchronous one. ``rst_n`` is synchronized once
 at the center (two flip-flops) and the synchronous reset is pipelined along
-the spine to each tile's ``rst`` (two stages). ``presetn`` is synchronized at
+the spine to each tile's ``rst`` (two stages), where the tile registers it
+once more before its fan-out. ``presetn`` is synchronized at
 the west end for the APB block. In scan test (``test_mode`` high) both
 synchronizers are bypassed, so the reset is controlled from its pin.
 
@@ -367,8 +368,8 @@ drives a ``core_up`` flag, low in reset, that the APB block reads through a
 two-flop synchronizer on ``pclk``. A pulse is seen reliably when it covers
 two ``pclk`` edges plus one for the synchronizer's first stage: 3 x 10 ns,
 rounded up to 32 ``clk`` cycles. The core's own pipelines need far less: two
-cycles of synchronizer, two of spine, one for a clock gate to open and one
-to load the reset value, 6 cycles in all.
+cycles of synchronizer, two of spine, one in the tile, one for a clock gate
+to open and one to load the reset value, 7 cycles in all.
 
 The minimum APB reset is 4 ``pclk`` cycles: two for the synchronizer and two
 for the handshake's ``pclk`` side to come up in the state that waits for the

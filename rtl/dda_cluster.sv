@@ -40,7 +40,7 @@ module dda_cluster
   logic [7:0]                        rst_tile;
   logic [WEST_STAGES-1:0]            rst_west_link;
   logic                              rst_west;
-  logic [2:0]                        up_shift;
+  logic [3:0]                        up_shift;
   logic                              core_up;
   logic [WEST_STAGES-1:0]            core_up_link;
 
@@ -160,17 +160,18 @@ module dda_cluster
 
   assign rst_west = rst_west_link[WEST_STAGES-1];
 
-  // The tiles leave reset two cycles after the center, so the ports open
-  // one cycle after that.
+  // The tiles leave reset three cycles after the center (two spine stages
+  // and the tile's own port register), so the ports open one cycle after
+  // that.
   always_ff @(posedge clk) begin
     if (rst_center) begin
       up_shift <= '0;
     end else begin
-      up_shift <= {up_shift[1:0], 1'b1};
+      up_shift <= {up_shift[2:0], 1'b1};
     end
   end
 
-  assign core_up = up_shift[2];
+  assign core_up = up_shift[3];
 
   always_ff @(posedge clk) begin
     if (rst_west) begin

@@ -104,6 +104,9 @@ module dda_tile
   logic record_release;
   logic step_pulse;
 
+  // local reset
+  logic rst_local;
+
   // memory return
   logic return_valid;
   logic [CONTEXT_BITS-1:0] return_context;
@@ -112,9 +115,15 @@ module dda_tile
 
   assign scan_out = '0;
 
+  // Register the reset at the port, so that its fan-out tree gets a whole
+  // cycle rather than what the port budget leaves.
+  always_ff @(posedge clk) begin
+    rst_local <= rst;
+  end
+
   // register the dispatch port, payload only with a valid word
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       disp_valid_q <= 1'b0;
       disp_kind_q <= '0;
     end else begin
@@ -125,13 +134,13 @@ module dda_tile
 
   dda_clock_gate u_disp_gate (
     .clk(clk),
-    .enable(disp_valid || rst),
+    .enable(disp_valid || rst_local),
     .scan_en(scan_en),
     .gated_clk(disp_clk)
   );
 
   always_ff @(posedge disp_clk) begin
-    if (rst) begin
+    if (rst_local) begin
       disp_data_q <= '0;
     end else begin
       disp_data_q <= disp_data;
@@ -146,7 +155,7 @@ module dda_tile
 
   // register the single-bit outputs
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_local) begin
       queue_credit <= 1'b0;
       tile_step <= 1'b0;
     end else begin
@@ -157,7 +166,7 @@ module dda_tile
 
   dda_ray_setup u_setup (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_local),
     .scan_en(scan_en),
     .ray_valid(disp_ray),
     .ray_data(disp_data_q),
@@ -185,7 +194,7 @@ module dda_tile
 
   dda_macro_bitmap u_macro_bitmap (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_local),
     .scan_en(scan_en),
     .write_valid(disp_macro_word),
     .write_word(disp_data_q[74:72]),
@@ -198,7 +207,7 @@ module dda_tile
 
   dda_context_file u_contexts (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_local),
     .scan_en(scan_en),
     .load_valid(load_valid),
     .load_ray_id(load_ray_id),
@@ -233,7 +242,7 @@ module dda_tile
 
   dda_step_unit u_step (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_local),
     .ready(ready),
     .pick_allow(pick_allow),
     .grant(grant),
@@ -280,7 +289,7 @@ module dda_tile
 
   dda_level_switch u_level_switch (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_local),
     .scan_en(scan_en),
     .stage1_sign(stage1_sign),
     .stage1_cells(stage1_cells),
@@ -316,7 +325,7 @@ module dda_tile
 
   dda_interval_merger u_merger (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_local),
     .scan_en(scan_en),
     .reserve(pick_taken),
     .pick_allow(pick_allow),
