@@ -588,11 +588,52 @@ def build_random():
     return case, ""
 
 
-# Edges: the hand-placed scene and every edge ray
+# Rays through the checkerboard macrocell, nearly parallel to an axis, which
+# close an interval at every other voxel. Dispatch deals the first 16 to the
+# eight tiles two each, and under a stalled interval port their records fill
+# every tile FIFO. Each tile then gets one miss, which waits in setup, and one
+# more ray, which waits behind it.
+def checker_rays():
+    rays = []
+    for number in range(16):
+        y = 80 + number % 16
+        z = 80 + (5 * number) % 16
+        if number % 4 < 2:
+            rays.append(ray((-10.0, y + 0.5, z + 0.5), (1.0, 3000.0, -2000.0)))
+        else:
+            rays.append(ray((y + 0.5, 140.0, z + 0.5), (-3000.0, -1.0, 2000.0)))
+    misses = [ray((-10.0, 80.5 + i, 88.5), (-1.0, INFINITY, INFINITY)) for i in range(8)]
+
+    # the rays behind the misses cross it obliquely, so that every axis steps
+    oblique = []
+    for i in range(8):
+        origin = (-10.0, 70.25 + i, 75.75 + 0.5 * i)
+        target = (96.0, 90.0 - 0.5 * i, 84.5 + i)
+        oblique.append(ray(origin, inverse_of(normalize(tuple(t - o for t, o in zip(target, origin))))))
+    return rays + misses + oblique
+
+
+# Slow rays along the row, whose crossing times run far past the time limit,
+# with large finite inverses on the other axes
+def slow_rays():
+    rays = []
+    for inverse_x in (8.0, 30.0, -30.0, 100.0, -1000.0):
+        for inverse_other in (600.0, -1200.0, 2500.0, 4000.0):
+            if abs(inverse_x) >= 100.0:
+                x = 20.5
+            elif inverse_x > 0:
+                x = -10.0
+            else:
+                x = 138.0
+            rays.append(ray((x, 5.5, 9.25), (inverse_x, inverse_other, -inverse_other)))
+    return rays
+
+
+# Edges: the hand-placed scene, the checkerboard rays, every edge ray and the slow rays
 def build_edges():
     case = Case("edges")
     scene = edge_scene()
-    case.add_phase(scene.frame(), edge_rays())
+    case.add_phase(scene.frame(), checker_rays() + edge_rays() + slow_rays())
     return case, f"{scene.brick_count()} bricks"
 
 

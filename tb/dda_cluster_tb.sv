@@ -618,27 +618,29 @@ module dda_cluster_tb;
     end
   end
 
-  // interval ready pattern
+  // interval ready pattern, held low while ivl_stop counts down
   always @(posedge clk) begin
-    case (ivl_mode)
-      0: begin
-        ivl_ready <= #(DRIVE_NS) 1'b1;
-      end
-      1: begin
-        ivl_ready <= #(DRIVE_NS) (pick(RANDOM_INTERVAL, 0, 99) >= ivl_low_percent);
-      end
-      default: begin
-        if (ivl_stop > 0) begin
-          ivl_ready <= #(DRIVE_NS) 1'b0;
-          ivl_stop = ivl_stop - 1;
-        end else if (pick(RANDOM_INTERVAL, 0, 999) < 4) begin
-          ivl_ready <= #(DRIVE_NS) 1'b0;
-          ivl_stop = pick(RANDOM_INTERVAL, 40, 300);
-        end else begin
+    if (ivl_stop > 0) begin
+      ivl_ready <= #(DRIVE_NS) 1'b0;
+      ivl_stop = ivl_stop - 1;
+    end else begin
+      case (ivl_mode)
+        0: begin
+          ivl_ready <= #(DRIVE_NS) 1'b1;
+        end
+        1: begin
           ivl_ready <= #(DRIVE_NS) (pick(RANDOM_INTERVAL, 0, 99) >= ivl_low_percent);
         end
-      end
-    endcase
+        default: begin
+          if (pick(RANDOM_INTERVAL, 0, 999) < 4) begin
+            ivl_ready <= #(DRIVE_NS) 1'b0;
+            ivl_stop = pick(RANDOM_INTERVAL, 40, 300);
+          end else begin
+            ivl_ready <= #(DRIVE_NS) (pick(RANDOM_INTERVAL, 0, 99) >= ivl_low_percent);
+          end
+        end
+      endcase
+    end
   end
 
   // core-side port monitor
@@ -1212,7 +1214,9 @@ module dda_cluster_tb;
       run_phase_setup(p, upd_gap);
       wait_records($sformatf("phase %0d", p - 1));
       note($sformatf("phase %0d: %0d rays", p, phase_rays[p]));
-      send_rays(p, 0, phase_rays[p], 16'd0, 1'b0, ray_gap);
+
+      // offset each phase's ray IDs, so that the high ID bits toggle too
+      send_rays(p, 0, phase_rays[p], 16'(p) << 12, 1'b0, ray_gap);
     end
     wait_records($sformatf("phase %0d", phase_count - 1));
   endtask
@@ -1320,7 +1324,16 @@ module dda_cluster_tb;
   task automatic test_edges();
     load_case("edges");
     start_run();
-    run_phases(0, 10, 10);
+    run_phase_setup(0, 10);
+
+    // Stall the interval port and send two rays per tile, whose records fill
+    // the tile FIFOs. The rays after them then meet full FIFOs.
+    ivl_stop = 900;
+    note($sformatf("phase 0: %0d rays, the interval port stalled for the first 16", phase_rays[0]));
+    send_rays(0, 0, 16, 16'd0, 1'b0, 0);
+    repeat (300) @(posedge clk);
+    send_rays(0, 16, phase_rays[0] - 16, 16'd0, 1'b0, 10);
+    wait_records("phase 0");
     check_counters();
   endtask
 
@@ -1875,32 +1888,41 @@ module dda_cluster_tb;
     wait_records("empty-grid rays after both resets");
     check_counters();
 
-    // In scan test both synchronizers are bypassed, so the core reset acts
-    // at the first edge after its pin falls, two edges ahead of the
-    // synchronized one. scan_en stays low, so the clock gates still open.
-    note("both resets with test_mode high");
-    wait_ray_ready("before the resets with test_mode high");
-    @(posedge pclk);
-    align_clk();
-    test_mode <= #(DRIVE_NS) 1'b1;
-    @(posedge clk);
-    fork
-      begin
-        rst_n <= #(DRIVE_NS) 1'b0;
-        repeat (2) @(posedge clk);
-        if (s_ray_ready) begin
-          fail("with test_mode high, ray_ready still high at the second edge after rst_n fell");
+    // The core reset passes its synchronizer first and acts from the third
+    // edge after rst_n falls, so ray_ready is still high after the second.
+    // In scan test both synchronizers are bypassed, and the core reset acts
+    // at the first edge. scan_en stays low, so the clock gates still open.
+    for (int scan = 0; scan < 2; scan++) begin
+      note($sformatf("core reset with test_mode %0d", scan));
+      wait_ray_ready($sformatf("before the reset with test_mode %0d", scan));
+      @(posedge pclk);
+      align_clk();
+      test_mode <= #(DRIVE_NS) 1'(scan);
+      @(posedge clk);
+      fork
+        begin
+          rst_n <= #(DRIVE_NS) 1'b0;
+          repeat (2) @(posedge clk);
+          if (scan == 1 && s_ray_ready) begin
+            fail("with test_mode high, ray_ready still high after the first edge after rst_n fell");
+          end
+          @(posedge clk);
+          if (scan == 0 && !s_ray_ready) begin
+            fail("ray_ready low after the second edge after rst_n fell, before the synchronized reset acts");
+          end
+          repeat (29) @(posedge clk);
+          rst_n <= #(DRIVE_NS) 1'b1;
+          repeat (4) @(posedge clk);
+          test_mode <= #(DRIVE_NS) 1'b0;
         end
-        repeat (30) @(posedge clk);
-        rst_n <= #(DRIVE_NS) 1'b1;
-        repeat (4) @(posedge clk);
-        test_mode <= #(DRIVE_NS) 1'b0;
-      end
-      begin
-        @(posedge pclk);
-        apb_reset(4);
-      end
-    join
+        begin
+          @(posedge pclk);
+          if (scan == 1) begin
+            apb_reset(4);
+          end
+        end
+      join
+    end
     wait_ray_ready("after the resets with test_mode high");
     epoch = epoch + 16'h2000;
     send_rays(0, 0, (count < 64) ? count : 64, epoch, 1'b1, 0);
