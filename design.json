@@ -5,6 +5,9 @@
     "rtl/dda_clock_gate.sv",
     "rtl/dda_sync.sv",
     "rtl/dda_reset_sync.sv",
+    "rtl/dda_reset_stage.sv",
+    "rtl/dda_late_set.sv",
+    "rtl/dda_late_mask.sv",
     "rtl/dda_spine_stage.sv",
     "rtl/dda_sram_256x64.sv",
     "rtl/dda_sram_128x64.sv",

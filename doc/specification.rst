@@ -304,6 +304,9 @@ spine register slices           ``dda_spine_stage``           registers along th
 wrappers                        ``dda_clock_gate``,           ICGx1, two-flop synchronizer, reset synchronizer
                                 ``dda_sync``,
                                 ``dda_reset_sync``
+reset pipeline stage            ``dda_reset_stage``           one flip-flop of the spine's reset pipeline
+late input gates                ``dda_late_mask``,            the last gate before a port flip-flop for a late
+                                ``dda_late_set``              input (``upd_valid``, ``ray_valid``)
 ==============================  ============================  ====================================================
 
 Tiles 0 to 3 stand west of the center and tiles 4 to 7 east, and each half
@@ -312,6 +315,14 @@ The collector picks by round robin within each half into a register at each
 center edge, then alternates between the halves. The status registers and
 counters sit at the west end of the spine, three register stages from the
 center.
+
+Two kinds of small module carry ``keep_hierarchy``, because synthesis would
+otherwise undo what they are for. Each tile has its own ``dda_reset_stage``
+at the center edge and at the tile, which Yosys would merge into one flip-flop
+driving the whole die. The late input gates apply ``upd_valid`` and
+``ray_valid`` last, after the next state has been computed for both of their
+values from flip-flops, so that the 500 ps and 450 ps input budgets leave a
+gate or two of logic.
 
 Each context has at most one request in flight, so a tile queue of
 ``CONTEXTS`` entries never overflows and no ready signal crosses the spine.

@@ -38,7 +38,7 @@ module dda_cluster
   logic                              rst_center;
   logic [7:0]                        rst_edge;
   logic [7:0]                        rst_tile;
-  logic [WEST_STAGES-1:0]            rst_west_link;
+  logic [WEST_STAGES:0]              rst_west_link;
   logic                              rst_west;
   logic [3:0]                        up_shift;
   logic                              core_up;
@@ -79,7 +79,8 @@ module dda_cluster
   logic [7:0]                        step_edge;
 
   // center
-  logic                              ray_allow;
+  logic                              ray_allow_quiet;
+  logic                              ray_allow_offered;
   logic                              ray_taken;
   logic                              drained;
   logic                              broadcast_valid;
@@ -151,14 +152,34 @@ module dda_cluster
     .rst(rst_center)
   );
 
-  // pipeline it along the spine to every tile and to the west end
-  always_ff @(posedge clk) begin
-    rst_edge <= {8{rst_center}};
-    rst_tile <= rst_edge;
-    rst_west_link <= {rst_west_link[WEST_STAGES-2:0], rst_center};
+  // Pipeline it along the spine to every tile and to the west end, with
+  // one stage instance per tile and step, so that each tile keeps its own
+  // flip-flops
+  for (genvar tile = 0; tile < 8; tile++) begin : gen_reset
+    dda_reset_stage u_edge (
+      .clk(clk),
+      .rst_in(rst_center),
+      .rst_out(rst_edge[tile])
+    );
+
+    dda_reset_stage u_tile (
+      .clk(clk),
+      .rst_in(rst_edge[tile]),
+      .rst_out(rst_tile[tile])
+    );
   end
 
-  assign rst_west = rst_west_link[WEST_STAGES-1];
+  assign rst_west_link[0] = rst_center;
+
+  for (genvar stage = 0; stage < WEST_STAGES; stage++) begin : gen_west_reset
+    dda_reset_stage u_stage (
+      .clk(clk),
+      .rst_in(rst_west_link[stage]),
+      .rst_out(rst_west_link[stage + 1])
+    );
+  end
+
+  assign rst_west = rst_west_link[WEST_STAGES];
 
   // The tiles leave reset three cycles after the center (two spine stages
   // and the tile's own port register), so the ports open one cycle after
@@ -189,7 +210,9 @@ module dda_cluster
     .ray_valid(ray_valid),
     .ray_ready(ray_ready),
     .ray_data(ray_data),
-    .ray_allow(ray_allow),
+    .upd_valid(upd_valid),
+    .ray_allow_quiet(ray_allow_quiet),
+    .ray_allow_offered(ray_allow_offered),
     .broadcast_valid(broadcast_valid),
     .broadcast_kind(broadcast_kind),
     .broadcast_data(broadcast_data),
@@ -644,7 +667,8 @@ module dda_cluster
     .upd_data(upd_data),
     .core_up(core_up),
     .drained(drained),
-    .ray_allow(ray_allow),
+    .ray_allow_quiet(ray_allow_quiet),
+    .ray_allow_offered(ray_allow_offered),
     .broadcast_valid(broadcast_valid),
     .broadcast_kind(broadcast_kind),
     .broadcast_data(broadcast_data),

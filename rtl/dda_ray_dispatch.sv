@@ -11,7 +11,11 @@ module dda_ray_dispatch
   input  logic                     ray_valid,
   output logic                     ray_ready,
   input  logic [RAY_BITS-1:0]      ray_data,
-  input  logic                     ray_allow,
+
+  // frame state, for upd_valid low and high
+  input  logic                     upd_valid,
+  input  logic                     ray_allow_quiet,
+  input  logic                     ray_allow_offered,
 
   // broadcast words from the update writer
   input  logic                     broadcast_valid,
@@ -45,10 +49,19 @@ module dda_ray_dispatch
   logic                            push;
   logic                            pop;
   logic [1:0]                      entry_valid_next;
+  logic                            head_kept;
+  logic                            head_from_port;
+  logic                            skid_kept;
+  logic                            skid_filled;
+  logic                            room_quiet;
+  logic                            ready_quiet;
+  logic                            ready_next;
 
   logic [7:0]                      queue_credit_edge;
   logic [7:0][CONTEXT_BITS-1:0]    context_count;
   logic [7:0][1:0]                 queue_count;
+  logic [7:0]                      context_left;
+  logic [7:0]                      queue_left;
   logic [7:0]                      eligible;
   logic [7:0]                      grant;
   logic [7:0]                      priority_mask;
@@ -81,20 +94,44 @@ module dda_ray_dispatch
 
   // pick a tile that holds both credits; broadcasts take the bus first
   for (genvar tile = 0; tile < 8; tile++) begin : gen_eligible
-    assign eligible[tile] = (context_count[tile] != '0) && (queue_count[tile] != '0);
-    assign home[tile] = context_count[tile] == CONTEXT_FULL;
+    assign eligible[tile] = context_left[tile] && queue_left[tile];
   end
 
   assign grant = (entry_valid[0] && !broadcast_valid) ? round_robin(eligible, priority_mask) : 8'd0;
-  assign pop = grant != 8'd0;
+  assign pop = entry_valid[0] && !broadcast_valid && (eligible != 8'd0);
 
   // Two entries in shift order: entry 0 is the head, entry 1 the skid.
   // The port only writes entry 1 when entry 0 stays full, and entry 0
   // always refills from a full skid, so its data select is a flop.
-  assign entry_load[0] = (push && !entry_valid[0]) || (push && pop && !entry_valid[1]) || (pop && entry_valid[1]);
-  assign entry_load[1] = push && entry_valid[0] && !pop;
-  assign entry_valid_next[0] = entry_valid[1] || (entry_valid[0] && !pop) || push;
-  assign entry_valid_next[1] = (entry_valid[1] && !pop) || entry_load[1];
+  // ray_valid arrives late, so it enters each term last.
+  assign head_kept = entry_valid[1] || (entry_valid[0] && !pop);
+  assign head_from_port = ray_ready && (!entry_valid[0] || (pop && !entry_valid[1]));
+  assign skid_kept = entry_valid[1] && !pop;
+  assign skid_filled = ray_ready && entry_valid[0] && !pop;
+
+  assign entry_load[0] = (ray_valid && head_from_port) || (pop && entry_valid[1]);
+  assign entry_load[1] = ray_valid && skid_filled;
+  assign entry_valid_next[0] = head_kept || push;
+  assign entry_valid_next[1] = skid_kept || (ray_valid && skid_filled);
+
+  // Clear the port's next ready with the late inputs at the last gates:
+  // ray_valid when its ray fills the skid, upd_valid unless rays are still
+  // allowed with a beat offered.
+  assign room_quiet = !skid_kept;
+
+  dda_late_mask u_room_mask (
+    .late(ray_valid),
+    .clear(skid_filled),
+    .value(ray_allow_quiet && room_quiet),
+    .result(ready_quiet)
+  );
+
+  dda_late_mask u_ready_mask (
+    .late(upd_valid),
+    .clear(!ray_allow_offered),
+    .value(ready_quiet),
+    .result(ready_next)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -103,7 +140,7 @@ module dda_ray_dispatch
       ray_taken <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
-      ray_ready <= ray_allow && !entry_valid_next[1];
+      ray_ready <= ready_next;
       ray_taken <= push;
     end
   end
@@ -135,7 +172,9 @@ module dda_ray_dispatch
     end
   end
 
-  // count credits per tile
+  // Count credits per tile. The grant comes late, so each count and its
+  // flags (nonzero, all home) are found for both outcomes and the grant
+  // selects last.
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_credit_edge <= '0;
@@ -143,6 +182,9 @@ module dda_ray_dispatch
       for (int tile = 0; tile < 8; tile++) begin
         context_count[tile] <= CONTEXT_FULL;
         queue_count[tile] <= QUEUE_FULL;
+        context_left[tile] <= 1'b1;
+        queue_left[tile] <= 1'b1;
+        home[tile] <= 1'b1;
       end
     end else begin
       queue_credit_edge <= queue_credit;
@@ -150,8 +192,19 @@ module dda_ray_dispatch
         priority_mask <= below(grant);
       end
       for (int tile = 0; tile < 8; tile++) begin
-        context_count[tile] <= context_count[tile] - CONTEXT_BITS'(grant[tile]) + CONTEXT_BITS'(context_return[tile]);
-        queue_count[tile] <= queue_count[tile] - 2'(grant[tile]) + 2'(queue_credit_edge[tile]);
+        if (grant[tile]) begin
+          context_count[tile] <= context_return[tile] ? context_count[tile] : context_count[tile] - CONTEXT_BITS'(1);
+          context_left[tile] <= context_return[tile] || (context_count[tile] != CONTEXT_BITS'(1));
+          home[tile] <= context_return[tile] && home[tile];
+          queue_count[tile] <= queue_credit_edge[tile] ? queue_count[tile] : queue_count[tile] - 2'd1;
+          queue_left[tile] <= queue_credit_edge[tile] || (queue_count[tile] != 2'd1);
+        end else begin
+          context_count[tile] <= context_return[tile] ? context_count[tile] + CONTEXT_BITS'(1) : context_count[tile];
+          context_left[tile] <= context_return[tile] || context_left[tile];
+          home[tile] <= context_return[tile] ? (context_count[tile] == CONTEXT_FULL - CONTEXT_BITS'(1)) : home[tile];
+          queue_count[tile] <= queue_credit_edge[tile] ? queue_count[tile] + 2'd1 : queue_count[tile];
+          queue_left[tile] <= queue_credit_edge[tile] || queue_left[tile];
+        end
       end
     end
   end
@@ -206,6 +259,9 @@ module dda_ray_dispatch
         assert (!(grant[tile] && !eligible[tile]));
         assert (!(context_return[tile] && !grant[tile] && home[tile]));
         assert (!(queue_credit_edge[tile] && !grant[tile] && (queue_count[tile] == QUEUE_FULL)));
+        assert (context_left[tile] == (context_count[tile] != '0));
+        assert (queue_left[tile] == (queue_count[tile] != '0));
+        assert (home[tile] == (context_count[tile] == CONTEXT_FULL));
       end
     end
   end

@@ -15,7 +15,8 @@ module dda_update_writer
   // cluster state
   input  logic                 core_up,
   input  logic                 drained,
-  output logic                 ray_allow,
+  output logic                 ray_allow_quiet,
+  output logic                 ray_allow_offered,
 
   // macrocell bitmap words and the clear, over the dispatch bus
   output logic                 broadcast_valid,
@@ -63,15 +64,27 @@ module dda_update_writer
   localparam logic [3:0] TARGET_END = 4'd4;
 
   state_t                      state;
+  state_t                      state_quiet;
+  state_t                      state_offered;
   state_t                      state_next;
   logic                        pending;
   logic                        pending_next;
   logic                        start_now;
+  logic                        close_done;
+  logic                        bist_over;
   logic                        bist_seen;
   logic [1:0]                  hold;
+  logic [1:0]                  hold_quiet;
+  logic [1:0]                  hold_load;
   logic [1:0]                  hold_next;
+  logic                        ready_quiet;
+  logic                        port_holds;
+  logic                        ready_next;
+  logic                        open_next;
   logic                        accept;
   logic [3:0]                  port_target;
+  logic                        port_sram;
+  logic                        port_end;
 
   logic                        beat_valid;
   logic [UPD_BITS-1:0]         beat;
@@ -103,18 +116,23 @@ module dda_update_writer
   // for one, so that its checks can close the frame first.
   assign accept = upd_valid && upd_ready;
   assign port_target = upd_data[95:92];
+  assign port_sram = (port_target >= TARGET_BRICK) && (port_target <= TARGET_POOL);
+  assign port_end = port_target == TARGET_END;
 
-  always_comb begin
-    if (accept && (port_target >= TARGET_BRICK) && (port_target <= TARGET_POOL)) begin
-      hold_next = 2'd2;
-    end else if (accept && (port_target == TARGET_END)) begin
-      hold_next = 2'd1;
-    end else if (hold != 2'd0) begin
-      hold_next = hold - 2'd1;
-    end else begin
-      hold_next = 2'd0;
-    end
-  end
+  // Count the hold down, or load it from an offered beat when the port is
+  // ready. The port is ready only with the hold at zero, so the load just
+  // sets bits, and upd_valid enters at the last gate.
+  assign hold_quiet = (hold != 2'd0) ? hold - 2'd1 : 2'd0;
+  assign hold_load = {upd_ready && port_sram, upd_ready && port_end};
+
+  dda_late_set #(
+    .WIDTH(2)
+  ) u_hold_set (
+    .late(upd_valid),
+    .set(hold_load),
+    .value(hold_quiet),
+    .result(hold_next)
+  );
 
   // capture the beat
   dda_clock_gate u_beat_gate (
@@ -205,48 +223,78 @@ module dda_update_writer
   assign write_we = write_phase;
   assign write_addr = target_addr;
 
-  // step the frame state
+  // step the frame state as if no beat were offered
   assign start_now = (state == STATE_IDLE) && pending && drained;
+  assign close_done = (state == STATE_CLOSE) && !wait_phase && !write_phase;
+  assign bist_over = (state == STATE_BIST) && bist_seen && !bist_busy;
 
   always_comb begin
-    state_next = state;
-    pending_next = pending;
-    if (bist_request && !pending && (state != STATE_BIST)) begin
-      pending_next = 1'b1;
-    end
+    state_quiet = state;
     case (state)
       STATE_IDLE: begin
         if (start_now) begin
-          state_next = STATE_BIST;
-          pending_next = 1'b0;
-        end else if (!pending && upd_valid && core_up) begin
-          state_next = STATE_DRAIN;
+          state_quiet = STATE_BIST;
         end
       end
       STATE_DRAIN: begin
         if (drained) begin
-          state_next = STATE_OPEN;
+          state_quiet = STATE_OPEN;
         end
       end
       STATE_OPEN: begin
         if (good && (beat_target == TARGET_END)) begin
-          state_next = STATE_CLOSE;
+          state_quiet = STATE_CLOSE;
         end
       end
       STATE_CLOSE: begin
-        if (!wait_phase && !write_phase) begin
-          state_next = STATE_IDLE;
+        if (close_done) begin
+          state_quiet = STATE_IDLE;
         end
       end
       default: begin
-        if (bist_seen && !bist_busy && upd_valid) begin
-          state_next = STATE_DRAIN;
-        end else if (bist_seen && !bist_busy) begin
-          state_next = STATE_IDLE;
+        if (bist_seen && !bist_busy) begin
+          state_quiet = STATE_IDLE;
         end
       end
     endcase
   end
+
+  // An offered beat opens a frame from idle, or as the BIST ends
+  always_comb begin
+    state_offered = state_quiet;
+    if ((state == STATE_IDLE) && !start_now && !pending && core_up) begin
+      state_offered = STATE_DRAIN;
+    end
+    if (bist_over) begin
+      state_offered = STATE_DRAIN;
+    end
+  end
+
+  assign state_next = upd_valid ? state_offered : state_quiet;
+
+  always_comb begin
+    pending_next = pending;
+    if (bist_request && !pending && (state != STATE_BIST)) begin
+      pending_next = 1'b1;
+    end
+    if (start_now) begin
+      pending_next = 1'b0;
+    end
+  end
+
+  // The port opens in a frame once the hold has run out. A frame opens or
+  // stays open whatever upd_valid is, so only a beat that starts a hold
+  // clears it.
+  assign open_next = state_quiet == STATE_OPEN;
+  assign ready_quiet = open_next && (hold_quiet == 2'd0);
+  assign port_holds = upd_ready && (port_sram || port_end);
+
+  dda_late_mask u_ready_mask (
+    .late(upd_valid),
+    .clear(port_holds),
+    .value(ready_quiet),
+    .result(ready_next)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -269,21 +317,24 @@ module dda_update_writer
       bist_seen <= (state == STATE_BIST) && (bist_seen || bist_busy);
       bist_start <= start_now;
       hold <= hold_next;
-      upd_ready <= (state_next == STATE_OPEN) && (hold_next == 2'd0);
+      upd_ready <= ready_next;
       beat_valid <= accept;
       wait_phase <= good && sram_target;
       write_phase <= wait_phase;
       error_target <= beat_valid && bad_target;
       error_index <= beat_valid && bad_index;
       error_parity <= beat_valid && bad_parity;
-      frame_closed <= (state == STATE_CLOSE) && (state_next == STATE_IDLE);
+      frame_closed <= close_done;
     end
   end
 
   // Rays wait while a frame or a BIST request is open. The port flop sees
   // the next state, so ray_ready falls in the cycle after upd_valid. A
   // frame offered during a BIST opens as the BIST ends, so rays stay out.
-  assign ray_allow = core_up && (state_next == STATE_IDLE) && !pending_next;
+  // Dispatch applies upd_valid at its port flop. With a beat offered, the
+  // state stays or becomes idle only as a frame closes.
+  assign ray_allow_quiet = core_up && !pending_next && (((state == STATE_IDLE) && !start_now) || close_done || bist_over);
+  assign ray_allow_offered = core_up && !pending_next && close_done;
 
   // register macrocell bitmap words, and the clear at the BIST start
   assign broadcast_next = start_now || (good && (beat_target == TARGET_MACRO));
@@ -323,6 +374,7 @@ module dda_update_writer
     if (!rst) begin
       assert (!(accept && (state != STATE_OPEN)));
       assert (!(start_now && good));
+      assert (!(upd_ready && (hold != 2'd0)));
     end
   end
 

@@ -1,6 +1,9 @@
 # Hangzhou-DDA cluster sign-off
-include = "signoff/dda_cluster.limits.toml"
+include = ["signoff/dda_cluster.limits.toml", "flow/cluster/bump_sources.toml"]
 design = "design.json"
+
+[vars]
+tile_views = "build/dda_tile/views"
 
 [files]
 synth = "build/dda_cluster/synth.v"
@@ -27,15 +30,20 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
-# Hardened tile, from its placed views until it is routed
+# Hardened tile, from the tile flow's views
 [[macro]]
 name = "dda_tile"
-lef = "build/dda_tile/views/dda_tile.lef"
+lef = "$tile_views/dda_tile.lef"
 gds = "build/dda_tile/6_final.gds"
-lib = { slow = "build/dda_tile/views/dda_tile_slow.lib", fast = "build/dda_tile/views/dda_tile_fast.lib" }
+lib = { slow = "$tile_views/dda_tile_slow.lib", typical = "$tile_views/dda_tile_typical.lib", fast = "$tile_views/dda_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become SDFHx1 and are stitched into twenty chains after synthesis"
+
+# Power over the window in which every context is stepping
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

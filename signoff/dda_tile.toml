@@ -51,3 +51,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become SDFHx1 and are stitched into two chains after synthesis"
+
+# Power over the window in which every context is stepping
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
