@@ -3,6 +3,7 @@
   "files": [
     "rtl/dda_pkg.sv",
     "rtl/dda_clock_gate.sv",
+    "rtl/dda_check_enable.sv",
     "rtl/dda_sync.sv",
     "rtl/dda_reset_sync.sv",
     "rtl/dda_reset_stage.sv",
@@ -34,25 +35,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dda_cluster_tb",
-    "files": ["tb/dda_cluster_tb.sv"],
+    "files": [
+      "tb/dda_cluster_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=sustained", "+test=peak", "+test=random", "+test=backpressure", "+test=flood",
-                 "+test=frames", "+test=resets", "+test=apb", "+test=bist", "+test=edges"]
+    "plusargs": [
+      "+test=sustained",
+      "+test=peak",
+      "+test=random",
+      "+test=backpressure",
+      "+test=flood",
+      "+test=frames",
+      "+test=resets",
+      "+test=apb",
+      "+test=bist",
+      "+test=edges"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dda_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128", "dda_tile"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram_256x128",
+    "dda_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cluster/config.mk", "sdc": ["flow/constraints/dda_cluster.sdc"]},
-  "goal": {"figure": "sustained_steps_per_cycle_at_8_contexts", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cluster/config.mk",
+    "sdc": [
+      "flow/constraints/dda_cluster.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "sustained_steps_per_cycle_at_8_contexts",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

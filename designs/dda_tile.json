@@ -15,12 +15,23 @@
     "rtl/dda_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "dda_cluster_tb",
     "instance": "dut.u_tile0",
     "files": [
+      "rtl/dda_check_enable.sv",
       "rtl/dda_sync.sv",
       "rtl/dda_reset_sync.sv",
       "rtl/dda_spine_stage.sv",
@@ -39,16 +50,43 @@
       "tb/dda_cluster_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=sustained", "+test=peak", "+test=random", "+test=backpressure", "+test=flood",
-                 "+test=frames", "+test=resets", "+test=apb", "+test=bist", "+test=edges"]
+    "plusargs": [
+      "+test=sustained",
+      "+test=peak",
+      "+test=random",
+      "+test=backpressure",
+      "+test=flood",
+      "+test=frames",
+      "+test=resets",
+      "+test=apb",
+      "+test=bist",
+      "+test=edges"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dda_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/tile/config.mk", "sdc": ["flow/constraints/dda_tile.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/tile/config.mk",
+    "sdc": [
+      "flow/constraints/dda_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

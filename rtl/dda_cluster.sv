@@ -805,7 +805,7 @@ module dda_cluster
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_center) begin
+      if (checking) begin
         assert (!(tile_req_valid[tile] && (int'(tile_req_context[tile]) >= CONTEXTS)));
         for (int slot = 0; slot < CONTEXTS; slot++) begin
           if (tile_req_valid[tile] && (int'(tile_req_context[tile]) == slot)) begin
@@ -821,5 +821,14 @@ module dda_cluster
       end
     end
   end
+
+  // arm the assertions after the first reset
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst_center),
+    .checking(checking)
+  );
 
 endmodule

@@ -121,7 +121,7 @@ module dda_interval_collector
 
     // the tile holds one credit per entry
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checking) begin
         assert (!(tile_valid[tile] && !grant[tile] && (count[tile] == FILL_BITS'(DEPTH))));
       end
     end
@@ -254,9 +254,18 @@ module dda_interval_collector
 
   // the output stage never overflows
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking) begin
       assert (!(push && out_valid[1] && !pop));
     end
   end
+
+  // arm the assertions after the first reset
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
 
 endmodule

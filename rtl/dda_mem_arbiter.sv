@@ -202,7 +202,7 @@ module dda_mem_arbiter
 
     // a queue of one entry per context never overflows
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checking) begin
         assert (!(req_valid[tile] && !take_request && (ring_count == RING_BITS'(RING)) && !take_ring));
       end
     end
@@ -292,9 +292,18 @@ module dda_mem_arbiter
 
   // the writer never meets ray traffic
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking) begin
       assert (!((write_ce != 8'd0) && (ray_ce != 8'd0)));
     end
   end
+
+  // arm the assertions after the first reset
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
 
 endmodule

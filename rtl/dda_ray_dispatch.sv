@@ -254,7 +254,7 @@ module dda_ray_dispatch
 
   // check the credit counters
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking) begin
       for (int tile = 0; tile < 8; tile++) begin
         assert (!(grant[tile] && !eligible[tile]));
         assert (!(context_return[tile] && !grant[tile] && home[tile]));
@@ -265,5 +265,14 @@ module dda_ray_dispatch
       end
     end
   end
+
+  // arm the assertions after the first reset
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
 
 endmodule

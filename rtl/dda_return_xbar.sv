@@ -122,10 +122,19 @@ module dda_return_xbar
 
     // returns to one tile never collide
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (checking) begin
         assert ((select & (select - 6'd1)) == 6'd0);
       end
     end
   end
+
+  // arm the assertions after the first reset
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
 
 endmodule

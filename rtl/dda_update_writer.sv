@@ -371,11 +371,20 @@ module dda_update_writer
 
   // beats arrive only inside an open frame
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checking) begin
       assert (!(accept && (state != STATE_OPEN)));
       assert (!(start_now && good));
       assert (!(upd_ready && (hold != 2'd0)));
     end
   end
+
+  // arm the assertions after the first reset
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
 
 endmodule
