@@ -20,8 +20,21 @@ tile_first_clock_tree, RTL 4  clock tree    +0.9      0         +14.8           
 tile_first_clock_tree, RTL 5  clock tree    +0.6      0         +14.7                       +5%
 tile_first_route, RTL 3       global route  -6.3      -17.4     +15.0      0                +0.1%
 tile_first_route, RTL 3       detail route                                           4 (2)
+tile_first_route, RTL 5       global route  +1.0      0         +15.0      0                +0.1%
+tile_first_route, RTL 5       detail route  +11.4     0         +9.4                 0      6,716 (63%)
+tile_route_signoff, RTL 6     synthesis                                                     5,733
+tile_route_signoff, RTL 6     placement     +15.6     0         not run                     6,070 (57%)
+tile_route_signoff, RTL 6     clock tree    +15.3     0         +14.4                       +5.5%
+tile_route_signoff, RTL 6     global route  +0.5      0         +15.0      0                +0.1%
+tile_route_signoff, RTL 6     detail route  +16.3     0         +10.5                 0
+tile_route_signoff, RTL 6     sign-off      +16.2     0         +11.2 (3)            0      6,689 (63%)
+tile_route_signoff, RTL 6     route again   +6.2      0         +8.6       0         0
+tile_route_signoff, RTL 6     sign-off      +6.2      0         +9.2 (3)             0      6,692 (63%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
 
 (2) violations after the sixth iteration, when the run was stopped.
+
+(3) worst of both modes and all corners (FF); the other rows are the flow's
+own mode with both corners loaded.

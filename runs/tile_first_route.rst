@@ -32,5 +32,31 @@ Iteration  Violations
 4 to 6     5, 4, 4
 =========  ==========
 
-No routed database was written, so extraction, the DRC count and post-route
-timing are still to come from the RTL 5 run.
+RTL 5 (6 contexts) then went through the make flow from synthesis to
+detailed route. Global-route repair left setup at +1.0 ps with 75 hold
+buffers, and the router converged to no violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15997.
+   [INFO DRT-0199]   Number of violations = 1843.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Timed on OpenRCX parasitics read back from SPEF, in the flow's mode with
+both corners loaded:
+
+.. code-block:: text
+
+   worst slack max 11.4
+   worst slack min 9.4
+   tns max 0.0
+   Design area 6716 um^2 63% utilization.
+   Startpoint: rst (input port clocked by clk)
+   Endpoint: u_contexts/g_context[0].u_brick_gate/u_icg
+   Startpoint: scan_in[0] (input port clocked by clk)
+   Endpoint: u_macro_bitmap/g_word[4].g_byte[2].value[4]$_DFF_P_
+
+The route script's own closing report had read the timer before the
+extracted parasitics were loaded, and so repeated the global-route figures.
+It now writes the SPEF and reads it back. Not yet run on this layout: fill,
+GDS, sign-off timing per mode and corner, the power grid and IR checks.

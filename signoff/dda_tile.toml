@@ -56,3 +56,14 @@ reason = "flops become SDFHx1 and are stitched into two chains after synthesis"
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# Ports that the netlist ties or leaves unread
+[[allow]]
+what = "constant_output"
+names = ["tile_ivl_data[47]", "tile_ivl_data[79]"]
+reason = "the sign bits of t_exit and t_enter, which are never negative"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile holds no synchronizer or reset bypass, so test mode changes nothing inside it"

@@ -13,12 +13,103 @@ set_dont_use $dont_use
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
 set_propagated_clock [all_clocks]
 
+estimate_parasitics -placement
+repair_clock_nets
+
+# Balance early gated branches
+# The tree builder hangs the clock gates on a tree of their own and balances
+# it against the free registers only as a whole, so a gate with a short
+# branch clocks its registers 20 to 30 ps before the mean at SS, and the
+# port budgets count from that mean. Each gate whose registers arrive, on
+# average, more than a buffer's delay early gets a buffer ahead of its clock
+# pin, for up to three rounds.
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_early 12e-12
+
+# Clock gate above a register, through the tree's buffers; empty for the free clock
+proc clock_gate_of {inst} {
+  while {1} {
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL"} {
+      set term [$inst findITerm A]
+    }
+    set net [$term getNet]
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set inst $driver
+  }
+}
+
+# Clock pin of each gate, by its database instance
+set gate_pins {}
+foreach cell [get_cells -hierarchical *] {
+  if {![string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      dict set gate_pins [sta::sta_to_db_inst $cell] $pin
+    }
+  }
+}
+
+set balance_count 0
+for {set round 0} {$round < 3} {incr round} {
+  # Mean arrival over all registers, and each gate's registers, at SS
+  set sinks [dict get [::clock_arrival::latencies] clk]
+  set total 0.0
+  set branches {}
+  dict for {pin corners} $sinks {
+    set latency [dict get $corners slow]
+    set total [expr {$total + $latency}]
+    set gate [clock_gate_of [sta::sta_to_db_inst [$pin instance]]]
+    if {$gate ne ""} {
+      dict lappend branches $gate $latency
+    }
+  }
+  set mean [expr {$total / [dict size $sinks]}]
+
+  # Delay each early branch by one buffer
+  set added 0
+  dict for {gate latencies} $branches {
+    set branch 0.0
+    foreach latency $latencies {
+      set branch [expr {$branch + $latency / [llength $latencies]}]
+    }
+    if {$branch > $mean - $balance_early} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    insert_buffer -buffer_cell $balance_cell -load_pins [list [dict get $gate_pins $gate]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_balance_$balance_count -net_name clock_balance_$balance_count
+    incr balance_count
+    incr added
+  }
+  puts [format "clock balance: round %d, mean %.1f ps, %d branches delayed" $round [expr {$mean * 1e12}] $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
-repair_clock_nets
-detailed_placement
 
 # Repair setup, then hold at both corners with margin for flat timing
 estimate_parasitics -placement

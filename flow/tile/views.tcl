@@ -23,6 +23,8 @@ read_sdc flow/constraints/dda_tile.sdc
 source $platform/setRC.tcl
 if {[regexp {/[56]_[a-z]+\.odb$} $::env(VIEW_SOURCE)]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/views/dda_tile_$corner.spef
+  read_spef $build/views/dda_tile_$corner.spef
 } else {
   estimate_parasitics -placement
 }
