@@ -455,6 +455,25 @@ Interface                 Budget      Note
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
 Setup is checked at SS with 5% on-chip variation, and hold at SS and FF.
 
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree is built by the tree builder with BUFx12 buffers and clock
+wires estimated on M5, and routed on M4 to M6. The builder hangs the clock
+gates on a tree of their own and balances it against the free registers
+only as a whole, so a gate with a short branch clocks its registers early.
+After the tree, the flow measures each gate's registers and puts a BUFx4
+ahead of every gate whose registers arrive more than 12 ps before the mean,
+in up to three rounds. The tile's flip-flops then sit 313 ps behind its
+clock pin at SS, and its port registers within 15 ps of the mean.
+
+At the top, the register tree is built with the tiles and SRAMs taken off.
+Each tile's clock pin is then fed early by its Liberty view's insertion
+delay, and the SRAM clock pins hang on the register tree, so that the
+registers on both sides of the spine and of the SRAM ports are clocked
+together. The constraints are read again after each tree, since the port
+budgets count from the mean arrival.
+
 Throughput
 ----------
 

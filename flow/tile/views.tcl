@@ -5,7 +5,7 @@
 set corner $::env(VIEW_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TILE_BUILD)
-set kit_corner [dict get {slow SS fast FF} $corner]
+set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 source $platform/liberty_suppressions.tcl
 foreach vt {L R SL} {
   foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {

@@ -8,13 +8,35 @@ clock at SS: eight hardened tiles (`dda_tile`, 6 ray contexts each) and a top
 (`dda_cluster`) with the dispatch, memory arbiter, interval collector, update
 writer, BIST, APB registers and eight SRAMs.
 
-![placed tile](runs/dda_tile_placed.png)
+![routed tile](runs/dda_tile_routed.png)
+
+The routed tile, 148.9 x 75.5 um (`runs/dda_tile_routed.png`).
 
 **Status: not signed off.** The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the runs named in the last column; `runs/` holds their
+records. "tile_full2" is the whole tile sign-off at commit ec80b38;
+"bench" is `signoff run --only lock,design,bench` at ec34863.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Bench runs on the RTL | all pass | 10 of 10 | bench, both levels |
+| Sustained steps per cycle, scaled to 8 contexts | 5.0 or more | 5.409 at 6 contexts, 7.21 scaled | bench, `+test=sustained` |
+| Memory return latency without contention | 8 cycles | 7 cycles (RTL assertion) | bench |
+| Tile cells | plan 26,000; limit 52,000 | 44,716 synthesized, 48,598 placed | tile_full2 |
+| Top cells | plan 15,000; limit 30,000 | 32,201 synthesized | cluster synthesis |
+| Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +6.2 ps | tile_full2 |
+| Tile hold at SS and FF | 0 ps or more | +9.2 ps (FF) | tile_full2 |
+| Tile clock slew (TT) and port-register skew | 60 ps; 50 ps | 30.2 ps; 14.7 ps | tile_full2 |
+| Tile slew at SS | 320 ps | 404 ps on one net (open) | tile_full2 |
+| Tile SLVT share | 28% at most | 22.1% | `scripts/slvt_share.py` on the routed tile |
+| Tile static IR drop, peak workload | 0.6% | VDD 0.552%, VSS 0.605% (open) | tile_full2 |
+| Tile DRC, LVS, equivalence, gate-level runs | clean | clean | tile_full2 |
+| Mutants caught (all / control) | 85% / 70% | tile 100% / 95%, cluster 97% / 100% | mutants runs |
+| Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.6% / 99.3% | coverage runs |
+| Cluster timing, IR, DRC, LVS | as above | not yet routed (open) | see `signoff/pending` |
 
 ## Building
 
