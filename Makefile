@@ -22,7 +22,7 @@ SIGNOFF := signoff run
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 .PHONY: all ci synth floorplan place cts route final views signoff \
-	tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-views tile-signoff tile-early \
+	tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-eco tile-views tile-signoff tile-early \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-signoff cluster-early \
 	check-floorplan image clean FORCE
 
@@ -33,9 +33,10 @@ floorplan: tile-floorplan cluster-floorplan
 place: tile-place cluster-place
 cts: tile-cts cluster-cts
 route: tile-route cluster-route
-final: tile-final cluster-final
+final: tile-eco cluster-final
 views: tile-views cluster-views
 signoff: tile-signoff cluster-signoff
+	$(MAKE) -k checks
 
 # Tile sources from its design file
 TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dda_tile.json"))["files"]))')
@@ -120,17 +121,27 @@ $(TILE)/6_final.odb: $(TILE)/stamps/final
 
 tile-final: $(TILE)/6_final.odb
 
+# Tile ECO on the routed database: constant drivers sized for slew
+$(TILE)/stamps/eco: $(TILE)/6_final.odb FORCE
+	@$(STAMP) $@ $(TILE)/6_final.odb $(TILE)/5_route.spef $(TILE_STAGE_INPUTS) flow/tile/eco.tcl
+
+$(TILE)/6_eco.odb: $(TILE)/stamps/eco
+	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/eco.tcl 2>&1 | tee $(TILE)/logs/6_eco.log
+	test -f $@ -a $@ -nt $<
+
+tile-eco: $(TILE)/6_eco.odb
+
 # Tile abstract and timing views, one session a corner, from the latest layout
 # They stand for the routed tile's until it is routed, so the cluster's figures
 # from them are estimates.
-TILE_VIEW_SOURCE = $(lastword $(wildcard $(TILE)/3_1_global_place.odb $(TILE)/3_place.odb $(TILE)/4_cts.odb $(TILE)/5_route.odb $(TILE)/6_final.odb))
+TILE_VIEW_SOURCE = $(lastword $(wildcard $(TILE)/3_1_global_place.odb $(TILE)/3_place.odb $(TILE)/4_cts.odb $(TILE)/5_route.odb $(TILE)/6_final.odb $(TILE)/6_eco.odb))
 $(TILE)/stamps/views: FORCE
 	@test -n "$(TILE_VIEW_SOURCE)" || { echo "no placed tile to write views from"; exit 1; }
 	@$(STAMP) $@ $(TILE_VIEW_SOURCE) $(TILE_STAGE_INPUTS) flow/tile/views.tcl
 
 $(TILE)/views/dda_tile.lef: $(TILE)/stamps/views
 	mkdir -p $(TILE)/views
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  TILE_BUILD=$(TILE) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
 	    $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE)/logs/views_$$corner.log || exit 1; \
 	done
@@ -139,7 +150,7 @@ $(TILE)/views/dda_tile.lef: $(TILE)/stamps/views
 tile-views: $(TILE)/views/dda_tile.lef
 
 # Tile sign-off
-tile-signoff: tile-final
+tile-signoff: tile-eco
 	$(SIGNOFF) signoff/dda_tile.toml
 
 tile-early: $(TILE)/3_1_global_place.odb
@@ -167,28 +178,11 @@ $(CLUSTER)/synth.v: $(CLUSTER)/stamps/synth
 
 cluster-synth: $(CLUSTER)/synth.v
 
-# Cluster floorplan, grid, placement and global route
+# Cluster physical design, synthesis to hand-off views
 include flow/cluster.mk
 
-# Later cluster stages, each an openroad script under flow/cluster
-define cluster_stage
-$(CLUSTER)/stamps/$(2): $(3) FORCE
-	@$$(STAMP) $$@ $(3) $$(CLUSTER_INPUTS) flow/cluster/$(2).tcl
-
-$(CLUSTER)/$(1).odb: $(CLUSTER)/stamps/$(2)
-	$$(CLUSTER_ENV) $$(OPENROAD) flow/cluster/$(2).tcl 2>&1 | tee $(CLUSTER)/logs/$(1).log
-	test -f $$@ -a $$@ -nt $$<
-
-cluster-$(2): $(CLUSTER)/$(1).odb
-endef
-
-$(eval $(call cluster_stage,4_cts,cts,$(CLUSTER)/3_place.odb))
-$(eval $(call cluster_stage,5_route,route,$(CLUSTER)/4_cts.odb))
-$(eval $(call cluster_stage,6_final,final,$(CLUSTER)/5_route.odb))
-
-# Cluster hand-off views
-cluster-views: $(CLUSTER)/6_final.odb
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views.log
+# The project's own checks after the sign-off runs
+include flow/checks.mk
 
 cluster-signoff: cluster-final
 	$(SIGNOFF) signoff/dda_cluster.toml
@@ -218,3 +212,7 @@ runs/dda_tile_placed.png: $(TILE)/3_place.odb flow/tile/image.tcl scripts/layout
 	  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)"
 
 image: runs/dda_tile_placed.png
+
+# Bench cases from the reference model
+cases:
+	python3 model/dda_cases.py --out tests/cases

@@ -17,7 +17,7 @@ CLUSTER_ENV = CLUSTER_BUILD=$(CLUSTER) CLUSTER_SDC=$(CLUSTER_SDC) \
 CLUSTER_INPUTS = flow/cluster/common.tcl $(CLUSTER_SDC) \
 	$(CLUSTER_VIEWS)/dda_tile.lef $(CLUSTER_VIEWS)/dda_tile_slow.lib
 
-.PHONY: cluster-floorplan cluster-place cluster-groute cluster-bumps
+.PHONY: cluster-floorplan cluster-place cluster-groute cluster-bumps cluster-cts cluster-grt cluster-route cluster-final cluster-views cluster-image
 
 # Die, tiles, SRAMs, rows and taps
 $(CLUSTER)/stamps/floorplan: $(CLUSTER)/synth.v FORCE
@@ -75,3 +75,84 @@ $(CLUSTER)/3_groute.odb: $(CLUSTER)/stamps/groute
 	test -f $@ -a $@ -nt $<
 
 cluster-groute: $(CLUSTER)/3_groute.odb
+
+# Clock tree, with repair at both corners
+$(CLUSTER)/stamps/cts: $(CLUSTER)/3_place.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/3_place.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/cts.tcl
+
+$(CLUSTER)/4_cts.odb: $(CLUSTER)/stamps/cts
+	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/cts.tcl 2>&1 | tee $(CLUSTER)/logs/4_cts.log
+	test -f $@ -a $@ -nt $<
+
+cluster-cts: $(CLUSTER)/4_cts.odb
+
+# Global route and repair on its parasitics
+$(CLUSTER)/stamps/grt: $(CLUSTER)/4_cts.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/4_cts.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/grt.tcl
+
+$(CLUSTER)/5_1_grt.odb: $(CLUSTER)/stamps/grt
+	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/grt.tcl 2>&1 | tee $(CLUSTER)/logs/5_1_grt.log
+	test -f $@ -a $@ -nt $<
+
+cluster-grt: $(CLUSTER)/5_1_grt.odb
+
+# Detailed route
+$(CLUSTER)/stamps/route: $(CLUSTER)/5_1_grt.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_1_grt.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/route.tcl
+
+$(CLUSTER)/5_route.odb: $(CLUSTER)/stamps/route
+	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/route.tcl 2>&1 | tee $(CLUSTER)/logs/5_route.log
+	test -f $@ -a $@ -nt $<
+
+cluster-route: $(CLUSTER)/5_route.odb
+
+# Fill, final netlist and the parasitics of each corner
+$(CLUSTER)/stamps/final: $(CLUSTER)/5_route.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
+
+$(CLUSTER)/6_final.odb: $(CLUSTER)/stamps/final
+	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/final.tcl 2>&1 | tee $(CLUSTER)/logs/6_final.log
+	test -f $@ -a $@ -nt $<
+
+# GDS: the DEF streamed with the cell, tile and SRAM layouts. The kit's
+# SRAMs have no layout and stay empty cells, as its flow leaves them.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CLUSTER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(sram).lef) \
+	$(CLUSTER_VIEWS)/dda_tile.lef
+CLUSTER_GDS_IN = $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE)/6_final.gds
+
+$(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_final.gds
+	mkdir -p $(CLUSTER)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(CLUSTER)/objects/klayout.lyt --lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=dda_cluster -rd in_def=$(CLUSTER)/6_final.def \
+	  -rd in_files="$(CLUSTER_GDS_IN)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(CLUSTER)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CLUSTER)/logs/6_gds.log
+
+cluster-final: $(CLUSTER)/6_final.gds
+
+# Hand-off views: abstract and a timing model a corner, one session each,
+# beside the final netlist, parasitics and constraints
+$(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/6_final.odb
+	mkdir -p $(CLUSTER)/views
+	for corner in slow fast; do \
+	  $(CLUSTER_ENV) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
+	    $(OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$$corner.log || exit 1; \
+	  cp $(CLUSTER)/6_final_$$corner.spef $(CLUSTER)/views/dda_cluster_$$corner.spef; \
+	done
+	cp $(CLUSTER)/6_final.v $(CLUSTER)/views/dda_cluster.v
+	cp $(CLUSTER_SDC) $(CLUSTER)/views/dda_cluster.sdc
+	test -f $@ -a $@ -nt $<
+
+cluster-views: $(CLUSTER)/views/dda_cluster.lef $(CLUSTER)/6_final.gds
+
+# Layout picture of the routed cluster, with the tiles and SRAMs as their
+# abstracts
+runs/cluster_routed.png: $(CLUSTER)/6_final.odb scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(CLUSTER)/6_final.def -rd out=$@ -rd width=900 \
+	  -rd lefs="$(CLUSTER_LEFS)"
+
+cluster-image: runs/cluster_routed.png

@@ -47,3 +47,51 @@ reason = "flops become SDFHx1 and are stitched into twenty chains after synthesi
 [power]
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.acknowledge", "u_apb_regs.request"]
+reason = "four-phase handshake between the APB block and the core registers, each side reading the other's level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.first_stage"]
+reason = "asynchronous core reset, synchronized once at the center"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_regs.u_preset_sync.u_sync.first_stage"]
+reason = "asynchronous APB reset, synchronized at the west end"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_up_link[2]"]
+reason = "core_up flag, low while the core is in reset, read by the APB block through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.request_write", "u_apb_regs.request_wdata", "u_apb_regs.request_index"]
+to = ["u_apb_regs.creg_write", "u_apb_regs.creg_wdata", "u_apb_regs.creg_index"]
+reason = "request payload, held while the request is up and loaded by the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.holding"]
+to = ["u_apb_regs.apb_rdata"]
+reason = "read data held by the core side while the acknowledge is up and loaded by the APB side only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tile*.tile_ivl_data[47]", "u_tile*.tile_ivl_data[79]"]
+reason = "sign bits of the interval's t_exit and t_enter, which the tile drives low because times are never negative, so its timing view has no arc for them"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["presetn", "rst_n"]
+reason = "in scan shift test_mode bypasses both reset synchronizers, so the tester drives the resets from their pins"

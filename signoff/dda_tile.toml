@@ -4,8 +4,13 @@ design = "designs/dda_tile.json"
 
 [files]
 synth = "build/dda_tile/synth.v"
-odb = "build/dda_tile/6_final.odb"
-gds = "build/dda_tile/6_final.gds"
+odb = "build/dda_tile/6_eco.odb"
+gds = "build/dda_tile/6_eco.gds"
+
+# The ECO on the routed tile changes only the sizes of constant drivers
+[frozen]
+start = "build/dda_tile/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 
 [[mode]]
 name = "func"

@@ -10,12 +10,14 @@ if {[info exists ::mode]} {
 } else {
   set mode func
 }
-if {$mode ni {func shift}} {
+# The flow's own mode, flow, times func but leaves scan_en and test_mode
+# free, so that hold repair covers the shift paths through every clock gate.
+if {$mode ni {func shift flow}} {
   error "dda_cluster.sdc: unknown mode $mode"
 }
 
 # Core clock
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
   create_clock -name clk -period 1000 [get_ports clk]
 } else {
   create_clock -name clk -period 10000 [get_ports clk]
@@ -46,7 +48,7 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram_256x128} {
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
@@ -108,6 +110,11 @@ if {$mode eq "func"} {
   set_false_path -from [get_ports {scan_in[*]}]
   # Scan data moves only in shift mode, where these paths are timed.
   set_false_path -to [get_ports {scan_out[*]}]
+} elseif {$mode eq "flow"} {
+  # Shift runs at 10 ns, so the flow checks only hold on scan paths.
+  set_false_path -setup -from [get_ports {scan_in[*] scan_en}]
+  # Shift runs at 10 ns, so the flow checks only hold on scan paths.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
 # Resets

@@ -1,0 +1,32 @@
+# Cluster fill, netlist and parasitics
+
+source [file join [file dirname [info script]] common.tcl]
+load_routed_stage $build/5_route.odb
+
+# Fill the empty sites
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db $build/6_final.odb
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+
+# Parasitics for each corner. The kit has one rule set, so both files hold
+# the same extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {slow fast} {
+  write_spef $build/6_final_$corner.spef
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
+
+# Final timing in the flow's mode, both corners
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/6_final_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/6_final_hold.txt
