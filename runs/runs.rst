@@ -38,3 +38,20 @@ tile_route_signoff, RTL 6     sign-off      +6.2      0         +9.2 (3)        
 
 (3) worst of both modes and all corners (FF); the other rows are the flow's
 own mode with both corners loaded.
+
+Cluster
+-------
+
+Each row is one run of the cluster flow at SS with 5% derates, the tile
+timed by its Liberty view (so the figures inside the tile's paths are
+estimates until its final views).
+
+============================  ============  ========  ========  =========  ========  =====  ==========
+Run                           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
+============================  ============  ========  ========  =========  ========  =====  ==========
+cluster_first_placement       placement     -112      -420                                  5,335
+cluster_first_placement       global route  -118      -790      +43        0
+cluster_clock_tree, RTL 7     placement     -107      -4,900                                
+cluster_clock_tree, RTL 7     clock tree    -149.2    -259      +19.6                       +4,185 buf
+cluster_clock_tree, RTL 7     global route  -186.1    -58,000   -60.9      0
+============================  ============  ========  ========  =========  ========  =====  ==========
