@@ -12,7 +12,11 @@ writer, BIST, APB registers and eight SRAMs.
 
 The routed tile, 148.9 x 75.5 um (`runs/dda_tile_routed.png`).
 
-**Status: not signed off.** The open items are listed in `signoff/pending`.
+**Status: not signed off.** The tile has passed its whole sign-off but for
+the VSS drop; the cluster has reached global route. The open items are
+listed in `signoff/pending`. The RTL is not frozen yet: the cluster's worst
+path, `ray_valid` into the ray input buffer's clock-gate enables, needs an
+RTL change.
 
 ## Targets and results
 
@@ -36,7 +40,9 @@ records. "tile_full2" is the whole tile sign-off at commit ec80b38;
 | Tile DRC, LVS, equivalence, gate-level runs | clean | clean | tile_full2 |
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95%, cluster 97% / 100% | mutants runs |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.6% / 99.3% | coverage runs |
-| Cluster timing, IR, DRC, LVS | as above | not yet routed (open) | see `signoff/pending` |
+| Cluster setup and hold at SS, global route | 0 ps or more | -186 ps setup, -61 ps hold (open) | cluster_clock_tree |
+| Cluster global-route overflow | none | none | cluster_clock_tree |
+| Cluster IR, DRC, LVS, whole sign-off | as above | not run: the cluster is not routed yet | see `signoff/pending` |
 
 ## Building
 
