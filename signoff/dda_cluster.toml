@@ -95,3 +95,11 @@ scheme = "other"
 modes = ["shift"]
 from = ["presetn", "rst_n"]
 reason = "in scan shift test_mode bypasses both reset synchronizers, so the tester drives the resets from their pins"
+
+# Scan ports in func mode, where their paths are false but the tiles' chain
+# inputs still reach the tile pins; the shift-mode budget is the specification's
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

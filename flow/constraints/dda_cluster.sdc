@@ -106,8 +106,10 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 if {$mode eq "func"} {
-  # Scan data moves only in shift mode, where these paths are timed.
-  set_false_path -from [get_ports {scan_in[*]}]
+  # Scan data moves only in shift mode, where these paths are timed. The
+  # tiles' chains end at their pins, whose func-mode timing views carry no
+  # scan arcs, so only the top's own chains are named.
+  set_false_path -from [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
   # Scan data moves only in shift mode, where these paths are timed.
   set_false_path -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "flow"} {
