@@ -6,11 +6,11 @@ SIGNOFF_CLUSTER_OUT := $(BUILD)/signoff/dda_cluster
 .PHONY: checks scan-tile scan-cluster fourstate-tile fourstate-cluster slvt ir-instances flat-timing model-test
 
 # Scan shift through every chain of the final netlists
-scan-tile: $(TILE)/6_final.odb
-	python3 scripts/scan_shift.py --top dda_tile --jobs $(NUM_CORES) --out $(BUILD)/checks/scan_tile $(TILE)/6_final.odb
+scan-tile: $(TILE)/6_eco.odb
+	python3 scripts/scan_shift.py --top dda_tile --jobs $(NUM_CORES) --out $(BUILD)/checks/scan_tile $(TILE)/6_eco.odb
 
-scan-cluster: $(CLUSTER)/6_final.odb $(TILE)/6_final.odb
-	python3 scripts/scan_shift.py --top dda_cluster --jobs $(NUM_CORES) --out $(BUILD)/checks/scan_cluster $(CLUSTER)/6_final.odb $(TILE)/6_final.odb
+scan-cluster: $(CLUSTER)/6_final.odb $(TILE)/6_eco.odb
+	python3 scripts/scan_shift.py --top dda_cluster --jobs $(NUM_CORES) --out $(BUILD)/checks/scan_cluster $(CLUSTER)/6_final.odb $(TILE)/6_eco.odb
 
 # Four-state simulation after reset
 fourstate-tile: $(TILE)/synth.v
@@ -20,8 +20,8 @@ fourstate-cluster: $(CLUSTER)/synth.v $(TILE)/synth.v
 	python3 scripts/fourstate.py --top dda_cluster --out $(BUILD)/checks/fourstate_cluster $(CLUSTER)/synth.v $(TILE)/synth.v
 
 # SLVT share of each level's final netlist
-slvt: $(TILE)/6_final.v $(CLUSTER)/6_final.v
-	python3 scripts/slvt_share.py --limit 28 $(TILE)/6_final.v $(CLUSTER)/6_final.v
+slvt: $(TILE)/6_eco.v $(CLUSTER)/6_final.v
+	python3 scripts/slvt_share.py --limit 28 $(TILE)/6_eco.v $(CLUSTER)/6_final.v
 
 # Per-instance IR drop, after both levels' sign-off runs
 ir-instances:

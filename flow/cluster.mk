@@ -121,9 +121,9 @@ CLUSTER_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach sram,fakeram_256x64 fakeram7_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(sram).lef) \
 	$(CLUSTER_VIEWS)/dda_tile.lef
-CLUSTER_GDS_IN = $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE)/6_final.gds
+CLUSTER_GDS_IN = $(foreach vt,L R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TILE)/6_eco.gds
 
-$(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_final.gds
+$(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_eco.gds
 	mkdir -p $(CLUSTER)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(CLUSTER)/objects/klayout.lyt --lef-files $(CLUSTER_LEFS) --reference-dir $(CLUSTER)

@@ -30,6 +30,11 @@ tile_route_signoff, RTL 6     detail route  +16.3     0         +10.5           
 tile_route_signoff, RTL 6     sign-off      +16.2     0         +11.2 (3)            0      6,689 (63%)
 tile_route_signoff, RTL 6     route again   +6.2      0         +8.6       0         0
 tile_route_signoff, RTL 6     sign-off      +6.2      0         +9.2 (3)             0      6,692 (63%)
+tile_eco, RTL 6               ECO           +6.2      0         +8.6                        6,692 (63%)
+tile_eco, RTL 6               sign-off      +6.2      0         +9.2 (3)             0      6,692 (63%)
+tile_eco, RTL 6, M6 grid      placement     +15.6     0         not run                     6,070 (57%)
+tile_eco, RTL 6, M6 grid      clock tree    +15.3     0         +14.4
+tile_eco, RTL 6, M6 grid      detail route  +6.7      0         +8.6                 0
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.

@@ -34,7 +34,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 [[macro]]
 name = "dda_tile"
 lef = "$tile_views/dda_tile.lef"
-gds = "build/dda_tile/6_final.gds"
+gds = "build/dda_tile/6_eco.gds"
 lib = { slow = "$tile_views/dda_tile_slow.lib", typical = "$tile_views/dda_tile_typical.lib", fast = "$tile_views/dda_tile_fast.lib" }
 
 [[inserted]]

@@ -16,9 +16,11 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
 # Narrow straps
 # M5 and M6 also carry the read-port wiring of the context file, so these
 # straps take the least width the layers allow, about 6% of M5's tracks and
-# 4% of M6's.
+# 8% of M6's. M6 repeats at M5's pitch, since most of the drop at peak power
+# lies along the M5 straps between M6 crossings and in the vias at them, and
+# M6 carries under 2% of the signal wiring.
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid tile -layer M6 -width 0.16 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid tile -layer M6 -width 0.16 -pitch 5.4 -offset 1.35
 
 # Wide straps
 add_pdn_stripe -grid tile -layer M7 -width 0.544 -pitch 5.4 -offset 1.35

@@ -13,7 +13,7 @@ writer, BIST, APB registers and eight SRAMs.
 The routed tile, 148.9 x 75.5 um (`runs/dda_tile_routed.png`).
 
 **Status: not signed off.** The tile has passed its whole sign-off but for
-the VSS drop; the cluster has reached global route. The open items are
+the VSS drop (SIGNOFF OPEN); the cluster has reached global route. The open items are
 listed in `signoff/pending`. The RTL is not frozen yet: the cluster's worst
 path, `ray_valid` into the ray input buffer's clock-gate enables, needs an
 RTL change.
@@ -21,7 +21,7 @@ RTL change.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` holds their
-records. "tile_full2" is the whole tile sign-off at commit ec80b38;
+records. "tile_eco" is the whole tile sign-off after the slew ECO (SIGNOFF OPEN, only the VSS drop open), "tile_full2" the one before it;
 "bench" is `signoff run --only lock,design,bench` at ec34863.
 
 | Target | Limit | Measured | Run |
@@ -34,9 +34,9 @@ records. "tile_full2" is the whole tile sign-off at commit ec80b38;
 | Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +6.2 ps | tile_full2 |
 | Tile hold at SS and FF | 0 ps or more | +9.2 ps (FF) | tile_full2 |
 | Tile clock slew (TT) and port-register skew | 60 ps; 50 ps | 30.2 ps; 14.7 ps | tile_full2 |
-| Tile slew at SS | 320 ps | 404 ps on one net (open) | tile_full2 |
+| Tile slew at SS | 320 ps | 262 ps | tile_eco |
 | Tile SLVT share | 28% at most | 22.1% | `scripts/slvt_share.py` on the routed tile |
-| Tile static IR drop, peak workload | 0.6% | VDD 0.552%, VSS 0.605% (open) | tile_full2 |
+| Tile static IR drop, peak workload | 0.6% | VDD 0.551%, VSS 0.605% (open); 0.35% estimated with the denser M6 grid now committed, not yet signed off | tile_eco |
 | Tile DRC, LVS, equivalence, gate-level runs | clean | clean | tile_full2 |
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95%, cluster 97% / 100% | mutants runs |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.6% / 99.3% | coverage runs |
