@@ -72,3 +72,18 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 | `doc/design_review.rst` | the review findings, their fixes and the tests that cover them |
 | `doc/integration.rst` | notes for chip integration |
 | `runs/` | the table of runs and a record of each run that decided something |
+
+## Known weaknesses
+
+- The step unit ties the top bit of the context file's write-back port low,
+  since six contexts need three bits. The tile is synthesized with its
+  hierarchy kept, so an inverter and 46 gates of the context file sit on
+  that constant. The ECO stage resized the inverter for slew; the port
+  width should follow `CONTEXTS` in the RTL.
+- The tile's timing views are written in func mode and carry no scan arcs,
+  so the cluster's shift-mode timing stops at the tile pins. The flat
+  timing script (`scripts/flat_timing.py`) is what covers those paths.
+- The cluster's top has 32,201 own cells against the plan's 15,000, and the
+  tile 44,716 against 26,000 (`runs/tile_first_synthesis.rst`,
+  `runs/cluster_first_placement.rst`).
+- `make ci` takes about 25 to 30 minutes, mostly the cluster's mutants.
