@@ -6,6 +6,10 @@ CLUSTER ?= $(BUILD)/dda_cluster
 NUM_CORES ?= 4
 STAMP ?= python3 scripts/stamp.py
 OPENROAD ?= openroad -exit -no_init -threads $(NUM_CORES)
+# The cluster's stages run at a pinned eight threads, so that a rebuild
+# repeats them exactly
+CLUSTER_THREADS := 8
+CLUSTER_OPENROAD := openroad -exit -no_init -threads $(CLUSTER_THREADS)
 
 # Tile abstract and timing views from the tile flow
 CLUSTER_VIEWS ?= $(TILE)/views
@@ -21,11 +25,11 @@ CLUSTER_INPUTS = flow/cluster/common.tcl $(CLUSTER_SDC) \
 
 # Die, tiles, SRAMs, rows and taps
 $(CLUSTER)/stamps/floorplan: $(CLUSTER)/synth.v FORCE
-	@$(STAMP) $@ $(CLUSTER)/synth.v $(CLUSTER_INPUTS) flow/cluster/floorplan.tcl
+	@$(STAMP) $@ $(CLUSTER)/synth.v $(CLUSTER_INPUTS) flow/cluster/floorplan.tcl flow/tile/scan_swap.tcl
 
 $(CLUSTER)/2_1_floorplan.odb: $(CLUSTER)/stamps/floorplan
 	mkdir -p $(CLUSTER)/logs $(CLUSTER)/reports
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/floorplan.tcl 2>&1 | tee $(CLUSTER)/logs/2_1_floorplan.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/floorplan.tcl 2>&1 | tee $(CLUSTER)/logs/2_1_floorplan.log
 	test -f $@ -a $@ -nt $<
 
 # Ports on their edges
@@ -33,7 +37,7 @@ $(CLUSTER)/stamps/pins: $(CLUSTER)/2_1_floorplan.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/2_1_floorplan.odb $(CLUSTER_INPUTS) flow/cluster/pins.tcl
 
 $(CLUSTER)/2_2_pins.odb: $(CLUSTER)/stamps/pins
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/pins.tcl 2>&1 | tee $(CLUSTER)/logs/2_2_pins.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/pins.tcl 2>&1 | tee $(CLUSTER)/logs/2_2_pins.log
 	test -f $@ -a $@ -nt $<
 
 # Power grid to the bumps
@@ -41,7 +45,7 @@ $(CLUSTER)/stamps/pdn: $(CLUSTER)/2_2_pins.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/2_2_pins.odb $(CLUSTER_INPUTS) flow/cluster/pdn.tcl flow/cluster/bump_sources.csv
 
 $(CLUSTER)/2_3_pdn.odb: $(CLUSTER)/stamps/pdn
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/pdn.tcl 2>&1 | tee $(CLUSTER)/logs/2_3_pdn.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/pdn.tcl 2>&1 | tee $(CLUSTER)/logs/2_3_pdn.log
 	test -f $@ -a $@ -nt $<
 
 cluster-floorplan: $(CLUSTER)/2_3_pdn.odb
@@ -52,10 +56,10 @@ cluster-bumps: $(CLUSTER)/2_1_floorplan.odb
 
 # Placement, port buffers and design repair
 $(CLUSTER)/stamps/place: $(CLUSTER)/2_3_pdn.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/2_3_pdn.odb $(CLUSTER_INPUTS) flow/cluster/place.tcl
+	@$(STAMP) $@ $(CLUSTER)/2_3_pdn.odb $(CLUSTER_INPUTS) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl
 
 $(CLUSTER)/3_place.odb: $(CLUSTER)/stamps/place
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/place.tcl 2>&1 | tee $(CLUSTER)/logs/3_place.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/place.tcl 2>&1 | tee $(CLUSTER)/logs/3_place.log
 	test -f $@ -a $@ -nt $<
 
 cluster-place: $(CLUSTER)/3_place.odb
@@ -66,7 +70,7 @@ $(CLUSTER)/stamps/groute: $(CLUSTER)/3_place.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/3_place.odb $(CLUSTER_INPUTS) flow/cluster/groute.tcl flow/cluster/heatmap.py
 
 $(CLUSTER)/3_groute.odb: $(CLUSTER)/stamps/groute
-	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) openroad -no_init -threads $(NUM_CORES) -gui -exit \
+	QT_QPA_PLATFORM=offscreen $(CLUSTER_ENV) openroad -no_init -threads $(CLUSTER_THREADS) -gui -exit \
 	  flow/cluster/groute.tcl 2>&1 | tee $(CLUSTER)/logs/3_groute.log
 	python3 flow/cluster/heatmap.py $(CLUSTER)/reports/3_groute_congestion.csv \
 	  $(CLUSTER)/reports/3_macros.csv $(CLUSTER)/reports/3_congestion.png
@@ -81,7 +85,7 @@ $(CLUSTER)/stamps/cts: $(CLUSTER)/3_place.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/3_place.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/cts.tcl
 
 $(CLUSTER)/4_cts.odb: $(CLUSTER)/stamps/cts
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/cts.tcl 2>&1 | tee $(CLUSTER)/logs/4_cts.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/cts.tcl 2>&1 | tee $(CLUSTER)/logs/4_cts.log
 	test -f $@ -a $@ -nt $<
 
 cluster-cts: $(CLUSTER)/4_cts.odb
@@ -91,7 +95,7 @@ $(CLUSTER)/stamps/grt: $(CLUSTER)/4_cts.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/4_cts.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/grt.tcl
 
 $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/stamps/grt
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/grt.tcl 2>&1 | tee $(CLUSTER)/logs/5_1_grt.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/grt.tcl 2>&1 | tee $(CLUSTER)/logs/5_1_grt.log
 	test -f $@ -a $@ -nt $<
 
 cluster-grt: $(CLUSTER)/5_1_grt.odb
@@ -101,7 +105,7 @@ $(CLUSTER)/stamps/route: $(CLUSTER)/5_1_grt.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/5_1_grt.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/route.tcl
 
 $(CLUSTER)/5_route.odb: $(CLUSTER)/stamps/route
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/route.tcl 2>&1 | tee $(CLUSTER)/logs/5_route.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/route.tcl 2>&1 | tee $(CLUSTER)/logs/5_route.log
 	test -f $@ -a $@ -nt $<
 
 cluster-route: $(CLUSTER)/5_route.odb
@@ -111,7 +115,7 @@ $(CLUSTER)/stamps/final: $(CLUSTER)/5_route.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/stamps/final
-	$(CLUSTER_ENV) $(OPENROAD) flow/cluster/final.tcl 2>&1 | tee $(CLUSTER)/logs/6_final.log
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/final.tcl 2>&1 | tee $(CLUSTER)/logs/6_final.log
 	test -f $@ -a $@ -nt $<
 
 # GDS: the DEF streamed with the cell, tile and SRAM layouts. The kit's
@@ -140,7 +144,7 @@ $(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/6_final.odb
 	mkdir -p $(CLUSTER)/views
 	for corner in slow fast; do \
 	  $(CLUSTER_ENV) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
-	    $(OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$$corner.log || exit 1; \
+	    $(CLUSTER_OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$$corner.log || exit 1; \
 	  cp $(CLUSTER)/6_final_$$corner.spef $(CLUSTER)/views/dda_cluster_$$corner.spef; \
 	done
 	cp $(CLUSTER)/6_final.v $(CLUSTER)/views/dda_cluster.v

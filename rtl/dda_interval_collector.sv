@@ -127,18 +127,25 @@ module dda_interval_collector
     end
   end
 
-  // Each half of the cluster picks one of its four tiles into a half
-  // register at its center edge, and the output stage picks between the
-  // two halves. The register keeps the wide selection local to each edge.
+  // Each half of the cluster picks one of its four tiles into a two-entry
+  // half buffer at its center edge, and the output stage picks between the
+  // two halves. A half grants from its own registered count only, so no
+  // signal from the output stage across the center reaches the wide
+  // selection or the half buffer's clock gates; a take only moves the read
+  // pointer and the count.
   for (genvar half = 0; half < 2; half++) begin : gen_half
     logic [3:0]          pick;
-    logic                half_clk;
     logic [IVL_BITS-1:0] selected;
-    logic [IVL_BITS-1:0] stored;
+    logic [1:0]          half_count;
+    logic                write_slot;
+    logic                read_slot;
+    logic [1:0][IVL_BITS-1:0] slot_data;
+    logic                loading;
 
-    assign half_ready[half] = !half_valid[half] || half_taken[half];
+    assign half_ready[half] = half_count != 2'd2;
     assign pick = round_robin(head_valid[4 * half +: 4], half_mask[half]);
     assign grant[4 * half +: 4] = half_ready[half] ? pick : 4'd0;
+    assign loading = grant[4 * half +: 4] != 4'd0;
 
     always_comb begin
       selected = '0;
@@ -151,32 +158,52 @@ module dda_interval_collector
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        half_valid[half] <= 1'b0;
+        half_count <= '0;
+        write_slot <= 1'b0;
+        read_slot <= 1'b0;
         half_mask[half] <= '0;
       end else begin
-        half_valid[half] <= (grant[4 * half +: 4] != 4'd0) || (half_valid[half] && !half_taken[half]);
-        if (grant[4 * half +: 4] != 4'd0) begin
+        half_count <= half_count + 2'(loading) - 2'(half_taken[half]);
+        write_slot <= write_slot ^ loading;
+        read_slot <= read_slot ^ half_taken[half];
+        if (loading) begin
           half_mask[half] <= below(pick);
         end
       end
     end
 
-    dda_clock_gate u_gate (
-      .clk(clk),
-      .enable((grant[4 * half +: 4] != 4'd0) || rst),
-      .scan_en(scan_en),
-      .gated_clk(half_clk)
-    );
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+      logic                slot_clk;
+      logic [IVL_BITS-1:0] stored;
 
-    always_ff @(posedge half_clk) begin
-      if (rst) begin
-        stored <= '0;
-      end else begin
-        stored <= selected;
+      dda_clock_gate u_gate (
+        .clk(clk),
+        .enable((loading && (write_slot == 1'(slot))) || rst),
+        .scan_en(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        if (rst) begin
+          stored <= '0;
+        end else begin
+          stored <= selected;
+        end
       end
+
+      assign slot_data[slot] = stored;
     end
 
-    assign half_data[half] = stored;
+    assign half_valid[half] = half_count != 2'd0;
+    assign half_data[half] = slot_data[read_slot];
+
+    // the buffer never overflows or underflows
+    always_ff @(posedge clk) begin
+      if (checking) begin
+        assert (half_count <= 2'd2);
+        assert (!(half_taken[half] && (half_count == 2'd0)));
+      end
+    end
   end
 
   // take a half when the output stage has room, alternating when both wait

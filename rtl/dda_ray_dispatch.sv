@@ -103,14 +103,17 @@ module dda_ray_dispatch
   // Two entries in shift order: entry 0 is the head, entry 1 the skid.
   // The port only writes entry 1 when entry 0 stays full, and entry 0
   // always refills from a full skid, so its data select is a flop.
-  // ray_valid arrives late, so it enters each term last.
+  // ray_valid arrives late, so it enters each valid term last and no clock
+  // gate enable: an entry that may take the port's ray is clocked while
+  // ray_ready is high whether or not a ray comes, and stays invalid
+  // without one.
   assign head_kept = entry_valid[1] || (entry_valid[0] && !pop);
   assign head_from_port = ray_ready && (!entry_valid[0] || (pop && !entry_valid[1]));
   assign skid_kept = entry_valid[1] && !pop;
   assign skid_filled = ray_ready && entry_valid[0] && !pop;
 
-  assign entry_load[0] = (ray_valid && head_from_port) || (pop && entry_valid[1]);
-  assign entry_load[1] = ray_valid && skid_filled;
+  assign entry_load[0] = head_from_port || (pop && entry_valid[1]);
+  assign entry_load[1] = skid_filled;
   assign entry_valid_next[0] = head_kept || push;
   assign entry_valid_next[1] = skid_kept || (ray_valid && skid_filled);
 

@@ -73,16 +73,30 @@ module dda_return_xbar
     assign word_base[bank] = base_stored;
   end
 
-  // move the tags along with the data
+  // Move the tags along with the data. Each tile's hit (some bank holds a
+  // word for it) is registered beside them, so that the tile slice's clock
+  // gate is enabled straight from a flop.
+  logic [7:0] word_hit;
+  logic [7:0] tag_hit;
+
+  always_comb begin
+    tag_hit = '0;
+    for (int bank = 0; bank < 6; bank++) begin
+      tag_hit = tag_hit | ({8{tag_valid[bank]}} & tag_tile[bank]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       word_valid <= '0;
       word_tile <= '0;
       word_context <= '0;
+      word_hit <= '0;
     end else begin
       word_valid <= tag_valid;
       word_tile <= tag_tile;
       word_context <= tag_context;
+      word_hit <= tag_hit;
     end
   end
 
@@ -105,7 +119,7 @@ module dda_return_xbar
       end
     end
 
-    assign valid = select != 6'd0;
+    assign valid = word_hit[tile];
 
     dda_spine_stage #(
       .VALIDS(1),
@@ -124,6 +138,7 @@ module dda_return_xbar
     always_ff @(posedge clk) begin
       if (checking) begin
         assert ((select & (select - 6'd1)) == 6'd0);
+        assert (valid == (select != 6'd0));
       end
     end
   end

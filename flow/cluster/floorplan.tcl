@@ -6,6 +6,9 @@ read_verilog $build/synth.v
 link_design dda_cluster
 set block [ord::get_db_block]
 
+# Scan flops in place of the plain flops, by the tile's swap script
+source [file join [file dirname [info script]] .. tile scan_swap.tcl]
+
 # Row and site pitch
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite asap7sc7p5t]

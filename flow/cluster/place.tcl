@@ -13,6 +13,9 @@ buffer_ports -inputs -outputs
 # left off and congestion is judged by the global route instead.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
+# The top's four scan chains, stitched by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # Slew, capacitance and long wires
 estimate_parasitics -placement
 repair_design
