@@ -192,8 +192,8 @@ cluster-early: $(CLUSTER)/synth.v
 
 # What CI runs
 ci:
-	$(SIGNOFF) signoff/dda_tile.toml --only lock,design,bench,mutants --out $(BUILD)/ci/tile
-	$(SIGNOFF) signoff/dda_cluster.toml --only lock,design,bench,mutants --out $(BUILD)/ci/cluster
+	$(SIGNOFF) signoff/dda_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/tile
+	$(SIGNOFF) signoff/dda_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster
 	$(MAKE) tile-global-place
 	$(MAKE) tile-early
 	$(MAKE) check-floorplan

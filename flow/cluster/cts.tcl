@@ -343,8 +343,11 @@ foreach share {0 0.05 0.5 0.95 1} {
     [lindex $values [expr {min([llength $values] - 1, int($share * [llength $values]))}]]]
 }
 
-# Repair setup, then hold at both corners with margin for flat timing
-repair_timing -setup -setup_margin 0
+# Repair setup, then hold at both corners with margin for flat timing.
+# Global-route parasitics read the worst paths 40 to 60 ps slower than the
+# placement estimate here (runs/cluster_clock_tree), so setup is repaired
+# with 40 ps in hand.
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose

@@ -169,6 +169,27 @@ dict for {index chain} $chains {
   puts "scan_stitch: chain $index has [llength $chain] flops"
 }
 
+# A net reaches a port directly or through the port buffers
+proc reaches_port {net from_inst depth} {
+  if {$net eq "NULL" || $depth > 12} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] == 1} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $from_inst || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set other [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
+    if {[reaches_port [[$inst findITerm $other] getNet] $inst [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Check that every tile's chains reach the top's ports
 foreach tile [$block getInsts] {
   if {[[$tile getMaster] getName] ne "dda_tile"} {
@@ -177,7 +198,12 @@ foreach tile [$block getInsts] {
   foreach bit {0 1} {
     foreach pin [list "scan_in\[$bit\]" "scan_out\[$bit\]"] {
       set term [$tile findITerm $pin]
-      if {$term eq "NULL" || [$term getNet] eq "NULL" || [llength [[$term getNet] getBTerms]] != 1} {
+      if {$term eq "NULL" || ![reaches_port [$term getNet] $tile 0]} {
+        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+          foreach iterm [[$term getNet] getITerms] {
+            puts "scan_stitch: on [[$term getNet] getName]: [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) [[$iterm getMTerm] getName]"
+          }
+        }
         error "scan_stitch: [$tile getName]/$pin does not reach a port"
       }
     }
