@@ -717,7 +717,15 @@ module dda_cluster
   );
 
   // registers
-  assign cluster_idle = writer_idle && drained && collector_empty && arbiter_empty;
+  // Idle is gathered from the whole center, so it is registered there
+  // before it enters the status link to the west end
+  always_ff @(posedge clk) begin
+    if (rst_center) begin
+      cluster_idle <= 1'b0;
+    end else begin
+      cluster_idle <= writer_idle && drained && collector_empty && arbiter_empty;
+    end
+  end
 
   dda_apb_regs u_apb_regs (
     .pclk(pclk),

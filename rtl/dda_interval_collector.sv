@@ -36,6 +36,7 @@ module dda_interval_collector
   logic [7:0]                      head_valid;
   logic [7:0]                      grant;
   logic [1:0]                      half_valid;
+  logic [1:0]                      half_busy;
   logic [1:0]                      half_ready;
   logic [1:0]                      half_taken;
   logic [1:0][3:0]                 half_mask;
@@ -129,29 +130,46 @@ module dda_interval_collector
 
   // Each half of the cluster picks one of its four tiles into a two-entry
   // half buffer at its center edge, and the output stage picks between the
-  // two halves. A half grants from its own registered count only, so no
-  // signal from the output stage across the center reaches the wide
-  // selection or the half buffer's clock gates; a take only moves the read
-  // pointer and the count.
+  // two halves. A half grants from its own registered count of reserved
+  // slots only, so no signal from the output stage across the center
+  // reaches the round robin or the half buffer's clock gates; a take only
+  // moves the read pointer and the counts. The grant is registered and
+  // the wide selection of the granted entry follows in the next cycle,
+  // while the entry still holds its record: the tile can refill it only
+  // after the credit that the grant frees has gone out and a new record
+  // has come back.
   for (genvar half = 0; half < 2; half++) begin : gen_half
-    logic [3:0]          pick;
-    logic [IVL_BITS-1:0] selected;
-    logic [1:0]          half_count;
-    logic                write_slot;
-    logic                read_slot;
+    logic [3:0]              pick;
+    logic [4*DEPTH-1:0]      select_q;
+    logic                    fill_q;
+    logic [IVL_BITS-1:0]     selected;
+    logic [1:0]              half_count;
+    logic [1:0]              half_filled;
+    logic                    write_slot;
+    logic                    read_slot;
     logic [1:0][IVL_BITS-1:0] slot_data;
-    logic                loading;
+    logic                    loading;
 
     assign half_ready[half] = half_count != 2'd2;
     assign pick = round_robin(head_valid[4 * half +: 4], half_mask[half]);
     assign grant[4 * half +: 4] = half_ready[half] ? pick : 4'd0;
     assign loading = grant[4 * half +: 4] != 4'd0;
 
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        select_q <= '0;
+        fill_q <= 1'b0;
+      end else begin
+        select_q <= entry_select[4 * DEPTH * half +: 4 * DEPTH];
+        fill_q <= loading;
+      end
+    end
+
     always_comb begin
       selected = '0;
-      for (int slot = 4 * DEPTH * half; slot < 4 * DEPTH * (half + 1); slot++) begin
-        if (entry_select[slot]) begin
-          selected = selected | queue[slot];
+      for (int slot = 0; slot < 4 * DEPTH; slot++) begin
+        if (select_q[slot]) begin
+          selected = selected | queue[4 * DEPTH * half + slot];
         end
       end
     end
@@ -159,12 +177,14 @@ module dda_interval_collector
     always_ff @(posedge clk) begin
       if (rst) begin
         half_count <= '0;
+        half_filled <= '0;
         write_slot <= 1'b0;
         read_slot <= 1'b0;
         half_mask[half] <= '0;
       end else begin
         half_count <= half_count + 2'(loading) - 2'(half_taken[half]);
-        write_slot <= write_slot ^ loading;
+        half_filled <= half_filled + 2'(fill_q) - 2'(half_taken[half]);
+        write_slot <= write_slot ^ fill_q;
         read_slot <= read_slot ^ half_taken[half];
         if (loading) begin
           half_mask[half] <= below(pick);
@@ -178,7 +198,7 @@ module dda_interval_collector
 
       dda_clock_gate u_gate (
         .clk(clk),
-        .enable((loading && (write_slot == 1'(slot))) || rst),
+        .enable((fill_q && (write_slot == 1'(slot))) || rst),
         .scan_en(scan_en),
         .gated_clk(slot_clk)
       );
@@ -194,14 +214,18 @@ module dda_interval_collector
       assign slot_data[slot] = stored;
     end
 
-    assign half_valid[half] = half_count != 2'd0;
+    assign half_valid[half] = half_filled != 2'd0;
+    assign half_busy[half] = half_count != 2'd0;
     assign half_data[half] = slot_data[read_slot];
 
-    // the buffer never overflows or underflows
+    // the buffer never overflows or underflows, and a filled slot was
+    // reserved first
     always_ff @(posedge clk) begin
       if (checking) begin
         assert (half_count <= 2'd2);
-        assert (!(half_taken[half] && (half_count == 2'd0)));
+        assert (half_filled <= half_count);
+        assert (!(half_taken[half] && (half_filled == 2'd0)));
+        assert ((select_q == '0) == !fill_q);
       end
     end
   end
@@ -277,7 +301,7 @@ module dda_interval_collector
 
   assign ivl_valid = out_valid[0];
   assign ivl_data = out_head;
-  assign empty = (head_valid == 8'd0) && (half_valid == 2'b00) && !out_valid[0];
+  assign empty = (head_valid == 8'd0) && (half_busy == 2'b00) && !out_valid[0];
 
   // the output stage never overflows
   always_ff @(posedge clk) begin
