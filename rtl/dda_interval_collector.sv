@@ -50,6 +50,7 @@ module dda_interval_collector
   logic [IVL_BITS-1:0]             out_head;
   logic [IVL_BITS-1:0]             out_skid;
   logic [1:0]                      out_load;
+  logic [1:0]                      out_open;
   logic [1:0]                      out_clk;
   logic [1:0]                      out_valid_next;
   logic                            pop;
@@ -252,11 +253,17 @@ module dda_interval_collector
   end
 
   // The output stage has two entries in shift order. Entry 0 drives the
-  // port and always refills from a full skid, so ivl_ready only reaches
-  // the load enables.
+  // port and always refills from a full skid. ivl_ready arrives late, so it
+  // reaches neither clock gate: the head's gate opens whenever the head may
+  // change (a push, or a full skid) and its data select holds the head
+  // without a pop; the skid's gate opens on every push behind a full head,
+  // and a skid loaded in a popping cycle stays invalid. A push comes only
+  // with the skid empty (space).
   assign pop = out_valid[0] && ivl_ready;
   assign out_load[0] = (push && !out_valid[0]) || (push && pop && !out_valid[1]) || (pop && out_valid[1]);
   assign out_load[1] = push && out_valid[0] && !pop;
+  assign out_open[0] = push || out_valid[1];
+  assign out_open[1] = push && out_valid[0];
   assign out_valid_next[0] = out_valid[1] || (out_valid[0] && !pop) || push;
   assign out_valid_next[1] = (out_valid[1] && !pop) || out_load[1];
 
@@ -275,7 +282,7 @@ module dda_interval_collector
   for (genvar entry = 0; entry < 2; entry++) begin : gen_out_gate
     dda_clock_gate u_gate (
       .clk(clk),
-      .enable(out_load[entry] || rst),
+      .enable(out_open[entry] || rst),
       .scan_en(scan_en),
       .gated_clk(out_clk[entry])
     );
@@ -284,6 +291,8 @@ module dda_interval_collector
   always_ff @(posedge out_clk[0]) begin
     if (rst) begin
       out_head <= '0;
+    end else if (!out_load[0]) begin
+      out_head <= out_head;
     end else if (out_valid[1]) begin
       out_head <= out_skid;
     end else begin
@@ -296,6 +305,14 @@ module dda_interval_collector
       out_skid <= '0;
     end else begin
       out_skid <= push_data;
+    end
+  end
+
+  // a load always has its gate open, and a push finds the skid empty
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert ((out_load & ~out_open) == 2'b00);
+      assert (!(push && out_valid[1]));
     end
   end
 

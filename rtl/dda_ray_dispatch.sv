@@ -225,12 +225,32 @@ module dda_ray_dispatch
     end
   end
 
+  // Each half's bus register stands in the spine between that half's two
+  // tile columns, far from the rest of dispatch, so it takes its reset
+  // through a stage of its own beside it: the long wire then carries only
+  // data. The register leaves reset one cycle after dispatch, before
+  // anything can be granted.
+  logic rst_bus_west;
+  logic rst_bus_east;
+
+  dda_reset_stage u_bus_west_reset (
+    .clk(clk),
+    .rst_in(rst),
+    .rst_out(rst_bus_west)
+  );
+
+  dda_reset_stage u_bus_east_reset (
+    .clk(clk),
+    .rst_in(rst),
+    .rst_out(rst_bus_east)
+  );
+
   dda_spine_stage #(
     .VALIDS(4),
     .WIDTH(2 + RAY_BITS)
   ) u_bus_west (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_bus_west),
     .scan_en(scan_en),
     .valid_in(bus_valid[3:0]),
     .data_in({bus_kind, bus_data}),
@@ -243,7 +263,7 @@ module dda_ray_dispatch
     .WIDTH(2 + RAY_BITS)
   ) u_bus_east (
     .clk(clk),
-    .rst(rst),
+    .rst(rst_bus_east),
     .scan_en(scan_en),
     .valid_in(bus_valid[7:4]),
     .data_in({bus_kind, bus_data}),

@@ -134,10 +134,14 @@ module dda_update_writer
     .result(hold_next)
   );
 
-  // capture the beat
+  // Capture the beat. upd_valid arrives late, so the gate opens on
+  // upd_ready alone and the register takes the port's data in every ready
+  // cycle; beat_valid says whether it holds a beat. While a beat is in use
+  // (the read, wait and write cycles of an SRAM beat, the closing cycle of
+  // an end of frame) upd_ready is low, so it stays.
   dda_clock_gate u_beat_gate (
     .clk(clk),
-    .enable(accept || rst),
+    .enable(upd_ready || rst),
     .scan_en(scan_en),
     .gated_clk(beat_clk)
   );

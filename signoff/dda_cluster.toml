@@ -1,6 +1,9 @@
 # Hangzhou-DDA cluster sign-off
 include = ["signoff/dda_cluster.limits.toml", "flow/cluster/bump_sources.toml"]
 design = "design.json"
+# The top holds eight tiles flat in its layout runs, so every tool gets
+# three times its usual time-out
+patience = 3
 
 [vars]
 tile_views = "build/dda_tile/views"

@@ -7,11 +7,102 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Each half's dispatch register stands in the spine between that half's two
+# tile columns (specification, Floorplan), so that neither the wire from
+# the dispatch logic nor the one on to the farther column is longer than
+# about one column. Its flops and clock gate are set down in rows in a box
+# there and held while global placement places the rest around them, then
+# freed for legalization. (An inclusive region for them made global
+# placement diverge, GPL-0305.)
+set block [ord::get_db_block]
+set row_height [dbu 0.27]
+set held {}
+foreach {half names} {west {u_tile0 u_tile1 u_tile2 u_tile3} east {u_tile4 u_tile5 u_tile6 u_tile7}} {
+  set columns {}
+  set spine_lo 0
+  set spine_hi [[$block getDieArea] yMax]
+  set die_mid [expr {$spine_hi / 2}]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "place: no $name"
+    }
+    lassign [inst_box $inst] xl yl xh yh
+    dict set columns $xl $xh
+    if {$yh < $die_mid} {
+      set spine_lo [expr {max($spine_lo, $yh)}]
+    } else {
+      set spine_hi [expr {min($spine_hi, $yl)}]
+    }
+  }
+  set starts [lsort -integer [dict keys $columns]]
+  if {[llength $starts] != 2} {
+    error "place: the $half half's tiles stand in [llength $starts] columns, not 2"
+  }
+  set gap_lo [dict get $columns [lindex $starts 0]]
+  set gap_hi [lindex $starts 1]
+  set middle [expr {($gap_lo + $gap_hi) / 2}]
+  set x0 [expr {$middle - [dbu 20]}]
+  set x1 [expr {$middle + [dbu 20]}]
+  set y0 [expr {(($spine_lo + [dbu 4]) / $row_height + 1) * $row_height}]
+  set y1 [expr {$spine_hi - [dbu 4]}]
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_dispatch.u_bus_${half}\[./\]*" [$inst getName]]
+        || [string match "u_dispatch.u_bus_${half}_reset*" [$inst getName]]} {
+      lappend members [list [$inst getName] $inst]
+    }
+  }
+  if {[llength $members] < 200} {
+    error "place: only [llength $members] cells of the $half dispatch register"
+  }
+  # Rows at about half density, centered in the spine
+  set gap [dbu 0.756]
+  set rows 1
+  set x $x0
+  foreach entry $members {
+    set width [[[lindex $entry 1] getMaster] getWidth]
+    if {$x + $width > $x1} {
+      set x $x0
+      incr rows
+    }
+    set x [expr {$x + $width + $gap}]
+  }
+  set y [expr {(($y0 + $y1 - $rows * $row_height) / 2 / $row_height) * $row_height}]
+  if {$y < $y0} {
+    error "place: the $half dispatch register does not fit its box"
+  }
+  set y_start $y
+  set x $x0
+  foreach entry [lsort -index 0 $members] {
+    set inst [lindex $entry 1]
+    set width [[$inst getMaster] getWidth]
+    if {$x + $width > $x1} {
+      set x $x0
+      set y [expr {$y + $row_height}]
+    }
+    if {$y + $row_height > $y1} {
+      error "place: the $half dispatch register does not fit its box"
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    set x [expr {$x + $width + $gap}]
+  }
+  puts [format "dispatch register %s: %d cells set down in %.1f-%.1f x %.1f-%.1f um" $half \
+    [llength $members] [um $x0] [um $x1] [um $y_start] [um [expr {$y + $row_height}]]]
+}
+
 # Global placement around the fixed tiles and SRAMs. The placer's
 # routability mode spreads each net's demand over its bounding box, which
 # here mostly lies over tiles that the top cannot route across, so it is
 # left off and congestion is judged by the global route instead.
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# Free the dispatch registers for legalization
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # The top's four scan chains, stitched by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
