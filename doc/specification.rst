@@ -311,8 +311,11 @@ late input gates                ``dda_late_mask``,            the last gate befo
 
 Tiles 0 to 3 stand west of the center and tiles 4 to 7 east, and each half
 has its own dispatch register, placed between that half's two tile columns.
-The collector picks by round robin within each half into a register at each
-center edge, then alternates between the halves. The status registers and
+The collector picks by round robin within each half into a two-entry buffer
+at each center edge, then alternates between the halves. A half grants from
+its own count of reserved buffer slots, registers the grant, and selects
+the granted record in the next cycle, so no signal crosses the center into
+its round robin or the wide select. The status registers and
 counters sit at the west end of the spine, three register stages from the
 center.
 
@@ -417,6 +420,13 @@ bitmap copy (one gate per byte of each word), queue entries and spine slice
 data. Valid, credit, pointer and reset-pipeline flip-flops stay on the free
 clock. Every gate's enable is ORed with its local reset, so a synchronous
 reset reaches the flip-flops behind it in the gate's next cycle.
+
+A gate sits ahead of its flip-flops in the clock tree, so its enable has a
+shorter cycle than their data. No late port input (``ray_valid``,
+``upd_valid``, ``ivl_ready``) and no signal from across the center reaches
+a gate enable: such a gate opens on the registered ready or on registered
+state alone, its register may then load data that no valid bit claims, and
+where the register must keep its contents its data select holds them.
 
 Scan
 ~~~~

@@ -225,6 +225,13 @@ module dda_ray_dispatch
     end
   end
 
+  // The bus registers stand far from the round robin, so their payload
+  // gates open whenever the bus may carry something: a ray at the head or a
+  // broadcast. The tiles load the bus only with a valid bit.
+  logic bus_open;
+
+  assign bus_open = entry_valid[0] || broadcast_valid;
+
   // Each half's bus register stands in the spine between that half's two
   // tile columns, far from the rest of dispatch, so it takes its reset
   // through a stage of its own beside it: the long wire then carries only
@@ -247,11 +254,13 @@ module dda_ray_dispatch
 
   dda_spine_stage #(
     .VALIDS(4),
-    .WIDTH(2 + RAY_BITS)
+    .WIDTH(2 + RAY_BITS),
+    .OPEN_INPUT(1'b1)
   ) u_bus_west (
     .clk(clk),
     .rst(rst_bus_west),
     .scan_en(scan_en),
+    .open_in(bus_open),
     .valid_in(bus_valid[3:0]),
     .data_in({bus_kind, bus_data}),
     .valid_out(disp_valid[3:0]),
@@ -260,11 +269,13 @@ module dda_ray_dispatch
 
   dda_spine_stage #(
     .VALIDS(4),
-    .WIDTH(2 + RAY_BITS)
+    .WIDTH(2 + RAY_BITS),
+    .OPEN_INPUT(1'b1)
   ) u_bus_east (
     .clk(clk),
     .rst(rst_bus_east),
     .scan_en(scan_en),
+    .open_in(bus_open),
     .valid_in(bus_valid[7:4]),
     .data_in({bus_kind, bus_data}),
     .valid_out(disp_valid[7:4]),
@@ -278,6 +289,7 @@ module dda_ray_dispatch
   // check the credit counters
   always_ff @(posedge clk) begin
     if (checking) begin
+      assert (!((bus_valid != 8'd0) && !bus_open));
       for (int tile = 0; tile < 8; tile++) begin
         assert (!(grant[tile] && !eligible[tile]));
         assert (!(context_return[tile] && !grant[tile] && home[tile]));

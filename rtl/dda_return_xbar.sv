@@ -128,6 +128,7 @@ module dda_return_xbar
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
+      .open_in(1'b0),
       .valid_in(valid),
       .data_in(payload),
       .valid_out(ret_valid[tile]),

@@ -56,6 +56,32 @@ foreach {half names} {west {u_tile0 u_tile1 u_tile2 u_tile3} east {u_tile4 u_til
   if {[llength $members] < 200} {
     error "place: only [llength $members] cells of the $half dispatch register"
   }
+  # Synthesis merges each flop's synchronous reset into the gate at its D
+  # pin. Left free, that gate sits beside the dispatch logic, and the reset
+  # from the register's own reset stage runs to it and back (-177 ps at
+  # placement): it joins its flop, so that the long wire carries only data.
+  set flops {}
+  foreach entry $members {
+    set d [[lindex $entry 1] findITerm D]
+    if {$d ne "NULL"} {
+      lappend flops [lindex $entry 1]
+    }
+  }
+  foreach flop $flops {
+    set net [[$flop findITerm D] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![[$driver getMaster] isBlock]
+          && [$driver getPlacementStatus] ne "FIRM"
+          && ![string match "u_dispatch.u_bus_${half}*" [$driver getName]]} {
+        lappend members [list [$driver getName] $driver]
+      }
+    }
+  }
+  set members [lsort -unique -index 0 $members]
   # Rows at about half density, centered in the spine
   set gap [dbu 0.756]
   set rows 1
