@@ -137,6 +137,11 @@ source [file join [file dirname [info script]] scan_stitch.tcl]
 estimate_parasitics -placement
 repair_design
 
+# Setup with ideal clocks. repair_design buffers the center's reset for slew
+# alone, seven levels deep (-457 ps at e0332ed); the tree stage repairs
+# again with propagated clocks.
+repair_timing -setup -setup_margin 0
+
 # Legal rows
 detailed_placement
 check_placement -verbose
