@@ -36,11 +36,12 @@ proc read_slow_views {} {
 
 # Database, views, constraints and wire parasitics of a stage
 proc load_stage {odb} {
-  global platform
+  global platform dont_use
   read_db $odb
   read_slow_views
   read_sdc $::env(CLUSTER_SDC)
   source $platform/setRC.tcl
+  set_dont_use $dont_use
 }
 
 # Cells, SRAMs and the tile at the slow and fast corners. The SRAMs have
