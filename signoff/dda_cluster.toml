@@ -96,8 +96,19 @@ reason = "sign bits of the interval's t_exit and t_enter, which the tile drives 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["presetn", "rst_n"]
-reason = "in scan shift test_mode bypasses both reset synchronizers, so the tester drives the resets from their pins"
+from = ["rst_n"]
+reason = "in scan shift test_mode bypasses the core reset synchronizer, so the tester drives the reset from its pin"
+
+# Unread APB inputs, by the interface's register map
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers sit at word addresses and apb_addr[1:0] is ignored (interface, APB registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[2]", "apb_wdata[3]", "apb_wdata[4]", "apb_wdata[5]", "apb_wdata[6]", "apb_wdata[7]", "apb_wdata[8]", "apb_wdata[9]", "apb_wdata[10]", "apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "CONTROL, the only writable register, has two bits; writes to the others have no effect (interface, APB registers)"
 
 # Scan ports in func mode, where their paths are false but the tiles' chain
 # inputs still reach the tile pins; the shift-mode budget is the specification's

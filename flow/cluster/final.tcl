@@ -3,8 +3,15 @@
 source [file join [file dirname [info script]] common.tcl]
 load_routed_stage $build/5_route.odb
 
-# Fill the empty sites
-filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill the empty sites. Each threshold flavor has its own implant, so every
+# row gap needs fill of its neighbours' flavor.
+set fill_cells {}
+foreach vt $vts {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${name}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 

@@ -1,6 +1,11 @@
 # Cluster placement
 
 source [file join [file dirname [info script]] common.tcl]
+# The flow's own mode: func timing with scan_en and test_mode free. In func
+# mode scan_en is a constant, which repair_design passes over, and the
+# routed cluster of e5af835 had scan_en unbuffered on 8,550 SE pins
+# (929 ns of slew at sign-off).
+set ::mode flow
 load_stage $build/2_3_pdn.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -165,7 +165,16 @@ dict for {index chain} $chains {
       odb::dbNet_destroy $tied
     }
   }
-  $output connect $net
+  # A port buffer between the chain's last flop and its port, as every
+  # other port has
+  set last [lindex $chain end]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
   puts "scan_stitch: chain $index has [llength $chain] flops"
 }
 
