@@ -59,4 +59,18 @@ cluster_first_placement       global route  -118      -790      +43        0
 cluster_clock_tree, RTL 7     placement     -107      -4,900                                
 cluster_clock_tree, RTL 7     clock tree    -149.2    -259      +19.6                       +4,185 buf
 cluster_clock_tree, RTL 7     global route  -186.1    -58,000   -60.9      0
+cluster_timing_fixes, fd6100e  placement    -135.4    -11,921   +37.8                       5,998
+cluster_timing_fixes, 29139ad  placement    -128.6    -4,497    +38.4                       6,137
+cluster_timing_fixes, 29139ad  clock tree   -24.4 (4)                                         
+cluster_timing_fixes, d2d3af3  placement    -176.9    -5,941    +38.5                       6,082
+cluster_timing_fixes, d2d3af3  clock tree   -28.6 (4)                                        
+cluster_route, e0332ed (5)     placement    -67.2     -137      +38.3                       6,097
+cluster_route, e0332ed (5)     clock tree   -26.3     -26       +19.7
+cluster_route, e0332ed (5)     global route -259.2    -237,634  -52.3      0
 ============================  ============  ========  ========  =========  ========  =====  ==========
+
+(4) after the tree stage's repair with a 40 ps setup margin, as the repair
+reports it; the runs were stopped there for the RTL fixes of the next row.
+
+(5) flow of e5af835: placement repairs setup with ideal clocks and bars the
+platform's barred cells.

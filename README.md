@@ -12,37 +12,49 @@ writer, BIST, APB registers and eight SRAMs.
 
 The routed tile, 148.9 x 75.5 um (`runs/dda_tile_routed.png`).
 
-**Status: not signed off.** The tile has passed its whole sign-off but for
-the VSS drop (SIGNOFF OPEN); the cluster has reached global route. The open items are
-listed in `signoff/pending`. The RTL is not frozen yet: the cluster's worst
-path, `ray_valid` into the ray input buffer's clock-gate enables, needs an
-RTL change.
+![routed cluster](runs/cluster_routed.png)
+
+The routed cluster, 936.9 x 187.4 um, with the tiles and SRAMs drawn as
+their abstracts (`runs/cluster_routed.png`, run cluster_route).
+
+**Status: not signed off.** The tile is signed off (`SIGNOFF PASS`, all 27
+checks, `runs/tile_signoff.rst`). The cluster is routed to GDS with no
+routing violations and its whole sign-off has run in both modes
+(`runs/cluster_route.rst`); it misses setup, hold, slew, clock, IR
+and gate-level items, each listed with its figure and cause in
+`signoff/pending`. **The RTL is not frozen**: the routed cluster's worst
+paths run from the center's single reset synchronizer into every clock-gate
+enable and reset gate of the center, which calls for a reset stage per unit
+in the RTL (a first try moved the ports' closing after `rst_n` one cycle
+later than the interface allows and was not kept).
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` holds their
-records. "tile_eco" is the whole tile sign-off after the slew ECO (SIGNOFF OPEN, only the VSS drop open), "tile_full2" the one before it;
-"bench" is `signoff run --only lock,design,bench` at ec34863.
+records. "tile_signoff" is the whole tile sign-off at 52199d8 (SIGNOFF
+PASS); "cluster_route" the cluster's routed layout from e0332ed's RTL with
+the flow of e5af835 and its whole sign-off; "ci" the CI runs (`make ci`
+steps) on e0332ed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | all pass | 10 of 10 | bench, both levels |
+| Bench runs on the RTL | all pass | 10 of 10 runs, 14 of 14 items, both levels | ci |
 | Sustained steps per cycle, scaled to 8 contexts | 5.0 or more | 5.409 at 6 contexts, 7.21 scaled | bench, `+test=sustained` |
 | Memory return latency without contention | 8 cycles | 7 cycles (RTL assertion) | bench |
-| Tile cells | plan 26,000; limit 52,000 | 44,716 synthesized, 48,598 placed | tile_full2 |
-| Top cells | plan 15,000; limit 30,000 | 32,201 synthesized | cluster synthesis |
-| Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +6.2 ps | tile_full2 |
-| Tile hold at SS and FF | 0 ps or more | +9.2 ps (FF) | tile_full2 |
-| Tile clock slew (TT) and port-register skew | 60 ps; 50 ps | 30.2 ps; 14.7 ps | tile_full2 |
-| Tile slew at SS | 320 ps | 262 ps | tile_eco |
-| Tile SLVT share | 28% at most | 22.1% | `scripts/slvt_share.py` on the routed tile |
-| Tile static IR drop, peak workload | 0.6% | VDD 0.551%, VSS 0.605% (open); 0.35% estimated with the denser M6 grid now committed, not yet signed off | tile_eco |
-| Tile DRC, LVS, equivalence, gate-level runs | clean | clean | tile_full2 |
-| Mutants caught (all / control) | 85% / 70% | tile 100% / 95%, cluster 97% / 100% | mutants runs |
-| Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.6% / 99.3% | coverage runs |
-| Cluster setup and hold at SS, global route | 0 ps or more | -186 ps setup, -61 ps hold (open) | cluster_clock_tree |
-| Cluster global-route overflow | none | none | cluster_clock_tree |
-| Cluster IR, DRC, LVS, whole sign-off | as above | not run: the cluster is not routed yet | see `signoff/pending` |
+| Tile cells | plan 26,000; limit 52,000 | 44,716 synthesized | tile_signoff |
+| Top cells | plan 15,000; limit 30,000 | see `runs/cluster_route.rst` | cluster_route |
+| Placement setup at SS (ideal clocks) | -50 ps or better | tile +15.6 ps; cluster -67.2 ps (one reset wire, 4 endpoints) | tile_route_signoff, cluster_route |
+| Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +6.7 ps | tile_signoff |
+| Tile hold at SS, TT and FF | 0 ps or more | +7.3 ps (FF) | tile_signoff |
+| Tile slew at SS | 320 ps | 259 ps | tile_signoff |
+| Tile static IR drop, peak workload | 0.6% | VDD 0.353%, VSS 0.350% at 11.87 mW | tile_signoff |
+| Tile DRC, LVS, equivalence, gate-level runs | clean | clean | tile_signoff |
+| Cluster detailed route | no violations | 0 after 6 iterations (31.5 min at 8 threads) | cluster_route |
+| Cluster setup at SS, func | 0 ps or more | -222 ps (open) | cluster_route |
+| Cluster hold at SS, TT, FF | 0 ps or more | -20, -34, -43 ps (open) | cluster_route |
+| SLVT share | 28% at most | tile 22.1%; cluster top 0% (L and R only) | `scripts/slvt_share.py` |
+| Mutants caught (all / control) | 85% / 70% | tile 100% / 95%, cluster 100% / 100% | ci |
+| Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | ci |
 
 ## Building
 
@@ -53,7 +65,7 @@ Verilog, KLayout and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants at both levels, the tile flow through global placement, early sign-off at both levels, floorplan and scan checks |
+| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off at both levels, floorplan and scan checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make cluster-place` | a level through placement |
 | `make final` | both levels to GDS |
@@ -75,6 +87,22 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 ## Known weaknesses
 
+- The cluster misses timing, slew, clock, IR and gate-level items; each is
+  in `signoff/pending` with its figure and cause, and
+  `runs/cluster_route.rst` gives the paths. Two of them (the unbuffered
+  `scan_en` and a missing port buffer) are fixed in the flow but not yet
+  carried through routing; the others need the RTL and grid changes named
+  there.
+- The tile's context file and interval merger arm their assertions on
+  `!rst` alone, which fails the cluster's gate-level runs with random
+  initial values (`dda_context_file.sv` line 89). The fix changes the
+  tile's synthesized netlist, so it waits for the next tile layout run.
+- The tile's mutant run leaves one control mutant alive:
+  `level != 2'd0` stuck at 1 in `voxel_return` of context 2 of the
+  context file. It makes a brick-level return also load the voxel bitmap.
+  By reading the context file, every voxel-level step loads that bitmap
+  from its own return before it reads it, so the mutant looks unobservable;
+  this is not proved, and no test catches it.
 - The step unit ties the top bit of the context file's write-back port low,
   since six contexts need three bits. The tile is synthesized with its
   hierarchy kept, so an inverter and 46 gates of the context file sit on
@@ -83,7 +111,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 - The tile's timing views are written in func mode and carry no scan arcs,
   so the cluster's shift-mode timing stops at the tile pins. The flat
   timing script (`scripts/flat_timing.py`) is what covers those paths.
-- The cluster's top has 32,201 own cells against the plan's 15,000, and the
+- The cluster's top has 31,459 own cells against the plan's 15,000, and the
   tile 44,716 against 26,000 (`runs/tile_first_synthesis.rst`,
-  `runs/cluster_first_placement.rst`).
-- `make ci` takes about 25 to 30 minutes, mostly the cluster's mutants.
+  `runs/cluster_route.rst`).
+- `make ci` takes about 30 minutes, mostly the mutant runs at both levels.
