@@ -79,8 +79,11 @@ The run's misses, each in ``signoff/pending``:
   same long leaf wire.
 * **ir**: static drop VDD 6.22% at ``place13425`` (435.7, 130.4) and VSS
   2.28% at ``clkbuf_sram_u_base0_u_macro`` (456.0, 82.1), against the
-  top's 1.8%, with each bump's footprint as a source. Both lie in the center
-  between the SRAM columns; the grid there has not been read yet.
+  top's 1.8%, with each bump's footprint as a source. Only 101 of 308,198
+  VDD pins are over 1.8%, all in short row pieces between the SRAM columns
+  (x 435 to 460 um, y 80 to 140 um) that no strap crosses and that are fed
+  along their rails from afar. The center's grid needs a strap over each
+  such row piece.
 * **gatesim**: every run fails at the first clock edge with seeds 1 and 3,
   on an assertion of the tile's context file (``dda_context_file.sv``
   line 89), which is armed on ``!rst`` alone. With random initial values,

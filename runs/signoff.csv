@@ -1,4 +1,26 @@
 name,figure,value
+dda_cluster,bench_contexts,6
+dda_cluster,bench_cycles,19598
+dda_cluster,bench_peak_end_ns,17208.9
+dda_cluster,bench_peak_rays_per_cycle,0.052
+dda_cluster,bench_peak_start_ns,8648.9
+dda_cluster,bench_peak_steps_per_cycle,5.078
+dda_cluster,bench_sustained_rays_per_cycle,0.16
+dda_cluster,bench_sustained_steps_per_cycle,5.409
+dda_cluster,cell_area_um2,6807.69
+dda_cluster,core_area_um2,174544
+dda_cluster,die_area_um2,175556
+dda_cluster,excepted_endpoints,14150
+dda_cluster,exceptions,12
+dda_cluster,hold_slack_ns,-0.043147
+dda_cluster,max_delays_ns,1
+dda_cluster,period_ns,1
+dda_cluster,power_mw,144.332
+dda_cluster,setup_slack_ns,-0.221949
+dda_cluster,sustained_steps_per_cycle_at_8_contexts,7.212
+dda_cluster,synth_cells,31443
+dda_cluster,timed_endpoints,42296
+dda_cluster,wire_length_um,1.17197e+06
 dda_tile,bench_contexts,6
 dda_tile,bench_cycles,19598
 dda_tile,bench_peak_end_ns,17208.9
@@ -14,7 +36,7 @@ dda_tile,excepted_endpoints,4
 dda_tile,exceptions,6
 dda_tile,hold_slack_ns,0.007317
 dda_tile,period_ns,1
-dda_tile,power_mw,11.8718
+dda_tile,power_mw,11.8851
 dda_tile,setup_slack_ns,0.00671
 dda_tile,synth_cells,44716
 dda_tile,timed_endpoints,28738

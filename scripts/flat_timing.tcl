@@ -72,6 +72,12 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
 source $::env(FLAT_SDC)
+# Scan inputs are false in func mode. The cluster's constraints name only
+# the top's own chains, since its tiles' timing views carry no scan arcs;
+# flat, the tiles' chains appear and take the same exception.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports -quiet {scan_in[*]}]
+}
 foreach clock [all_clocks] {
   if {![$clock is_virtual]} {
     set_propagated_clock $clock
