@@ -35,6 +35,7 @@ tile_eco, RTL 6               sign-off      +6.2      0         +9.2 (3)        
 tile_eco, RTL 6, M6 grid      placement     +15.6     0         not run                     6,070 (57%)
 tile_eco, RTL 6, M6 grid      clock tree    +15.3     0         +14.4
 tile_eco, RTL 6, M6 grid      detail route  +6.7      0         +8.6                 0
+tile_signoff, RTL 6, M6 grid  sign-off      +6.7      0         +7.3 (3)             0      6,692 (63%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
@@ -51,23 +52,25 @@ Each row is one run of the cluster flow at SS with 5% derates, the tile
 timed by its Liberty view (so the figures inside the tile's paths are
 estimates until its final views).
 
-============================  ============  ========  ========  =========  ========  =====  ==========
-Run                           Stage         WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-============================  ============  ========  ========  =========  ========  =====  ==========
-cluster_first_placement       placement     -112      -420                                  5,335
-cluster_first_placement       global route  -118      -790      +43        0
-cluster_clock_tree, RTL 7     placement     -107      -4,900                                
-cluster_clock_tree, RTL 7     clock tree    -149.2    -259      +19.6                       +4,185 buf
-cluster_clock_tree, RTL 7     global route  -186.1    -58,000   -60.9      0
-cluster_timing_fixes, fd6100e  placement    -135.4    -11,921   +37.8                       5,998
-cluster_timing_fixes, 29139ad  placement    -128.6    -4,497    +38.4                       6,137
-cluster_timing_fixes, 29139ad  clock tree   -24.4 (4)                                         
-cluster_timing_fixes, d2d3af3  placement    -176.9    -5,941    +38.5                       6,082
-cluster_timing_fixes, d2d3af3  clock tree   -28.6 (4)                                        
-cluster_route, e0332ed (5)     placement    -67.2     -137      +38.3                       6,097
-cluster_route, e0332ed (5)     clock tree   -26.3     -26       +19.7
-cluster_route, e0332ed (5)     global route -259.2    -237,634  -52.3      0
-============================  ============  ========  ========  =========  ========  =====  ==========
+=============================  ============  ==========  ========  =========  ========  ===  ==========
+Run                            Stage         WNS (ps)    TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+=============================  ============  ==========  ========  =========  ========  ===  ==========
+cluster_first_placement        placement     -112        -420                                5,335
+cluster_first_placement        global route  -118        -790      +43        0
+cluster_clock_tree, RTL 7      placement     -107        -4,900
+cluster_clock_tree, RTL 7      clock tree    -149.2      -259      +19.6                     +4,185 buf
+cluster_clock_tree, RTL 7      global route  -186.1      -58,000   -60.9      0
+cluster_timing_fixes, fd6100e  placement     -135.4      -11,921   +37.8                     5,998
+cluster_timing_fixes, 29139ad  placement     -128.6      -4,497    +38.4                     6,137
+cluster_timing_fixes, 29139ad  clock tree    -24.4 (4)
+cluster_timing_fixes, d2d3af3  placement     -176.9      -5,941    +38.5                     6,082
+cluster_timing_fixes, d2d3af3  clock tree    -28.6 (4)
+cluster_route, e0332ed (5)     placement     -67.2       -137      +38.3                     6,097
+cluster_route, e0332ed (5)     clock tree    -26.3       -26       +19.7
+cluster_route, e0332ed (5)     global route  -259.2      -237,634  -52.3      0
+cluster_route, e0332ed (5)     detail route  -221.9      -144,047  -43.1                0
+cluster_route, e0332ed (5)     sign-off      -222.0 (3)            -43.1 (3)            0    6,808
+=============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
 reports it; the runs were stopped there for the RTL fixes of the next row.

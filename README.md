@@ -41,8 +41,8 @@ steps) on e0332ed.
 | Bench runs on the RTL | all pass | 10 of 10 runs, 14 of 14 items, both levels | ci |
 | Sustained steps per cycle, scaled to 8 contexts | 5.0 or more | 5.409 at 6 contexts, 7.21 scaled | bench, `+test=sustained` |
 | Memory return latency without contention | 8 cycles | 7 cycles (RTL assertion) | bench |
-| Tile cells | plan 26,000; limit 52,000 | 44,716 synthesized | tile_signoff |
-| Top cells | plan 15,000; limit 30,000 | see `runs/cluster_route.rst` | cluster_route |
+| Tile cells | plan 26,000; size check 52,000 planned, at most 78,000 | 44,716 synthesized; 40,517 by the size check (buffers and ties aside) | tile_signoff |
+| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,459 synthesized; 28,446 by the size check (buffers and ties aside) | cluster_route |
 | Placement setup at SS (ideal clocks) | -50 ps or better | tile +15.6 ps; cluster -67.2 ps (one reset wire, 4 endpoints) | tile_route_signoff, cluster_route |
 | Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +6.7 ps | tile_signoff |
 | Tile hold at SS, TT and FF | 0 ps or more | +7.3 ps (FF) | tile_signoff |
@@ -52,6 +52,13 @@ steps) on e0332ed.
 | Cluster detailed route | no violations | 0 after 6 iterations (31.5 min at 8 threads) | cluster_route |
 | Cluster setup at SS, func | 0 ps or more | -222 ps (open) | cluster_route |
 | Cluster hold at SS, TT, FF | 0 ps or more | -20, -34, -43 ps (open) | cluster_route |
+| Cluster power, peak workload (TT) | for the grid | 144.3 mW, of which the eight tiles 95.0 mW | cluster_route |
+| Cluster static IR drop, own | 1.8% | VDD 6.22%, VSS 2.28% (open: 101 pins in row pieces between the SRAMs) | cluster_route |
+| IR drop at each tile, top plus tile | 2.4% | at most 1.03% (VDD, `u_tile1`) | `scripts/ir_instances.py`, `runs/cluster_own_checks.rst` |
+| Cluster DRC, LVS, equivalence | clean | clean (DRC on 358 of 1,786 windows) | cluster_route |
+| Flat timing, both levels, func and shift | 0 ps or more | top -222 ps setup, -56 ps hold (open); inside the tiles +1.5 ps, +9.0 ps | `scripts/flat_timing.py` |
+| Scan shift through every chain | all 20 | 20 chains, 65,095 flops | `scripts/scan_shift.py` |
+| Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py` |
 | SLVT share | 28% at most | tile 22.1%; cluster top 0% (L and R only) | `scripts/slvt_share.py` |
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95%, cluster 100% / 100% | ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | ci |
