@@ -57,7 +57,18 @@ a whole sign-off, and learn every class of miss.
 Sign-off
 --------
 
-The run's misses, each in ``signoff/pending``:
+The first whole run also failed structure and crossings on configuration,
+and macros, routing and levels on stale pending rows and a tile run older
+than the RTL. With the configuration fixed (f1159db) and the tile's
+sign-off run again on the current RTL (SIGNOFF PASS), the second whole run,
+``signoff run signoff/dda_cluster.toml -j 12 --record``, on the same
+layout, ends:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dda_cluster (not signed off): 24 passed; open: gatesim, ir, slack, clocks, electrical
+
+The misses, each in ``signoff/pending``:
 
 * **slack**: setup -222 ps at SS in func (2,051 of 21,004 endpoints); hold
   -20, -34 and -43 ps at SS, TT and FF (149, 688 and 1,692 endpoints);
@@ -92,6 +103,6 @@ The run's misses, each in ``signoff/pending``:
   merger's, which is armed the same way, need the arming that the other
   units use (``dda_check_enable``). With it the tile synthesizes to 44,633
   cells rather than 44,716, so the fix waits for the next tile layout run.
-* **structure** and **crossings** failed on configuration (unread APB
-  inputs not yet allowed; a shift-mode crossing entry that matched
-  nothing), fixed at f1159db.
+* **structure** and **crossings** failed in the first run on
+  configuration (unread APB inputs not yet allowed; a shift-mode crossing
+  entry that matched nothing), fixed at f1159db; they pass in the second.

@@ -15,7 +15,7 @@ dda_cluster,exceptions,12
 dda_cluster,hold_slack_ns,-0.043147
 dda_cluster,max_delays_ns,1
 dda_cluster,period_ns,1
-dda_cluster,power_mw,144.332
+dda_cluster,power_mw,144.438
 dda_cluster,setup_slack_ns,-0.221949
 dda_cluster,sustained_steps_per_cycle_at_8_contexts,7.212
 dda_cluster,synth_cells,31443

@@ -19,10 +19,11 @@ their abstracts (`runs/cluster_routed.png`, run cluster_route).
 
 **Status: not signed off.** The tile is signed off (`SIGNOFF PASS`, all 27
 checks, `runs/tile_signoff.rst`). The cluster is routed to GDS with no
-routing violations and its whole sign-off has run in both modes
-(`runs/cluster_route.rst`); it misses setup, hold, slew, clock, IR
-and gate-level items, each listed with its figure and cause in
-`signoff/pending`. **The RTL is not frozen**: the routed cluster's worst
+routing violations, and its whole sign-off in both modes ends `SIGNOFF
+OPEN`: 24 checks pass (DRC, LVS, equivalence, levels and power among
+them), and setup, hold, slew, clock, IR and gate-level items miss, each
+listed with its figure and cause in `signoff/pending`
+(`runs/cluster_route.rst`). **The RTL is not frozen**: the routed cluster's worst
 paths run from the center's single reset synchronizer into every clock-gate
 enable and reset gate of the center, which calls for a reset stage per unit
 in the RTL (a first try moved the ports' closing after `rst_n` one cycle
