@@ -51,8 +51,8 @@ iterations (31.5 minutes):
    routed: worst slack max -221.9, worst slack min -43.1, tns max -144046.6
 
 Detailed routing was started with timing far from met, against the
-project's practice, so that the session could reach a routed cluster and
-a whole sign-off, and learn every class of miss.
+project's practice, so as to reach a routed cluster and a whole sign-off
+and learn every class of miss before the RTL is frozen.
 
 Sign-off
 --------
