@@ -122,4 +122,4 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 - The cluster's top has 31,459 own cells against the plan's 15,000, and the
   tile 44,716 against 26,000 (`runs/tile_first_synthesis.rst`,
   `runs/cluster_route.rst`).
-- `make ci` takes about 30 minutes, mostly the mutant runs at both levels.
+- `make ci` took 15 minutes in a clean clone with an empty HOME (`.ci/run` at bb769bc), most of it the mutant runs and the tile flow through global placement.
