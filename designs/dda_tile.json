@@ -2,6 +2,7 @@
   "top": "dda_tile",
   "files": [
     "rtl/dda_pkg.sv",
+    "rtl/dda_check_enable.sv",
     "rtl/dda_clock_gate.sv",
     "rtl/dda_float_to_fixed.sv",
     "rtl/dda_setup_multiplier.sv",
@@ -31,7 +32,6 @@
     "top": "dda_cluster_tb",
     "instance": "dut.u_tile0",
     "files": [
-      "rtl/dda_check_enable.sv",
       "rtl/dda_sync.sv",
       "rtl/dda_reset_sync.sv",
       "rtl/dda_spine_stage.sv",

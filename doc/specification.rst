@@ -304,7 +304,7 @@ spine register slices           ``dda_spine_stage``           registers along th
 wrappers                        ``dda_clock_gate``,           ICGx1, two-flop synchronizer, reset synchronizer
                                 ``dda_sync``,
                                 ``dda_reset_sync``
-reset pipeline stage            ``dda_reset_stage``           one flip-flop of the spine's reset pipeline
+reset pipeline stage            ``dda_reset_stage``           one flip-flop of the reset pipeline
 late input gates                ``dda_late_mask``,            the last gate before a port flip-flop for a late
                                 ``dda_late_set``              input (``upd_valid``, ``ray_valid``)
 ==============================  ============================  ====================================================
@@ -321,7 +321,8 @@ center.
 
 Two kinds of small module carry ``keep_hierarchy``, because synthesis would
 otherwise undo what they are for. Each tile has its own ``dda_reset_stage``
-at the center edge and at the tile, which Yosys would merge into one flip-flop
+at the center edge and at the tile, and each unit at the center has one of
+its own; Yosys would merge all stages with one input into one flip-flop
 driving the whole die. The late input gates apply ``upd_valid`` and
 ``ray_valid`` last, after the next state has been computed for both of their
 values from flip-flops, so that the 500 ps and 450 ps input budgets leave a
@@ -373,7 +374,16 @@ Every flip-flop except the synchronizers has a synchronous reset, because no
 ASAP7 scan flip-flop has an asynchronous one. ``rst_n`` is synchronized once
 at the center (two flip-flops) and the synchronous reset is pipelined along
 the spine to each tile's ``rst`` (two stages), where the tile registers it
-once more before its fan-out. ``presetn`` is synchronized at
+once more before its fan-out. At the center each unit (dispatch, memory
+arbiter, return crossbar, collector, update writer, BIST) registers it once
+more in a stage of its own, so that the synchronizer drives a few dozen
+loads and no unit's reset tree crosses the center; the dispatch register of
+each half takes one stage more, in the spine beside it. A unit closes its
+port with its stage (``ray_ready``, ``upd_ready`` and ``ivl_valid`` are
+ANDed with the unit's reset), so the ports close at the third rising edge
+after ``rst_n`` falls, as the interface states, while the unit's flip-flops
+reset at the fourth. The handshake inside the unit uses the closed port, so
+no transfer is taken or sent that the port did not show. ``presetn`` is synchronized at
 the west end for the APB block. In scan test (``test_mode`` high) both
 synchronizers are bypassed, so the reset is controlled from its pin.
 
@@ -383,7 +393,8 @@ two-flop synchronizer on ``pclk``. A pulse is seen reliably when it covers
 two ``pclk`` edges plus one for the synchronizer's first stage: 3 x 10 ns,
 rounded up to 32 ``clk`` cycles. The core's own pipelines need far less: two
 cycles of synchronizer, two of spine, one in the tile, one for a clock gate
-to open and one to load the reset value, 7 cycles in all.
+to open and one to load the reset value, 7 cycles in all (at the center, with
+one unit stage, 5).
 
 The minimum APB reset is 4 ``pclk`` cycles: two for the synchronizer and two
 for the handshake's ``pclk`` side to come up in the state that waits for the

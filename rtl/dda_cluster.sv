@@ -36,6 +36,12 @@ module dda_cluster
 
   // resets
   logic                              rst_center;
+  logic                              rst_dispatch;
+  logic                              rst_arbiter;
+  logic                              rst_xbar;
+  logic                              rst_collector;
+  logic                              rst_writer;
+  logic                              rst_mbist;
   logic [7:0]                        rst_edge;
   logic [7:0]                        rst_tile;
   logic [WEST_STAGES:0]              rst_west_link;
@@ -169,6 +175,46 @@ module dda_cluster
     );
   end
 
+  // Each unit at the center registers the reset once more in a stage of
+  // its own, so that the synchronizer drives a few dozen loads and each
+  // unit's reset tree starts beside the unit. The units close their ports
+  // with that stage and reset at the next edge.
+  dda_reset_stage u_dispatch_reset (
+    .clk(clk),
+    .rst_in(rst_center),
+    .rst_out(rst_dispatch)
+  );
+
+  dda_reset_stage u_arbiter_reset (
+    .clk(clk),
+    .rst_in(rst_center),
+    .rst_out(rst_arbiter)
+  );
+
+  dda_reset_stage u_xbar_reset (
+    .clk(clk),
+    .rst_in(rst_center),
+    .rst_out(rst_xbar)
+  );
+
+  dda_reset_stage u_collector_reset (
+    .clk(clk),
+    .rst_in(rst_center),
+    .rst_out(rst_collector)
+  );
+
+  dda_reset_stage u_writer_reset (
+    .clk(clk),
+    .rst_in(rst_center),
+    .rst_out(rst_writer)
+  );
+
+  dda_reset_stage u_mbist_reset (
+    .clk(clk),
+    .rst_in(rst_center),
+    .rst_out(rst_mbist)
+  );
+
   assign rst_west_link[0] = rst_center;
 
   for (genvar stage = 0; stage < WEST_STAGES; stage++) begin : gen_west_reset
@@ -205,7 +251,7 @@ module dda_cluster
   // take rays and dispatch them
   dda_ray_dispatch u_dispatch (
     .clk(clk),
-    .rst(rst_center),
+    .rst(rst_dispatch),
     .scan_en(scan_en),
     .ray_valid(ray_valid),
     .ray_ready(ray_ready),
@@ -489,7 +535,7 @@ module dda_cluster
   // queue and arbitrate the requests
   dda_mem_arbiter u_arbiter (
     .clk(clk),
-    .rst(rst_center),
+    .rst(rst_arbiter),
     .scan_en(scan_en),
     .req_valid(slice_req_valid),
     .req_kind(slice_req_kind),
@@ -628,7 +674,7 @@ module dda_cluster
   // register the SRAM words and return them to the tiles
   dda_return_xbar u_return_xbar (
     .clk(clk),
-    .rst(rst_center),
+    .rst(rst_xbar),
     .scan_en(scan_en),
     .brick_rdata(brick_rdata),
     .base_rdata(base_rdata),
@@ -646,7 +692,7 @@ module dda_cluster
   // collect intervals
   dda_interval_collector u_collector (
     .clk(clk),
-    .rst(rst_center),
+    .rst(rst_collector),
     .scan_en(scan_en),
     .tile_valid(tile_ivl_valid),
     .tile_data(tile_ivl_data),
@@ -662,7 +708,7 @@ module dda_cluster
   // write updates between ray batches
   dda_update_writer u_update_writer (
     .clk(clk),
-    .rst(rst_center),
+    .rst(rst_writer),
     .scan_en(scan_en),
     .upd_valid(upd_valid),
     .upd_ready(upd_ready),
@@ -698,7 +744,7 @@ module dda_cluster
   // test the SRAMs
   dda_mbist u_mbist (
     .clk(clk),
-    .rst(rst_center),
+    .rst(rst_mbist),
     .start(bist_start),
     .busy(bist_busy),
     .done(bist_done),

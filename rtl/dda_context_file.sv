@@ -81,15 +81,6 @@ module dda_context_file
     end
   end
 
-  // dispatch reserves a context, and only a parked context gets a return
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!load_valid || (free != '0));
-      assert ((return_select & (ready | ~live)) == '0);
-      assert (((advance_select | descend_select | finish_select) & ~live) == '0);
-    end
-  end
-
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_context
     logic ray_clk;
     logic state_clk;
@@ -280,5 +271,27 @@ module dda_context_file
       read_view = read_view | view_term[i];
     end
   end
+
+  // The tile is hardened from its netlist, and synthesis ignores
+  // assertions, so they and their enable stand only in simulation. They are
+  // armed after the first reset, as at the center.
+`ifndef SYNTHESIS
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
+
+  // dispatch reserves a context, and only a parked context gets a return
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!load_valid || (free != '0));
+      assert ((return_select & (ready | ~live)) == '0);
+      assert (((advance_select | descend_select | finish_select) & ~live) == '0);
+    end
+  end
+`endif
 
 endmodule

@@ -259,7 +259,7 @@ module dda_interval_collector
   // without a pop; the skid's gate opens on every push behind a full head,
   // and a skid loaded in a popping cycle stays invalid. A push comes only
   // with the skid empty (space).
-  assign pop = out_valid[0] && ivl_ready;
+  assign pop = ivl_valid && ivl_ready;
   assign out_load[0] = (push && !out_valid[0]) || (push && pop && !out_valid[1]) || (pop && out_valid[1]);
   assign out_load[1] = push && out_valid[0] && !pop;
   assign out_open[0] = push || out_valid[1];
@@ -316,7 +316,11 @@ module dda_interval_collector
     end
   end
 
-  assign ivl_valid = out_valid[0];
+  // The unit's reset is one stage after the core synchronizer, so the port
+  // closes with that stage, at the edge the interface names, while the
+  // flip-flops here reset at the next; no record leaves that the port did
+  // not show.
+  assign ivl_valid = out_valid[0] && !rst;
   assign ivl_data = out_head;
   assign empty = (head_valid == 8'd0) && (half_busy == 2'b00) && !out_valid[0];
 

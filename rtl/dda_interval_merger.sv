@@ -107,13 +107,6 @@ module dda_interval_merger
     end
   end
 
-  // reservations keep the FIFO from overflowing
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && !pop && (filled == COUNT_WIDTH'(IVL_FIFO_DEPTH))));
-    end
-  end
-
   for (genvar e = 0; e < IVL_FIFO_DEPTH; e++) begin : g_entry
     logic entry_clk;
     fixed_record_t value;
@@ -168,5 +161,25 @@ module dda_interval_merger
       tile_ivl_data <= {head.ray_id, to_float(head.t_enter), to_float(head.t_exit), head.last, head.empty, head.count};
     end
   end
+
+  // The tile is hardened from its netlist, and synthesis ignores
+  // assertions, so they and their enable stand only in simulation. They are
+  // armed after the first reset, as at the center.
+`ifndef SYNTHESIS
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
+
+  // reservations keep the FIFO from overflowing
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(push && !pop && (filled == COUNT_WIDTH'(IVL_FIFO_DEPTH))));
+    end
+  end
+`endif
 
 endmodule

@@ -56,6 +56,7 @@ module dda_ray_dispatch
   logic                            room_quiet;
   logic                            ready_quiet;
   logic                            ready_next;
+  logic                            ready_q;
 
   logic [7:0]                      queue_credit_edge;
   logic [7:0][CONTEXT_BITS-1:0]    context_count;
@@ -88,6 +89,12 @@ module dda_ray_dispatch
     end
     return request & ~below(request);
   endfunction
+
+  // The unit's reset is one stage after the core synchronizer, so the port
+  // closes with that stage, at the edge the interface names, while the
+  // flip-flops here reset at the next; no ray is taken inside that the port
+  // did not show.
+  assign ray_ready = ready_q && !rst;
 
   // take a ray when the buffer can hold it
   assign push = ray_valid && ray_ready;
@@ -139,11 +146,11 @@ module dda_ray_dispatch
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_valid <= '0;
-      ray_ready <= 1'b0;
+      ready_q <= 1'b0;
       ray_taken <= 1'b0;
     end else begin
       entry_valid <= entry_valid_next;
-      ray_ready <= ready_next;
+      ready_q <= ready_next;
       ray_taken <= push;
     end
   end

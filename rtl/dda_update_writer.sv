@@ -111,9 +111,15 @@ module dda_update_writer
   logic [7:0]                  target_addr;
   logic                        pool_half;
   logic [15:0]                 pool_enable;
+  logic                        ready_q;
 
   // A beat for an SRAM holds the port for two more cycles, an end of frame
   // for one, so that its checks can close the frame first.
+  // The unit's reset is one stage after the core synchronizer, so the port
+  // closes with that stage, at the edge the interface names, while the
+  // flip-flops here reset at the next; no beat is taken inside that the
+  // port did not show.
+  assign upd_ready = ready_q && !rst;
   assign accept = upd_valid && upd_ready;
   assign port_target = upd_data[95:92];
   assign port_sram = (port_target >= TARGET_BRICK) && (port_target <= TARGET_POOL);
@@ -307,7 +313,7 @@ module dda_update_writer
       bist_seen <= 1'b0;
       bist_start <= 1'b0;
       hold <= '0;
-      upd_ready <= 1'b0;
+      ready_q <= 1'b0;
       beat_valid <= 1'b0;
       wait_phase <= 1'b0;
       write_phase <= 1'b0;
@@ -321,7 +327,7 @@ module dda_update_writer
       bist_seen <= (state == STATE_BIST) && (bist_seen || bist_busy);
       bist_start <= start_now;
       hold <= hold_next;
-      upd_ready <= ready_next;
+      ready_q <= ready_next;
       beat_valid <= accept;
       wait_phase <= good && sram_target;
       write_phase <= wait_phase;
