@@ -1580,6 +1580,33 @@ module dda_cluster_tb;
       check_cycles(release_cycle, release_cycle + 10, $sformatf("after a %0d-cycle core reset", length));
     end
     check_counters();
+
+    // An access offered while the APB reset acts: apb_ready stays low until
+    // presetn has risen (interface, Resets), however long the access is
+    // held, and the access is abandoned. The reset acts from the third pclk
+    // edge after presetn falls; an ID read would otherwise end in 2 cycles.
+    note("APB access held while the APB reset acts");
+    @(posedge pclk);
+    presetn <= #(DRIVE_NS) 1'b0;
+    repeat (3) @(posedge pclk);
+    apb_sel <= #(DRIVE_NS) 1'b1;
+    apb_enable <= #(DRIVE_NS) 1'b0;
+    apb_write <= #(DRIVE_NS) 1'b0;
+    apb_addr <= #(DRIVE_NS) REG_ID;
+    @(posedge pclk);
+    apb_enable <= #(DRIVE_NS) 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge pclk);
+      if (s_apb_ready) begin
+        fail($sformatf("apb_ready high %0d pclk cycles into an access held during the APB reset", i + 1));
+      end
+    end
+    apb_sel <= #(DRIVE_NS) 1'b0;
+    apb_enable <= #(DRIVE_NS) 1'b0;
+    @(posedge pclk);
+    presetn <= #(DRIVE_NS) 1'b1;
+    read_expect(REG_ID, ID_VALUE, "ID after an access held during the APB reset");
+    check_counters();
   endtask
 
   task automatic test_bist();
