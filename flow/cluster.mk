@@ -21,7 +21,7 @@ CLUSTER_ENV = CLUSTER_BUILD=$(CLUSTER) CLUSTER_SDC=$(CLUSTER_SDC) \
 CLUSTER_INPUTS = flow/cluster/common.tcl $(CLUSTER_SDC) \
 	$(CLUSTER_VIEWS)/dda_tile.lef $(CLUSTER_VIEWS)/dda_tile_slow.lib
 
-.PHONY: cluster-floorplan cluster-place cluster-groute cluster-bumps cluster-cts cluster-grt cluster-route cluster-final cluster-views cluster-image
+.PHONY: cluster-floorplan cluster-place cluster-groute cluster-bumps cluster-cts cluster-grt cluster-route cluster-eco cluster-final cluster-views cluster-image
 
 # Die, tiles, SRAMs, rows and taps
 $(CLUSTER)/stamps/floorplan: $(CLUSTER)/synth.v FORCE
@@ -110,9 +110,19 @@ $(CLUSTER)/5_route.odb: $(CLUSTER)/stamps/route
 
 cluster-route: $(CLUSTER)/5_route.odb
 
+# Hold ECO on the routed database
+$(CLUSTER)/stamps/eco: $(CLUSTER)/5_route.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER)/5_route.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco.tcl
+
+$(CLUSTER)/5_2_eco.odb: $(CLUSTER)/stamps/eco
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER)/logs/5_2_eco.log
+	test -f $@ -a $@ -nt $<
+
+cluster-eco: $(CLUSTER)/5_2_eco.odb
+
 # Fill, final netlist and the parasitics of each corner
-$(CLUSTER)/stamps/final: $(CLUSTER)/5_route.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
+$(CLUSTER)/stamps/final: $(CLUSTER)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_2_eco.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/stamps/final
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/final.tcl 2>&1 | tee $(CLUSTER)/logs/6_final.log

@@ -129,3 +129,220 @@ proc inst_box {inst} {
   set box [$inst getBBox]
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
+
+# Worst transition at a pin, in ps
+proc pin_slew {pin} {
+  set slew 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [expr {max($slew, [get_property $pin $property])}]
+  }
+  return $slew
+}
+
+# Register clock pins must switch within the kit's clock slew (sign-off reads
+# 60 ps at the typical corner). A net whose register clock pins are slower
+# than the target at the slow corner, an unbuffered clock gate's branch or a
+# leaf wire stretched by later moves, gets a tree buffer at the centre of
+# its loads. Returns the number of buffers.
+proc repair_clock_pin_slew {target prefix} {
+  global srams
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] in [concat dda_tile $srams]} {
+      continue
+    }
+    if {[pin_slew $pin] > $target} {
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set box [$inst getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [um [expr {int($sum_x / [llength $loads])}]]
+    set y [um [expr {int($sum_y / [llength $loads])}]]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+      -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+    puts [format "clock slew: %s, %d loads, buffer at %.1f %.1f" $name [llength $loads] $x $y]
+    incr count
+  }
+  return $count
+}
+
+# Clock gate above a register or buffer, through the tree's buffers; empty
+# on the free clock
+proc clock_gate_of {inst} {
+  while {1} {
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL"} {
+      set term [$inst findITerm A]
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set inst $driver
+  }
+}
+
+# Clock pins of the registers on the core ports' paths, by name: those that
+# a data input reaches and those that reach a data output. Scan, reset and
+# test controls are left out, since they reach every flip-flop in the
+# flow's mode.
+proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![regexp {^(scan_|test_mode|rst_n|presetn|apb_)} $name]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {![regexp {^(scan_|apb_)} $name]} {
+      lappend outputs $port
+    }
+  }
+  set insts [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+  set pins {}
+  foreach inst $insts {
+    set db [sta::sta_to_db_inst $inst]
+    if {[$db findITerm CLK] eq "NULL" || [string match ICG* [[$db getMaster] getName]]} {
+      continue
+    }
+    dict set pins [$db getName]/CLK $db
+  }
+  return $pins
+}
+
+# Bring the port registers within reach of the mean clock arrival, which the
+# port budgets count from. A register more than the limit early gets delay
+# buffers ahead of its clock gate's clock pin (or its own, on the free
+# clock); one more than the limit late is moved from its leaf buffer to
+# that buffer's input net. Arrivals are midway between early and late at
+# the slow corner, as the budgets take them; up to four rounds (moves in the
+# first two only), each estimated anew from the placement unless the wires
+# are routed. Returns the number of edits.
+proc balance_port_registers {limit step prefix estimate} {
+  set block [ord::get_db_block]
+  set ports [port_register_pins]
+  set edits 0
+  for {set round 0} {$round < 5} {incr round} {
+    set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set sum 0.0
+    set arrivals {}
+    dict for {pin corners} $all {
+      set time [expr {[dict get $corners slow] * 1e12}]
+      set sum [expr {$sum + $time}]
+      dict set arrivals [get_full_name $pin] $time
+    }
+    set mean [expr {$sum / [dict size $all]}]
+    set early_gates {}
+    set early_free {}
+    set late_free {}
+    set worst 0.0
+    dict for {name inst} $ports {
+      if {![dict exists $arrivals $name]} {
+        continue
+      }
+      set off [expr {[dict get $arrivals $name] - $mean}]
+      set worst [expr {max($worst, abs($off))}]
+      set gate [clock_gate_of $inst]
+      if {$off < -$limit} {
+        if {$gate ne ""} {
+          dict lappend early_gates $gate $off
+        } else {
+          lappend early_free [list $inst $off]
+        }
+      } elseif {$off > $limit && $gate eq ""} {
+        lappend late_free $inst
+      }
+    }
+    puts [format "port balance: round %d, mean %.1f ps, worst port register %.1f ps off, %d gates and %d registers early, %d late" \
+      $round $mean $worst [dict size $early_gates] [llength $early_free] [llength $late_free]]
+    if {$round == 4} {
+      break
+    }
+    # A register moved up can land early; only delays follow after two rounds
+    if {$round >= 2} {
+      set late_free {}
+    }
+    set changed 0
+    set targets {}
+    dict for {gate offs} $early_gates {
+      lappend targets [list [$gate findITerm CLK] [expr {-[tcl::mathop::+ {*}$offs] / [llength $offs]}]]
+    }
+    foreach entry $early_free {
+      lassign $entry inst off
+      lappend targets [list [$inst findITerm CLK] [expr {-$off}]]
+    }
+    foreach target $targets {
+      lassign $target iterm early
+      set count [expr {max(1, int(round($early / $step)))}]
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      for {set k 0} {$k < $count} {incr k} {
+        set name ${prefix}_$edits
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/CLK]] \
+          -location [list $x $y] -buffer_name $name -net_name $name
+        incr edits
+      }
+      incr changed
+    }
+    foreach inst $late_free {
+      set iterm [$inst findITerm CLK]
+      set net [$iterm getNet]
+      set driver ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        continue
+      }
+      set parent [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $parent
+      incr edits
+      incr changed
+    }
+    if {$changed == 0} {
+      break
+    }
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+  }
+  return $edits
+}

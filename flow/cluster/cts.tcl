@@ -120,39 +120,96 @@ proc gated_flops {gate} {
   return $pins
 }
 
-# Gated branches. The tool places some clock gates near the root, so their
-# flops lead the rest by up to 250 ps; delay each such gate's clock input
-# until its flops meet the register tree's mean.
-set gate_fixes {}
+# Clock pin slew. The tree of sign-off run 2's layout left 40 register
+# clock pins slower than 60 ps at the slow corner (an unbuffered gate
+# branch of 56 flip-flops among them), so each such net gets a buffer
+# before the branches are balanced; the target leaves room for the routed
+# wires.
+estimate_parasitics -placement
+puts "clock slew: [repair_clock_pin_slew 45.0 clock_slew] buffers after the tree"
+estimate_parasitics -placement
+
+# Gated branches. The tree builder balances the clock gates' own trees
+# only coarsely against the free registers: in the routed cluster of sign-off
+# run 2 the gated port registers (ray and update inputs) were clocked 55 to
+# 70 ps before the mean and the free ones up to 59 ps after it, against the
+# 50 ps that the port budgets allow. The mean of all registers is pulled
+# early by the gated ones themselves (a third of them), so each gate is
+# balanced here against the free registers' mean: a branch that arrives
+# more than a few ps early gets delay buffers ahead of the gate's clock pin,
+# for up to four rounds. (In the trial of the per-unit resets no branch was
+# early at this point; the port registers are balanced once more at the
+# end of this step.)
+set balance_cell BUFx4_ASAP7_75t_L
+set balance_step 14.0
+set balance_early 6.0
+
+# Late arrival at the slow corner of every register clock pin, in ps, by
+# database pin
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set master [[$pin instance] cell]
+    if {[$master name] in [concat dda_tile $::srams]} {
+      continue
+    }
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+set gates {}
 foreach gate [insts_of ICGx1_ASAP7_75t_R] {
-  set pins [gated_flops $gate]
-  if {![llength $pins]} {
-    continue
+  set names {}
+  foreach iterm [gated_flops $gate] {
+    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [slow_arrival $pin]}]
-  }
-  set mean [expr {$sum / [llength $pins]}]
-  set count [expr {int(($register - $mean) / $delay_step)}]
-  if {$count > 0} {
-    lappend gate_fixes [list $gate $count]
+  if {[llength $names]} {
+    lappend gates [list $gate $names]
   }
 }
-foreach fix $gate_fixes {
-  lassign $fix gate count
-  set iterm [$gate findITerm CLK]
-  lassign [pin_center $iterm] x y
-  set net [$iterm getNet]
-  # Only the gate moves behind the delay, not its siblings
-  set head [new_buffer "clkbuf_[string map {. _} [$gate getName]]_delay" $x $y]
-  [$head findITerm A] connect $net
-  set out [[$head findITerm Y] getNet]
-  $iterm disconnect
-  $iterm connect $out
-  delay_loads $out "clkbuf_[string map {. _} [$gate getName]]_delay_chain" [expr {$count - 1}] $x $y
+set balance_count 0
+for {set round 0} {$round < 4} {incr round} {
+  set arrivals [register_arrivals]
+  set free $arrivals
+  foreach entry $gates {
+    foreach name [lindex $entry 1] {
+      dict unset free $name
+    }
+  }
+  set free_mean [expr {[tcl::mathop::+ {*}[dict values $free]] / [dict size $free]}]
+  set added 0
+  set worst 0.0
+  foreach entry $gates {
+    lassign $entry gate names
+    set sum 0.0
+    foreach name $names {
+      set sum [expr {$sum + [dict get $arrivals $name]}]
+    }
+    set early [expr {$free_mean - $sum / [llength $names]}]
+    set worst [expr {max($worst, $early)}]
+    if {$early <= $balance_early} {
+      continue
+    }
+    set count [expr {max(1, int(round($early / $balance_step)))}]
+    set iterm [$gate findITerm CLK]
+    lassign [pin_center $iterm] x y
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell $balance_cell -load_pins [list [sta_pin $iterm]] \
+        -location [list [um $x] [um $y]] \
+        -buffer_name clock_balance_$balance_count -net_name clock_balance_$balance_count
+      incr balance_count
+    }
+    incr added
+  }
+  puts [format "gate balance: round %d, free registers %.1f ps, earliest branch %.1f ps early, %d gates delayed" \
+    $round $free_mean $worst $added]
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
-puts "clock gates delayed: [llength $gate_fixes]"
+puts "gate balance: $balance_count buffers"
 
 # Root of the tile branches, beside the clock port
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -317,6 +374,16 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Port registers within 20 ps of the mean arrival here, which leaves 30 ps
+# of the 50 ps that the port budgets allow for the routed wires: in the
+# trial placement of the per-unit resets, the free tree spread over 85 ps
+# and port registers stood from 26 ps early to 54 ps late
+estimate_parasitics -placement
+puts "port balance: [balance_port_registers 20.0 14.0 clock_port 1] edits"
+detailed_placement
+read_sdc $::env(CLUSTER_SDC)
+estimate_parasitics -placement
+
 # Clock arrival at the tiles and SRAMs: slow corner late, fast corner early
 estimate_parasitics -placement
 report_clock_skew
@@ -350,6 +417,14 @@ foreach share {0 0.05 0.5 0.95 1} {
 repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 detailed_placement
+
+# Clock pins that repair and legalization left slow: in the routed cluster
+# of sign-off run 2, the synchronizer's and two other flip-flops were 150
+# to 210 ps at the typical corner, behind leaf wires stretched after the tree
+estimate_parasitics -placement
+if {[repair_clock_pin_slew 45.0 clock_slew_late] > 0} {
+  detailed_placement
+}
 check_placement -verbose
 
 # Reports

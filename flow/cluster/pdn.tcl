@@ -11,7 +11,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top grid. The top's own cells get followpins, M5 and M6 straps and M7
-# straps outside the tiles. M8 and M9 meshes span the whole die and carry
+# straps outside the tiles. M5 runs at half the M6 pitch: with 10.8 um, the
+# row pieces in the SRAM pin channels were fed along their rails from a
+# single strap pair up to 9 um away (2.3% of drop at a clock buffer in the
+# routed cluster's sign-off run 2). M8 and M9 meshes span the whole die and carry
 # only power. The M9 mesh has five VDD and VSS pairs per 50 um bump pitch
 # (strap centers at 2.5 and 7.5 um modulo 10), so that every 16 um bump
 # footprint covers straps of both nets; bumps.py takes its feed points from
@@ -19,7 +22,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -extend_to_boundary
@@ -33,10 +36,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# SRAMs: M4 supply pins joined by M5 straps of their own
+# SRAMs: M4 supply pins joined by M5 straps of their own. Rows stop 2 um
+# from an SRAM (the floorplan's halo); the top's straps stop 1 um from it,
+# so that they cross the rails of the first row. With both at 2 um the
+# straps over an SRAM column ended 0.1 um short of that row's rail, which
+# was then fed along the rail from 30 um away (6.2% of drop in the routed
+# cluster's sign-off run 2).
 define_pdn_grid -name sram -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeram7_128x64 fakeram_256x128} \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
