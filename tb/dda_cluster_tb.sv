@@ -1950,6 +1950,38 @@ module dda_cluster_tb;
         end
       join
     end
+
+    // In scan test the APB reset synchronizer is bypassed too, so the APB
+    // reset acts at the first pclk edge after presetn falls. An ID read whose
+    // access phase begins as presetn falls, and is held, gets no apb_ready
+    // until presetn rises; through the synchronizer the reset would act two
+    // edges later, and the read would end at the first.
+    note("APB access held while the APB reset acts with test_mode high");
+    @(posedge pclk);
+    test_mode <= #(DRIVE_NS) 1'b1;
+    @(posedge pclk);
+    apb_sel <= #(DRIVE_NS) 1'b1;
+    apb_enable <= #(DRIVE_NS) 1'b0;
+    apb_write <= #(DRIVE_NS) 1'b0;
+    apb_addr <= #(DRIVE_NS) REG_ID;
+    @(posedge pclk);
+    apb_enable <= #(DRIVE_NS) 1'b1;
+    presetn <= #(DRIVE_NS) 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      @(posedge pclk);
+      if (s_apb_ready) begin
+        fail($sformatf("with test_mode high, apb_ready high %0d pclk cycles into an access held during the APB reset",
+                       i + 1));
+      end
+    end
+    apb_sel <= #(DRIVE_NS) 1'b0;
+    apb_enable <= #(DRIVE_NS) 1'b0;
+    @(posedge pclk);
+    presetn <= #(DRIVE_NS) 1'b1;
+    @(posedge pclk);
+    test_mode <= #(DRIVE_NS) 1'b0;
+    read_expect(REG_ID, ID_VALUE, "ID after an APB reset with test_mode high");
+
     wait_ray_ready("after the resets with test_mode high");
     epoch = epoch + 16'h2000;
     send_rays(0, 0, (count < 64) ? count : 64, epoch, 1'b1, 0);
