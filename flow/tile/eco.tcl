@@ -101,6 +101,7 @@ foreach iterm $constant_drivers {
     continue
   }
   set location [$inst getLocation]
+  set orient [$inst getOrient]
   set done 0
   for {set size [expr {$drive + 1}]} {$size <= 6 && !$done} {incr size} {
     set candidate [[ord::get_db] findMaster ${family}x${size}_$flavor]
@@ -123,7 +124,11 @@ foreach iterm $constant_drivers {
     }
     if {[$inst getLocation] ne $location} {
       puts "eco: [$inst getName] as [$candidate getName] would move, kept as $name"
+      # Orientation first, since the location is the placed box's corner:
+      # the legalizer can flip the cell into another row, and a cell put
+      # back without its orientation shorts its rails
       $inst swapMaster $master
+      $inst setOrient $orient
       $inst setLocation {*}$location
       continue
     }
