@@ -112,10 +112,15 @@ cluster-route: $(CLUSTER)/5_route.odb
 
 # Hold ECO on the routed database
 $(CLUSTER)/stamps/eco: $(CLUSTER)/5_route.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER)/5_route.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco.tcl
+	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER)/5_route.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco.tcl flow/eco_route.tcl scripts/spef_rename_nets.py
 
+# A try that stops on DRT-1231 names the net to take up in the next
 $(CLUSTER)/5_2_eco.odb: $(CLUSTER)/stamps/eco
-	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER)/logs/5_2_eco.log
+	rm -f $(CLUSTER)/5_2_eco_extra_nets.txt
+	for try in 1 2 3; do \
+	  $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER)/logs/5_2_eco.log && break; \
+	  grep -q "DRT-1231" $(CLUSTER)/logs/5_2_eco.log || exit 1; \
+	done
 	test -f $@ -a $@ -nt $<
 
 cluster-eco: $(CLUSTER)/5_2_eco.odb

@@ -4,9 +4,34 @@ source [file join [file dirname [info script]] common.tcl]
 load_routed_stage $build/5_route.odb
 set block [ord::get_db_block]
 
+# A net named like a cell cannot stand in the Verilog netlist, and the SPEF
+# reader takes its NAME:NODE for the cell's pin and drops its parasitics.
+# The clock buffers inserted after the tree (common.tcl) take one name for
+# the buffer and its output net, so such a net gets a suffix, here and in
+# the name map of a copy of the route stage's SPEF. In run 3 this left 22
+# clock nets without parasitics, and the routed slack read 57 ps too well.
+set renames {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    lappend renames $name=$new_name
+  }
+}
+puts "eco: [llength $renames] nets renamed apart from their cells"
+set spef $build/5_route.spef
+if {[llength $renames] > 0} {
+  set spef $build/5_2_eco_input.spef
+  puts [exec python3 scripts/spef_rename_nets.py $build/5_route.spef $spef {*}$renames]
+}
+
 # Parasitics of the routed wires, as the route stage extracted them
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -36,6 +61,20 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The legalizer, which places each inserted buffer, is set up by one
+# detailed placement with every cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
 # Port registers within 35 ps of the mean clock arrival on the routed
 # wires, against the 50 ps that the port budgets allow: in sign-off run 2
 # the gated port registers drifted from 20 ps early after the tree to 60 ps
@@ -45,6 +84,89 @@ puts "eco: [balance_port_registers 35.0 14.0 clock_port_eco 0] port clock edits"
 # Clock pins over the kit's clock slew on the routed wires, with 10 ps in
 # hand against the slow corner
 puts "eco: [repair_clock_pin_slew 50.0 clock_slew_eco] clock buffers"
+
+# Useful skew at the SRAMs. The clock pins of the SRAMs hang on the
+# register tree's leaves after the tree is built, and a leaf near the
+# center can clock an SRAM well before the registers that drive its
+# address: in run 3, u_base0 was clocked at 544 ps against a register mean
+# of 658 ps, and its address missed setup by 36 ps at global route while its
+# read paths had 489 ps to spare. An SRAM whose inputs miss setup gets
+# delay buffers ahead of its clock pin, one at a time until its inputs
+# meet setup with the margin, while its read paths' setup and its inputs'
+# hold keep a buffer's delay and the margin. A BUFx4 there adds about
+# 28 ps at the slow corner.
+proc pin_group_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc skew_sram_clocks {step margin prefix} {
+  global srams
+  set edits 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $srams} {
+      continue
+    }
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    foreach pin [get_pins $name/*] {
+      set direction [get_property $pin direction]
+      if {[get_property $pin lib_pin_name] eq "clk"} {
+        continue
+      } elseif {$direction eq "input"} {
+        lappend inputs $pin
+      } elseif {$direction eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    if {[pin_group_slack $inputs slack_max] >= 0.0} {
+      continue
+    }
+    # The buffers start 2 um outside the SRAM's edge nearest its clock pin
+    set iterm [$inst findITerm clk]
+    lassign [$iterm getAvgXY] ok px py
+    set box [$inst getBBox]
+    set gap [dbu 2.0]
+    set edges [list \
+      [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap}] $py] \
+      [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] $py] \
+      [list [expr {$py - [$box yMin]}] $px [expr {[$box yMin] - $gap}]] \
+      [list [expr {[$box yMax] - $py}] $px [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance bx by
+    set x [um [expr {int($bx)}]]
+    set y [um [expr {int($by)}]]
+    # One buffer at a time, the slacks read again after each
+    for {set k 0} {$k < 8} {incr k} {
+      set in_setup [pin_group_slack $inputs slack_max]
+      set in_hold [pin_group_slack $inputs slack_min]
+      set out_setup [pin_group_slack $outputs slack_max]
+      puts [format "sram skew: %s after %d buffers: inputs setup %.1f hold %.1f ps, read paths setup %.1f ps" \
+        $name $k $in_setup $in_hold $out_setup]
+      if {$in_setup >= $margin || min($in_hold, $out_setup) < $step + $margin} {
+        break
+      }
+      set buffer ${prefix}_$edits
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins $name/clk]] \
+        -location [list $x $y] -buffer_name $buffer -net_name $buffer
+      incr edits
+    }
+  }
+  return $edits
+}
+puts "eco: [skew_sram_clocks 30.0 10.0 sram_skew_eco] SRAM clock delay buffers"
+
+# Setup repair on the routed parasitics, with 10 ps in hand for the new
+# wires. In run 3 the routed cluster missed setup by up to 52 ps on a few
+# dozen endpoints (the idle status, the update writer's state behind
+# upd_valid, two SRAM address buses) after -36 ps at global route.
+repair_timing -setup -setup_margin 10
 
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
 # corner, which lies between the two repaired here, and for the detours of
@@ -76,9 +198,27 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
+# Cells added, resized or moved, and the nets of their neighbours, whose
+# pin access they change
+source [file join [file dirname [info script]] .. eco_route.tcl]
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict exists $moved $name]
+      || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed_cells $inst
+  }
+}
+set neighbour_nets {}
+foreach name [concat [eco_neighbour_nets $block $changed_cells 1.0] [eco_extra_nets $build/5_2_eco_extra_nets.txt]] {
+  dict set neighbour_nets $name 1
+}
 set rerouted 0
 dict for {name pins} $after {
   set changed [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+  if {!$changed && [dict exists $neighbour_nets $name]} {
+    set changed 1
+  }
   if {!$changed} {
     foreach pin $pins {
       if {[dict exists $moved [lindex [split $pin /] 0]]} {
@@ -102,10 +242,10 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added, [dict size $moved] moved, $rerouted nets to route again"
+puts "eco: $added cells added, [dict size $moved] moved, [llength $changed_cells] changed, $rerouted nets to route again"
 global_connect
 global_route -end_incremental
-detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+eco_detailed_route $block $build/reports/5_2_eco_drc.rpt $build/5_2_eco_extra_nets.txt
 
 # Save before extraction, which drops the router's patches
 global_connect
