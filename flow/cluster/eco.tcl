@@ -81,9 +81,10 @@ foreach inst $locked {
 # early once routed, as the free tree's long wires slowed
 puts "eco: [balance_port_registers 35.0 14.0 clock_port_eco 0] port clock edits"
 
-# Clock pins over the kit's clock slew on the routed wires, with 10 ps in
-# hand against the slow corner
-puts "eco: [repair_clock_pin_slew 50.0 clock_slew_eco] clock buffers"
+# No clock slew repair here: in run 3 six BUFx12 put on routed leaf nets
+# over 50 ps moved their registers' clocks by tens of ps after the repairs
+# had been judged (final setup -74.5 ps, hold -57.3 ps). Clock slew is
+# repaired in the tree stage (cts.tcl).
 
 # Useful skew at the SRAMs. The clock pins of the SRAMs hang on the
 # register tree's leaves after the tree is built, and a leaf near the

@@ -15,6 +15,26 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# A net named like a cell cannot stand in the Verilog netlist, and the SPEF
+# reader drops its parasitics. The clock buffers inserted after the tree and
+# in the ECO (common.tcl) take one name for the buffer and its output net,
+# so such a net gets a suffix; the ECO renames the ones it finds at its
+# start, and in run 3 its own clock buffers left 6 more.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed apart from their cells"
+
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v

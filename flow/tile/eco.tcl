@@ -141,6 +141,55 @@ foreach iterm $constant_drivers {
 puts "eco: [llength $resized] cells resized"
 check_placement -verbose
 
+# Setup by threshold swaps alone, which keep every cell's footprint, so the
+# routed wires stay as they are. In run 3 one register-to-register path in
+# the ray setup missed setup at sign-off by 0.9 ps after routing. Each round
+# takes every path under the margin and moves each gate on its data path
+# one threshold faster (R to L, L to SL); flops and the clock tree keep
+# theirs. repair_timing's own threshold swap crashed here (in the global
+# router's callback of swapMaster, with no global route loaded).
+set faster {_R _L _L _SL}
+set swapped 0
+for {set round 0} {$round < 6} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max 5e-12]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set round_swaps 0
+  set seen {}
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin is_register_clock]} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set master [$inst getMaster]
+      set name [$master getName]
+      if {[$master isSequential] || ![regexp {^(.*_ASAP7_75t)(_R|_L)$} $name -> base flavor]} {
+        continue
+      }
+      set candidate [[ord::get_db] findMaster $base[dict get $faster $flavor]]
+      if {$candidate eq "NULL" || [pin_shapes $candidate] ne [pin_shapes $master]
+          || [$candidate getWidth] != [$master getWidth]} {
+        continue
+      }
+      $inst swapMaster $candidate
+      puts "eco: [$inst getName] $name to [$candidate getName]"
+      incr round_swaps
+    }
+  }
+  puts [format "eco: setup round %d, %d paths under 5 ps, %d threshold swaps" $round [llength $ends] $round_swaps]
+  incr swapped $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "eco: $swapped threshold swaps for setup"
+
 # Fill the empty sites with the platform's fill and decap cells
 set fill_cells {}
 foreach vt $vts {
