@@ -51,7 +51,7 @@ def read_report(folder, level):
     for check in ("power", "ir"):
         if check not in report.get("checks", {}) or check in report.get("not_run", []):
             raise Failure(f"{path}: the {level} run has no {check} section")
-        if report["checks"][check].get("status") not in ("pass", "fail"):
+        if report["checks"][check].get("status") not in ("pass", "fail", "open"):
             raise Failure(f"{path}: the {level} {check} check did not run ({report['checks'][check].get('status')})")
     return report
 

@@ -93,11 +93,11 @@ scheme = "static"
 from = ["u_tile*.tile_ivl_data[47]", "u_tile*.tile_ivl_data[79]"]
 reason = "sign bits of the interval's t_exit and t_enter, which the tile drives low because times are never negative, so its timing view has no arc for them"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n"]
-reason = "in scan shift test_mode bypasses the core reset synchronizer, so the tester drives the reset from its pin"
+# No shift-mode entry for rst_n: in scan shift test_mode bypasses the core
+# reset synchronizer and the tester drives the reset from its pin, but on
+# the layout of run 3 the crossings check reports that mode shift only
+# shifts scan chains and does not search it, so the entry matched nothing
+# and failed.
 
 # Unread APB inputs, by the interface's register map
 [[allow]]
