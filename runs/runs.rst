@@ -36,6 +36,15 @@ tile_eco, RTL 6, M6 grid      placement     +15.6     0         not run         
 tile_eco, RTL 6, M6 grid      clock tree    +15.3     0         +14.4
 tile_eco, RTL 6, M6 grid      detail route  +6.7      0         +8.6                 0
 tile_signoff, RTL 6, M6 grid  sign-off      +6.7      0         +7.3 (3)             0      6,692 (63%)
+run3, 546f497                 synthesis                                                     5,738
+run3, 546f497                 placement     +34.7     0         not run                     6,071 (57%)
+run3, 546f497                 clock tree    +8.3      0         +14.4
+run3, 546f497                 detail route  +2.0      0         +9.9                 0
+run3, 546f497                 sign-off      met                                      (6)
+run3, 546f497, split          detail route  -0.9      -0.9      +10.0                0
+run3, 546f497, split          sign-off      -0.9                                     0      (7)
+run3, 546f497, split          ECO           +10.9     0         +10.0
+run3, 546f497, split          sign-off      +10.9     0         +11.0 (3)            0      6,700 (62%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
@@ -44,6 +53,12 @@ tile_signoff, RTL 6, M6 grid  sign-off      +6.7      0         +7.3 (3)        
 
 (3) worst of both modes and all corners (FF); the other rows are the flow's
 own mode with both corners loaded.
+
+(6) setup and hold met; this sign-off failed on a VDD-VSS short that the
+ECO stage made and on 40 slew pins of one constant net (``runs/run3.rst``).
+
+(7) setup -0.9 ps at SS on one endpoint, the only miss of the checks that
+had run when it was stopped for the ECO fix.
 
 Cluster
 -------
@@ -70,6 +85,12 @@ cluster_route, e0332ed (5)     clock tree    -26.3       -26       +19.7
 cluster_route, e0332ed (5)     global route  -259.2      -237,634  -52.3      0
 cluster_route, e0332ed (5)     detail route  -221.9      -144,047  -43.1                0
 cluster_route, e0332ed (5)     sign-off      -222.0 (3)            -43.1 (3)            0    6,808
+run3, 546f497                  placement     -1.8        -2.9                                6,120
+run3, 546f497                  clock tree    -40.9       -153      -44.8 (8)
+run3, 546f497                  global route  -35.7       -332      -20.3      0
+run3, 546f497                  detail route  -47.0 (9)   -566      -27.9 (9)            0
+run3, 546f497                  ECO           +4.4        0         +7.2                 0
+run3, 546f497                  sign-off      met (3)               met (3)              0    6,890
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -77,3 +98,9 @@ reports it; the runs were stopped there for the RTL fixes of the next row.
 
 (5) flow of e5af835: placement repairs setup with ideal clocks and bars the
 platform's barred cells.
+
+(8) after the tree stage's late clock slew repair, which followed its hold
+repair (``runs/run3.rst``).
+
+(9) as the ECO stage first read it; the route stage's own report, which
+lacked the parasitics of 22 clock nets, read -51.6 and -5.7 ps.

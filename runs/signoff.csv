@@ -7,20 +7,20 @@ dda_cluster,bench_peak_start_ns,8648.9
 dda_cluster,bench_peak_steps_per_cycle,5.078
 dda_cluster,bench_sustained_rays_per_cycle,0.16
 dda_cluster,bench_sustained_steps_per_cycle,5.409
-dda_cluster,cell_area_um2,6807.69
+dda_cluster,cell_area_um2,6889.78
 dda_cluster,core_area_um2,174544
 dda_cluster,die_area_um2,175556
-dda_cluster,excepted_endpoints,14150
+dda_cluster,excepted_endpoints,350
 dda_cluster,exceptions,12
-dda_cluster,hold_slack_ns,-0.043147
+dda_cluster,hold_slack_ns,0.001241
 dda_cluster,max_delays_ns,1
 dda_cluster,period_ns,1
-dda_cluster,power_mw,144.438
-dda_cluster,setup_slack_ns,-0.221949
+dda_cluster,power_mw,49.1664
+dda_cluster,setup_slack_ns,0.004362
 dda_cluster,sustained_steps_per_cycle_at_8_contexts,7.212
-dda_cluster,synth_cells,31443
-dda_cluster,timed_endpoints,42296
-dda_cluster,wire_length_um,1.17197e+06
+dda_cluster,synth_cells,31555
+dda_cluster,timed_endpoints,42320
+dda_cluster,wire_length_um,1.13912e+06
 dda_tile,bench_contexts,6
 dda_tile,bench_cycles,19598
 dda_tile,bench_peak_end_ns,17208.9
@@ -29,15 +29,15 @@ dda_tile,bench_peak_start_ns,8648.9
 dda_tile,bench_peak_steps_per_cycle,5.078
 dda_tile,bench_sustained_rays_per_cycle,0.16
 dda_tile,bench_sustained_steps_per_cycle,5.409
-dda_tile,cell_area_um2,6691.91
-dda_tile,core_area_um2,10739.3
-dda_tile,die_area_um2,11252
+dda_tile,cell_area_um2,6700.34
+dda_tile,core_area_um2,10743.3
+dda_tile,die_area_um2,11261.7
 dda_tile,excepted_endpoints,4
 dda_tile,exceptions,6
-dda_tile,hold_slack_ns,0.007317
+dda_tile,hold_slack_ns,0.01099
 dda_tile,period_ns,1
-dda_tile,power_mw,11.8851
-dda_tile,setup_slack_ns,0.00671
-dda_tile,synth_cells,44716
+dda_tile,power_mw,11.9279
+dda_tile,setup_slack_ns,0.010896
+dda_tile,synth_cells,44810
 dda_tile,timed_endpoints,28738
-dda_tile,wire_length_um,235436
+dda_tile,wire_length_um,236758

@@ -10,57 +10,66 @@ writer, BIST, APB registers and eight SRAMs.
 
 ![routed tile](runs/dda_tile_routed.png)
 
-The routed tile, 148.9 x 75.5 um (`runs/dda_tile_routed.png`).
+The routed tile, 149.0 x 75.6 um (`runs/dda_tile_routed.png`, run run3).
 
 ![routed cluster](runs/cluster_routed.png)
 
-The routed cluster, 936.9 x 187.4 um, with the tiles and SRAMs drawn as
-their abstracts (`runs/cluster_routed.png`, run cluster_route).
+The routed cluster, with the tiles and SRAMs drawn as their abstracts
+(`runs/cluster_routed.png`, run run3).
 
-**Status: not signed off.** The tile is signed off (`SIGNOFF PASS`, all 27
-checks, `runs/tile_signoff.rst`). The cluster is routed to GDS with no
-routing violations, and its whole sign-off in both modes ends `SIGNOFF
-OPEN`: 24 checks pass (DRC, LVS, equivalence, levels and power among
-them), and setup, hold, slew, clock, IR and gate-level items miss, each
-listed with its figure and cause in `signoff/pending`
-(`runs/cluster_route.rst`). **The RTL is not frozen**: the routed cluster's worst
-paths run from the center's single reset synchronizer into every clock-gate
-enable and reset gate of the center, which calls for a reset stage per unit
-in the RTL (a first try moved the ports' closing after `rst_n` one cycle
-later than the interface allows and was not kept).
+**Status: not signed off.** The tile is signed off on the frozen RTL
+(`SIGNOFF PASS`, all 27 checks, run run3). The cluster is routed to GDS,
+and its whole sign-off in both modes ends `SIGNOFF FAIL`: 22 checks pass,
+four fail on configuration alone and pass when run again with it
+corrected, and three are open. Setup and hold are met at every corner in
+both modes, and DRC, LVS, equivalence and the gate-level runs pass. Open,
+each in `signoff/pending` with its figure and cause: slew on 282 pins of
+long routed nets and two scan-out port buffers (electrical), port-register
+skew on 4 of 758 registers and clock slew on 14 clock pins (clocks), and
+the top's own IR drop (ir). Flat timing across both levels still fails on
+paths from the spine into the tiles whose nets carry those slow slews
+(`runs/run3.rst`).
+
+**RTL freeze: 546f497.** On this RTL the cluster's sign-off meets setup
+and hold, and its open items lie in the layout and the grid. Later RTL
+changes need a reason from a report, a review or a failing test, named in
+the commit message.
 
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` holds their
-records. "tile_signoff" is the whole tile sign-off at 52199d8 (SIGNOFF
-PASS); "cluster_route" the cluster's routed layout from e0332ed's RTL with
-the flow of e5af835 and its whole sign-off; "ci" the CI runs (`make ci`
-steps) on e0332ed.
+records. "run3" is the full pass on the frozen RTL (546f497) with the flow
+of 1f0046d: the tile's whole sign-off (`SIGNOFF PASS`), the
+cluster's routed layout and its whole sign-off, and the project's own
+checks on both; "ci" the CI steps (`make ci` steps) on the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | all pass | 10 of 10 runs, 14 of 14 items, both levels | ci |
+| Bench runs on the RTL | all pass | 10 of 10 runs, 14 of 14 items (cluster), 13 of 13 (tile) | ci, run3 |
 | Sustained steps per cycle, scaled to 8 contexts | 5.0 or more | 5.409 at 6 contexts, 7.21 scaled | bench, `+test=sustained` |
 | Memory return latency without contention | 8 cycles | 7 cycles (RTL assertion) | bench |
-| Tile cells | plan 26,000; size check 52,000 planned, at most 78,000 | 44,716 synthesized; 40,517 by the size check (buffers and ties aside) | tile_signoff |
-| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,459 synthesized; 28,446 by the size check (buffers and ties aside) | cluster_route |
-| Placement setup at SS (ideal clocks) | -50 ps or better | tile +15.6 ps; cluster -67.2 ps (one reset wire, 4 endpoints) | tile_route_signoff, cluster_route |
-| Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +6.7 ps | tile_signoff |
-| Tile hold at SS, TT and FF | 0 ps or more | +7.3 ps (FF) | tile_signoff |
-| Tile slew at SS | 320 ps | 259 ps | tile_signoff |
-| Tile static IR drop, peak workload | 0.6% | VDD 0.353%, VSS 0.350% at 11.87 mW | tile_signoff |
-| Tile DRC, LVS, equivalence, gate-level runs | clean | clean | tile_signoff |
-| Cluster detailed route | no violations | 0 after 6 iterations (31.5 min at 8 threads) | cluster_route |
-| Cluster setup at SS, func | 0 ps or more | -222 ps (open) | cluster_route |
-| Cluster hold at SS, TT, FF | 0 ps or more | -20, -34, -43 ps (open) | cluster_route |
-| Cluster power, peak workload (TT) | for the grid | 144.3 mW, of which the eight tiles 95.0 mW | cluster_route |
-| Cluster static IR drop, own | 1.8% | VDD 6.22%, VSS 2.28% (open: 101 pins in row pieces between the SRAMs) | cluster_route |
-| IR drop at each tile, top plus tile | 2.4% | at most 1.03% (VDD, `u_tile1`) | `scripts/ir_instances.py`, `runs/cluster_own_checks.rst` |
-| Cluster DRC, LVS, equivalence | clean | clean (DRC on 358 of 1,786 windows) | cluster_route |
-| Flat timing, both levels, func and shift | 0 ps or more | top -222 ps setup, -56 ps hold (open); inside the tiles +1.5 ps, +9.0 ps | `scripts/flat_timing.py` |
-| Scan shift through every chain | all 20 | 20 chains, 65,095 flops | `scripts/scan_shift.py` |
-| Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py` |
-| SLVT share | 28% at most | tile 22.1%; cluster top 0% (L and R only) | `scripts/slvt_share.py` |
+| Tile cells | plan 26,000; size check 52,000 planned, at most 78,000 | 44,810 synthesized | run3 |
+| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,555 synthesized | run3 |
+| Placement setup at SS (ideal clocks) | -50 ps or better | tile +34.7 ps; cluster -1.8 ps (2 endpoints) | run3 |
+| Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +10.9 ps | run3 |
+| Tile hold at SS, TT and FF | 0 ps or more | +11.0 ps (FF) | run3 |
+| Tile slew at SS | 320 ps | 284 ps | run3 |
+| Tile static IR drop, peak workload | 0.6% | VDD 0.552%, VSS 0.412% at 11.93 mW | run3 |
+| Tile DRC, LVS, equivalence, gate-level runs | clean | clean | run3 |
+| Cluster detailed route, ECO route | no violations | 0 after 6 iterations; ECO 0 after 8 | run3 |
+| Cluster setup at SS, func and shift | 0 ps or more | +4.4 ps (func, SS); +240 ps (shift) | run3 |
+| Cluster hold at SS, TT, FF | 0 ps or more | +33.5, +15.8, +1.2 ps | run3 |
+| Cluster slew at SS | 320 ps | 968 ps, 282 pins over (open) | run3 |
+| Cluster port-register skew at SS | 50 ps | 93.9 ps, 4 of 758 registers (open) | run3 |
+| Cluster clock slew at TT | 60 ps | 152 ps, 14 of 8,597 pins (open) | run3 |
+| Cluster power, peak workload (TT) | for the grid | 144.6 mW, of which the eight tiles 95.4 mW (power and IR run again once the tile's run had ended) | run3 |
+| Cluster static IR drop, own | 1.8% | VDD 1.943% at `u_base0` (open), VSS 1.73% | run3 |
+| IR drop at each tile, top plus tile | 2.4% | at most 1.235% (VDD, `u_tile1`) | `scripts/ir_instances.py`, run3 |
+| Cluster DRC, LVS, equivalence, gate-level runs | clean | DRC 0 (deck on 358 of 1,786 windows), LVS 0 shorts and 0 opens, equivalence proved, gate-level 20 of 20 | run3 |
+| Flat timing, both levels, func and shift | 0 ps or more | fails: setup -173 ps (func, SS) on spine-to-tile paths whose tile pins see slow slews, hold -9.2 ps (FF) (open) | `scripts/flat_timing.py`, run3 |
+| Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run3 |
+| Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run3 |
+| SLVT share | 28% at most | tile 22.5%; cluster top 0% (L and R only) | `scripts/slvt_share.py`, run3 |
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95%, cluster 100% / 100% | ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | ci |
 
@@ -95,16 +104,29 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 ## Known weaknesses
 
-- The cluster misses timing, slew, clock, IR and gate-level items; each is
-  in `signoff/pending` with its figure and cause, and
-  `runs/cluster_route.rst` gives the paths. Two of them (the unbuffered
-  `scan_en` and a missing port buffer) are fixed in the flow but not yet
-  carried through routing; the others need the RTL and grid changes named
-  there.
-- The tile's context file and interval merger arm their assertions on
-  `!rst` alone, which fails the cluster's gate-level runs with random
-  initial values (`dda_context_file.sv` line 89). The fix changes the
-  tile's synthesized netlist, so it waits for the next tile layout run.
+- The cluster is not signed off: slew, clock and IR items miss, each in
+  `signoff/pending` with its figure and cause, and `runs/run3.rst` gives
+  the paths. The cluster flow repairs slew only at placement, and the
+  top's scan-out port buffers stand at their chains' last flops, up to
+  800 um from their ports.
+- The cluster of run3 was laid out against the tile views of the tile's
+  first layout in that run; the tile's two fixes changed those timing views
+  slightly (clock pin capacitance by 0.5%, some arcs by about 1 ps) and not
+  its abstract. The cluster's sign-off reads the final views; a clean
+  rebuild lays the cluster out against them, so its figures can differ
+  slightly from run3's.
+- The tree stage's late clock slew repair, after its hold repair, moves
+  the clocks of the registers on the repaired leaf nets; in run3 the
+  routed-database ECO stage mended the timing that it broke. It should
+  come before the hold repair.
+- The cluster's ECO routes again the nets of every cell within 1 um of a
+  changed cell, clock nets included; whether that rerouting moved the
+  port registers' clocks (the open port skew) is not traced.
+- The clock buffers added after the tree take one name for the buffer and
+  its net (`common.tcl`), which the ECO and final stages rename so that
+  the SPEF reader and yosys accept them. The names should differ at
+  insertion; that change reruns every cluster stage, so it waits for the
+  next cluster run.
 - The tile's mutant run leaves one control mutant alive:
   `level != 2'd0` stuck at 1 in `voxel_return` of context 2 of the
   context file. It makes a brick-level return also load the voxel bitmap.
@@ -113,13 +135,15 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   this is not proved, and no test catches it.
 - The step unit ties the top bit of the context file's write-back port low,
   since six contexts need three bits. The tile is synthesized with its
-  hierarchy kept, so an inverter and 46 gates of the context file sit on
-  that constant. The ECO stage resized the inverter for slew; the port
-  width should follow `CONTEXTS` in the RTL.
+  hierarchy kept, so an inverter on that constant drives 39 loads; the
+  tile's route stage splits it into three. The port width should follow
+  `CONTEXTS` in the RTL.
+- The tile's static drop on VDD is 0.552% against 0.6% (run3), up from
+  0.353% on the previous netlist; the margin is small.
 - The tile's timing views are written in func mode and carry no scan arcs,
   so the cluster's shift-mode timing stops at the tile pins. The flat
   timing script (`scripts/flat_timing.py`) is what covers those paths.
-- The cluster's top has 31,459 own cells against the plan's 15,000, and the
-  tile 44,716 against 26,000 (`runs/tile_first_synthesis.rst`,
-  `runs/cluster_route.rst`).
+- The cluster's top has 31,555 own cells against the plan's 15,000, and the
+  tile 44,810 against 26,000 (`runs/tile_first_synthesis.rst`,
+  `runs/run3.rst`).
 - `make ci` took 15 minutes in a clean clone with an empty HOME (`.ci/run` at bb769bc), most of it the mutant runs and the tile flow through global placement.
