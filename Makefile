@@ -24,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: all ci synth floorplan place cts route final views signoff \
 	tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-eco tile-views tile-signoff tile-early \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-signoff cluster-early \
-	check-floorplan image clean FORCE
+	check-floorplan eco-test image clean FORCE
 
 all: final views
 
@@ -190,8 +190,12 @@ cluster-signoff: cluster-final
 cluster-early: $(CLUSTER)/synth.v
 	$(SIGNOFF) signoff/dda_cluster.toml --early $(CLUSTER)/synth.v --out $(BUILD)/ci/cluster_early
 
+# Self-test of the routing ECO helpers
+eco-test:
+	tclsh tests/eco/test_eco_route.tcl
+
 # What CI runs
-ci:
+ci: eco-test
 	$(SIGNOFF) signoff/dda_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/tile
 	$(SIGNOFF) signoff/dda_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster
 	$(MAKE) tile-global-place

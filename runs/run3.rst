@@ -242,6 +242,17 @@ Open, each in ``signoff/pending``:
   included, of every cell within 1 um of its changes; whether that moved
   these clocks is not traced.
 
+Checks of the new scripts
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``scripts/spef_rename_nets.py`` was seen to fail on a pair that names no
+net of the SPEF (``no net entry for nonexistent``, exit 1), and renamed the
+22 nets of this run otherwise. ``tests/eco/test_eco_route.tcl`` (in
+``make ci``) stubs the router and checks that ``eco_detailed_route`` fails
+a route that leaves violations or stops on another error and names the
+net of a DRT-1231 stop for the next try; with the violation count taken
+out of the helper, it fails (``ECO ROUTE TEST FAIL: 1 cases``).
+
 Own checks
 ----------
 

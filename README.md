@@ -82,7 +82,7 @@ Verilog, KLayout and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off at both levels, floorplan and scan checks |
+| `make ci` | the test command: the routing ECO helpers' self-test, lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off at both levels, floorplan and scan checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make cluster-place` | a level through placement |
 | `make final` | both levels to GDS |
