@@ -146,4 +146,4 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 - The cluster's top has 31,555 own cells against the plan's 15,000, and the
   tile 44,810 against 26,000 (`runs/tile_first_synthesis.rst`,
   `runs/run3.rst`).
-- `make ci` took 15 minutes in a clean clone with an empty HOME (`.ci/run` at bb769bc), most of it the mutant runs and the tile flow through global placement.
+- `make ci` took 15.5 minutes in a clean clone with an empty HOME (`.ci/run` at 8fe4736, exit 0), most of it the mutant runs and the tile flow through global placement.
