@@ -27,7 +27,7 @@ module dda_context_file
   input  logic wb_advance,
   input  logic wb_descend,
   input  logic wb_finish,
-  input  logic [CONTEXT_BITS-1:0] wb_context,
+  input  logic [CONTEXT_INDEX_BITS-1:0] wb_context,
   input  logic [2:0] wb_plane_mask,
   input  logic [2:0][TIME_BITS-1:0] wb_plane,
   input  logic [2:0] wb_cell_mask,
@@ -63,9 +63,9 @@ module dda_context_file
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
       load_select[i] = load_valid && free_first[i];
-      advance_select[i] = wb_advance && (wb_context == CONTEXT_BITS'(i));
-      descend_select[i] = wb_descend && (wb_context == CONTEXT_BITS'(i));
-      finish_select[i] = wb_finish && (wb_context == CONTEXT_BITS'(i));
+      advance_select[i] = wb_advance && (wb_context == CONTEXT_INDEX_BITS'(i));
+      descend_select[i] = wb_descend && (wb_context == CONTEXT_INDEX_BITS'(i));
+      finish_select[i] = wb_finish && (wb_context == CONTEXT_INDEX_BITS'(i));
       return_select[i] = return_valid && (return_context == CONTEXT_BITS'(i));
     end
   end

@@ -5,6 +5,8 @@ package dda_pkg;
   // contexts per tile
   localparam int CONTEXTS = 6;
   localparam int CONTEXT_BITS = 4;
+  // context index inside the tile, wide enough for CONTEXTS and no wider
+  localparam int CONTEXT_INDEX_BITS = $clog2(CONTEXTS);
 
   // fixed-point times, U20.12
   localparam int TIME_BITS = 32;

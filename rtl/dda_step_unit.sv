@@ -45,7 +45,7 @@ module dda_step_unit
   output logic wb_advance,
   output logic wb_descend,
   output logic wb_finish,
-  output logic [CONTEXT_BITS-1:0] wb_context,
+  output logic [CONTEXT_INDEX_BITS-1:0] wb_context,
   output logic [2:0] wb_plane_mask,
   output logic [2:0][TIME_BITS-1:0] wb_plane,
   output logic [2:0] wb_cell_mask,
@@ -466,7 +466,7 @@ module dda_step_unit
       wb_advance <= s3_step && !s3_done;
       wb_descend <= descend_now;
       wb_finish <= s3_step && s3_done;
-      wb_context <= s3_context;
+      wb_context <= s3_context[CONTEXT_INDEX_BITS-1:0];
       wb_plane <= s3_wb_plane;
       wb_cell <= s3_wb_cell;
 

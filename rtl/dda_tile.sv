@@ -89,7 +89,7 @@ module dda_tile
   logic wb_advance;
   logic wb_descend;
   logic wb_finish;
-  logic [CONTEXT_BITS-1:0] wb_context;
+  logic [CONTEXT_INDEX_BITS-1:0] wb_context;
   logic [2:0] wb_plane_mask;
   logic [2:0][TIME_BITS-1:0] wb_plane;
   logic [2:0] wb_cell_mask;

@@ -75,3 +75,9 @@ macro_mw.fakeram7_128x64 = 1.0
 figure = "sustained_steps_per_cycle_at_8_contexts"
 value = "bench_sustained_steps_per_cycle * 8 / bench_contexts"
 min = 5.0
+
+# Outline at RTL freeze: two rows of 2:1 tiles at 58% starting utilization,
+# the spine and 12 um channels, held at 5:1 (936.9 x 187.4 um)
+[[goal]]
+figure = "die_area_um2"
+max = 175600

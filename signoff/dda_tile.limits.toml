@@ -23,3 +23,9 @@ uncertainty_ns = [0.010, 0.030]
 
 [power]
 workload = "test=peak"
+
+# Outline at RTL freeze: the tile's cells at 58% starting utilization, 2:1
+# (148.98 x 75.57 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11300
