@@ -3,7 +3,7 @@
 SIGNOFF_TILE_OUT := $(BUILD)/signoff/dda_tile
 SIGNOFF_CLUSTER_OUT := $(BUILD)/signoff/dda_cluster
 
-.PHONY: checks scan-tile scan-cluster fourstate-tile fourstate-cluster slvt ir-instances flat-timing model-test
+.PHONY: checks scan-tile scan-cluster fourstate-tile fourstate-cluster slvt ir-instances flat-timing flat-timing-test model-test
 
 # Scan shift through every chain of the final netlists
 scan-tile: $(TILE)/6_eco.odb
@@ -27,9 +27,13 @@ slvt: $(TILE)/6_eco.v $(CLUSTER)/6_final.v
 ir-instances:
 	python3 scripts/ir_instances.py --tile $(SIGNOFF_TILE_OUT) --cluster $(SIGNOFF_CLUSTER_OUT) --out $(BUILD)/checks/ir --maps runs
 
-# Flat timing across the hierarchy
+# Flat timing across the hierarchy, with the sign-off's worst tile paths compared
 flat-timing:
-	python3 scripts/flat_timing.py --top $(SIGNOFF_CLUSTER_OUT) --block $(SIGNOFF_TILE_OUT) --out $(BUILD)/checks/flat
+	python3 scripts/flat_timing.py --top $(SIGNOFF_CLUSTER_OUT) --block $(SIGNOFF_TILE_OUT) --out $(BUILD)/checks/flat --compare
+
+# Flat timing script on a small two-tile case, good and bad
+flat-timing-test:
+	python3 tests/flat/test_flat_timing.py --out $(BUILD)/flat_timing_test
 
 # Reference model self-test
 model-test:
