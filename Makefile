@@ -24,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: all ci synth floorplan place cts route final views signoff \
 	tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-eco tile-views tile-signoff tile-early \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-signoff cluster-early \
-	check-floorplan eco-test image clean FORCE
+	check-floorplan eco-test formal image clean FORCE
 
 all: final views
 
@@ -35,7 +35,11 @@ cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-eco cluster-final
 views: tile-views cluster-views
-signoff: tile-signoff cluster-signoff
+# The cluster's power, IR and levels checks read the tile's report, so the
+# tile's run ends first
+signoff:
+	$(MAKE) tile-signoff
+	$(MAKE) cluster-signoff
 	$(MAKE) -k checks
 
 # Tile sources from its design file
@@ -93,7 +97,7 @@ tile-place: $(TILE)/3_place.odb
 
 # Tile clock tree
 $(TILE)/stamps/cts: $(TILE)/3_place.odb FORCE
-	@$(STAMP) $@ $(TILE)/3_place.odb $(TILE_STAGE_INPUTS) flow/tile/cts.tcl
+	@$(STAMP) $@ $(TILE)/3_place.odb $(TILE_STAGE_INPUTS) flow/tile/cts.tcl flow/scan_restitch.tcl
 
 $(TILE)/4_cts.odb: $(TILE)/stamps/cts
 	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/cts.tcl 2>&1 | tee $(TILE)/logs/4_cts.log
@@ -103,7 +107,7 @@ tile-cts: $(TILE)/4_cts.odb
 
 # Tile routing
 $(TILE)/stamps/route: $(TILE)/4_cts.odb FORCE
-	@$(STAMP) $@ $(TILE)/4_cts.odb $(TILE_STAGE_INPUTS) flow/tile/route.tcl
+	@$(STAMP) $@ $(TILE)/4_cts.odb $(TILE_STAGE_INPUTS) flow/tile/route.tcl flow/scan_restitch.tcl
 
 $(TILE)/5_route.odb: $(TILE)/stamps/route
 	TILE_BUILD=$(TILE) $(OPENROAD) flow/tile/route.tcl 2>&1 | tee $(TILE)/logs/5_route.log
@@ -131,12 +135,11 @@ $(TILE)/6_eco.odb: $(TILE)/stamps/eco
 
 tile-eco: $(TILE)/6_eco.odb
 
-# Tile abstract and timing views, one session a corner, from the latest layout
-# They stand for the routed tile's until it is routed, so the cluster's figures
-# from them are estimates.
-TILE_VIEW_SOURCE = $(lastword $(wildcard $(TILE)/3_1_global_place.odb $(TILE)/3_place.odb $(TILE)/4_cts.odb $(TILE)/5_route.odb $(TILE)/6_final.odb $(TILE)/6_eco.odb))
-$(TILE)/stamps/views: FORCE
-	@test -n "$(TILE_VIEW_SOURCE)" || { echo "no placed tile to write views from"; exit 1; }
+# Tile abstract and timing views, one session a corner, from the tile's ECO
+# CI writes them from the placed tile instead, for the cluster's early
+# checks, whose figures are then estimates.
+TILE_VIEW_SOURCE ?= $(TILE)/6_eco.odb
+$(TILE)/stamps/views: $(TILE_VIEW_SOURCE) FORCE
 	@$(STAMP) $@ $(TILE_VIEW_SOURCE) $(TILE_STAGE_INPUTS) flow/tile/views.tcl
 
 $(TILE)/views/dda_tile.lef: $(TILE)/stamps/views
@@ -190,18 +193,22 @@ cluster-signoff: cluster-final
 cluster-early: $(CLUSTER)/synth.v
 	$(SIGNOFF) signoff/dda_cluster.toml --early $(CLUSTER)/synth.v --out $(BUILD)/ci/cluster_early
 
+# Proof that the tile's surviving mutant is equivalent under the return rule
+formal:
+	python3 tests/formal/voxel_return.py --out $(BUILD)/formal
+
 # Self-test of the routing ECO helpers
 eco-test:
 	tclsh tests/eco/test_eco_route.tcl
 
 # What CI runs
-ci: eco-test
+ci: eco-test flat-timing-test
 	$(SIGNOFF) signoff/dda_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/tile
 	$(SIGNOFF) signoff/dda_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster
 	$(MAKE) tile-global-place
 	$(MAKE) tile-early
 	$(MAKE) check-floorplan
-	$(MAKE) cluster-early
+	$(MAKE) cluster-early TILE_VIEW_SOURCE=$(TILE)/3_1_global_place.odb
 
 clean:
 	rm -rf $(TILE) $(CLUSTER) $(BUILD)/ci

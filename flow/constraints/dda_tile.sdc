@@ -12,12 +12,14 @@ if {[info exists ::mode]} {
 }
 # The flow's own mode, flow, times func but leaves scan_en and test_mode
 # free, so that hold repair covers the shift paths through every clock gate.
-if {$mode ni {func shift flow}} {
+# The timing views are written in mode view, which is flow with the scan
+# ports timed as well, so that one view serves the cluster in both modes.
+if {$mode ni {func shift flow view}} {
   error "dda_tile.sdc: unknown mode $mode"
 }
 
 # Core clock
-if {$mode in {func flow}} {
+if {$mode in {func flow view}} {
   create_clock -name clk -period 1000 [get_ports clk]
 } else {
   create_clock -name clk -period 10000 [get_ports clk]
@@ -45,8 +47,14 @@ if {$mode eq "func"} {
 # Port drivers and loads
 # Timing views are written without the driving cell, which the model would
 # otherwise count into every arc.
+# An input constraint in the view is a single value, taken at the input
+# slew given here, so the views assume the cluster's budget for the slew
+# at a tile pin, which the cluster's flow holds as a limit.
 if {![info exists ::env(TIMING_VIEWS)] || !$::env(TIMING_VIEWS)} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+} else {
+  set pin_slew [dict get {slow 80 typical 60 fast 45} $::env(VIEW_CORNER)]
+  set_input_transition $pin_slew [all_inputs -no_clocks]
 }
 set_load 10 [all_outputs]
 

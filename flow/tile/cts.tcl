@@ -16,6 +16,52 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+# Spread stacked clock buffers
+# The tree builder puts sibling buffers at one point, so two or three
+# BUFx12 drew from one rail segment between M5 straps; in run 3 such a
+# stack (clkbuf_4_8_0 and clkbuf_4_9_0 with a leaf at 111.2, 38.1 um)
+# was the tile's worst VDD drop. A buffer within a strap pitch and four
+# rows of another moves half a strap pitch away in y.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set strap_pitch 5.4
+set row_height 0.27
+set kept {}
+set spread 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  foreach step {0 1 -1 2 -2} {
+    set try_y [expr {$y + $step * $strap_pitch / 2}]
+    if {$try_y < [ord::dbu_to_microns [$core yMin]] || $try_y > [ord::dbu_to_microns [$core yMax]] - 2 * $row_height} {
+      continue
+    }
+    set clear 1
+    foreach other $kept {
+      if {abs([lindex $other 0] - $x) < $strap_pitch / 2 && abs([lindex $other 1] - $try_y) < 4 * $row_height} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  if {!$clear} {
+    set try_y $y
+  }
+  if {$try_y != $y} {
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $try_y]
+    incr spread
+  }
+  lappend kept [list $x $try_y]
+}
+puts "cts: spread $spread clock buffers"
+
 # Balance early gated branches
 # The tree builder hangs the clock gates on a tree of their own and balances
 # it against the free registers only as a whole, so a gate with a short
@@ -95,7 +141,7 @@ for {set round 0} {$round < 3} {incr round} {
     lassign [$gate getLocation] x y
     insert_buffer -buffer_cell $balance_cell -load_pins [list [dict get $gate_pins $gate]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name clock_balance_$balance_count -net_name clock_balance_$balance_count
+      -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
     incr balance_count
     incr added
   }
@@ -105,6 +151,22 @@ for {set round 0} {$round < 3} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Stitch the chains again by clock leaf
+source flow/scan_restitch.tcl
+set chains [dict create]
+set traced 0
+foreach index {0 1} {
+  dict set chains $index [scan_restitch::trace $index]
+  incr traced [llength [dict get $chains $index]]
+}
+set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
+if {$traced != $scan_flops} {
+  error "cts: chains hold $traced of $scan_flops scan flops"
+}
+scan_restitch::restitch $chains
+estimate_parasitics -placement
+repair_design
 detailed_placement
 
 # Port budgets follow the tree, so the constraints are read again
@@ -114,7 +176,7 @@ read_sdc $sdc_file
 # Repair setup, then hold at both corners with margin for flat timing
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+scan_hold_repair 15 5 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 

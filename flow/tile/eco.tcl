@@ -190,6 +190,60 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco: $swapped threshold swaps for setup"
 
+# Hold by threshold swaps on the driving cell
+# The route stage repairs scan hops to 5 ps of hold on global-route
+# parasitics, and in run 4 one hop read -0.3 ps at FF once routed. The
+# cell that drives each endpoint under the margin moves one threshold
+# slower (SL to L, L to R) where its own setup slack keeps 15 ps.
+set slower {_SL _L _L _R}
+set hold_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -slack_max 3e-12]
+  if {[llength $ends] == 0} {
+    break
+  }
+  # The path objects lapse once a slack is read, so the drivers are named
+  # first; a path's pins run from its endpoint back to its clock
+  set drivers {}
+  foreach path_end $ends {
+    set pins [[$path_end path] pins]
+    if {[llength $pins] >= 2} {
+      dict set drivers [get_full_name [lindex $pins 1]] 1
+    }
+  }
+  set round_swaps 0
+  foreach name [dict keys $drivers] {
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![regexp {^(.*_ASAP7_75t)(_SL|_L)$} $name -> base flavor]} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster $base[dict get $slower $flavor]]
+    if {$candidate eq "NULL" || [pin_shapes $candidate] ne [pin_shapes $master]
+        || [$candidate getWidth] != [$master getWidth]} {
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack eq "" || $setup_slack < 15.0} {
+      continue
+    }
+    $inst swapMaster $candidate
+    puts [format "eco: %s %s to %s for hold, setup slack %.1f ps" [$inst getName] $name [$candidate getName] $setup_slack]
+    incr round_swaps
+  }
+  puts [format "eco: hold round %d, %d paths under 3 ps, %d threshold swaps" $round [llength $ends] $round_swaps]
+  incr hold_swaps $round_swaps
+  if {$round_swaps == 0} {
+    break
+  }
+}
+puts "eco: $hold_swaps threshold swaps for hold"
+
 # Fill the empty sites with the platform's fill and decap cells
 set fill_cells {}
 foreach vt $vts {

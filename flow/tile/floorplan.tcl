@@ -8,8 +8,10 @@ link_design dda_tile
 source flow/tile/scan_swap.tcl
 read_sdc $sdc_file
 
-# Core at 2:1 and 58% from the cell area
-initialize_floorplan -utilization 58 -aspect_ratio 0.5 -core_space 1.08 -site asap7sc7p5t
+# Outline held at the RTL freeze
+# It came from 58% of the frozen RTL's cell area at 2:1, and the cluster's
+# floorplan is laid out around it, so a later netlist keeps it.
+initialize_floorplan -die_area {0 0 149.002 75.581} -core_area {1.08 1.08 147.922 74.501} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 tile_routing_layers
 

@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(TILE_BUILD)
 set sdc_file flow/constraints/dda_tile.sdc
-set threads 4
+set threads 8
 set_thread_count $threads
 
 # Libraries for the slow and fast corners

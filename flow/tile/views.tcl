@@ -16,7 +16,7 @@ foreach vt {L R SL} {
 read_db $::env(VIEW_SOURCE)
 
 # Constraints without driving cells; clocks are ideal until the tree is built
-set ::mode func
+set ::mode view
 set ::clock_tree_built [regexp {/[456]_[a-z_]+\.odb$} $::env(VIEW_SOURCE)]
 read_sdc flow/constraints/dda_tile.sdc
 # Parasitics: extracted once routed, else estimated from placement
@@ -30,6 +30,28 @@ if {[regexp {/[56]_[a-z]+\.odb$} $::env(VIEW_SOURCE)]} {
 }
 
 write_timing_model -library_name dda_tile_$corner $build/views/dda_tile_$corner.lib
+
+# Give each data input the slew that its constraints were taken at as its
+# limit, so that the cluster's repair and sign-off hold the top to it
+set view_file $build/views/dda_tile_$corner.lib
+set handle [open $view_file]
+set text [read $handle]
+close $handle
+set limited 0
+set out {}
+set pin ""
+foreach line [split $text \n] {
+  regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin
+  lappend out $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {clk VDD VSS}} {
+    lappend out "${indent}max_transition : $pin_slew;"
+    incr limited
+  }
+}
+set handle [open $view_file w]
+puts -nonewline $handle [join $out \n]
+close $handle
+puts "views: $limited inputs limited to $pin_slew ps at $corner"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/dda_tile.lef
 }
