@@ -56,7 +56,7 @@ cluster-bumps: $(CLUSTER)/2_1_floorplan.odb
 
 # Placement, port buffers and design repair
 $(CLUSTER)/stamps/place: $(CLUSTER)/2_3_pdn.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/2_3_pdn.odb $(CLUSTER_INPUTS) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl
+	@$(STAMP) $@ $(CLUSTER)/2_3_pdn.odb $(CLUSTER_INPUTS) flow/cluster/place.tcl flow/cluster/scan_stitch.tcl flow/scan_restitch.tcl
 
 $(CLUSTER)/3_place.odb: $(CLUSTER)/stamps/place
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/place.tcl 2>&1 | tee $(CLUSTER)/logs/3_place.log
@@ -82,7 +82,7 @@ cluster-groute: $(CLUSTER)/3_groute.odb
 
 # Clock tree, with repair at both corners
 $(CLUSTER)/stamps/cts: $(CLUSTER)/3_place.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/3_place.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/cts.tcl
+	@$(STAMP) $@ $(CLUSTER)/3_place.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/cts.tcl flow/scan_restitch.tcl
 
 $(CLUSTER)/4_cts.odb: $(CLUSTER)/stamps/cts
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/cts.tcl 2>&1 | tee $(CLUSTER)/logs/4_cts.log
@@ -112,7 +112,7 @@ cluster-route: $(CLUSTER)/5_route.odb
 
 # Hold ECO on the routed database
 $(CLUSTER)/stamps/eco: $(CLUSTER)/5_route.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER)/5_route.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco.tcl flow/eco_route.tcl scripts/spef_rename_nets.py
+	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER)/5_route.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco.tcl flow/eco_route.tcl flow/scan_restitch.tcl
 
 # A try that stops on DRT-1231 names the net to take up in the next
 $(CLUSTER)/5_2_eco.odb: $(CLUSTER)/stamps/eco

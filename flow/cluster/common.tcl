@@ -176,7 +176,7 @@ proc repair_clock_pin_slew {target prefix} {
     set x [um [expr {int($sum_x / [llength $loads])}]]
     set y [um [expr {int($sum_y / [llength $loads])}]]
     insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-      -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
     puts [format "clock slew: %s, %d loads, buffer at %.1f %.1f" $name [llength $loads] $x $y]
     incr count
   }
@@ -314,7 +314,7 @@ proc balance_port_registers {limit step prefix estimate} {
       for {set k 0} {$k < $count} {incr k} {
         set name ${prefix}_$edits
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins [$inst getName]/CLK]] \
-          -location [list $x $y] -buffer_name $name -net_name $name
+          -location [list $x $y] -buffer_name $name -net_name ${prefix}_net_$edits
         incr edits
       }
       incr changed

@@ -197,7 +197,7 @@ for {set round 0} {$round < 4} {incr round} {
     for {set k 0} {$k < $count} {incr k} {
       insert_buffer -buffer_cell $balance_cell -load_pins [list [sta_pin $iterm]] \
         -location [list [um $x] [um $y]] \
-        -buffer_name clock_balance_$balance_count -net_name clock_balance_$balance_count
+        -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
       incr balance_count
     }
     incr added
@@ -365,6 +365,53 @@ foreach iterm $sram_pins {
   $iterm connect [[$buffer findITerm Y] getNet]
   puts [format "%s: clock beside %s, %.1f um away" [$inst getName] [$best getName] [um $best_distance]]
 }
+
+# Stitch the top's chains again by clock leaf
+# The three clk chains share their flops out in bands of about equal
+# length across the die, the lowest band to the lowest scan_in port, so
+# that each chain runs out along the spine and back to the west edge.
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+set clk_flops {}
+foreach index {16 17 18} {
+  lappend clk_flops {*}[scan_restitch::trace $index]
+}
+set pclk_flops [scan_restitch::trace 19]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFHx1_ASAP7_75t_* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {[llength $clk_flops] + [llength $pclk_flops] != $scan_flops} {
+  error "cts: the top's chains hold [expr {[llength $clk_flops] + [llength $pclk_flops]}] of $scan_flops scan flops"
+}
+set ports {}
+foreach index {16 17 18} {
+  set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+  lappend ports [list [$box yMin] $index]
+}
+set chains [dict create]
+foreach band [scan_restitch::bands [scan_restitch::groups $clk_flops] 3] entry [lsort -integer -index 0 $ports] {
+  set members {}
+  foreach group $band {
+    foreach flop [lindex $group 2] {
+      lappend members [lindex $flop 0]
+    }
+  }
+  dict set chains [lindex $entry 1] $members
+}
+dict set chains 19 $pclk_flops
+scan_restitch::restitch $chains scan_restitch::settle_end
+foreach index {16 17 18 19} {
+  scan_restitch::place_at_port [$block findInst scan_out_buffer_$index] "scan_out\[$index\]"
+}
+
+# Buffer the long wires of the new chains
+# The chains' last hops run to the port buffers at the west edge, and
+# routed wires ran slower than their placement estimates in run 3 (a wire
+# buffer chain at 855 ps), so the whole top is repaired with a margin.
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
 global_connect
 detailed_placement
 
@@ -415,16 +462,22 @@ foreach share {0 0.05 0.5 0.95 1} {
 # placement estimate here (runs/cluster_clock_tree), so setup is repaired
 # with 40 ps in hand.
 repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin 20 -max_buffer_percent 30
 detailed_placement
 
 # Clock pins that repair and legalization left slow: in the routed cluster
 # of sign-off run 2, the synchronizer's and two other flip-flops were 150
-# to 210 ps at the typical corner, behind leaf wires stretched after the tree
+# to 210 ps at the typical corner, behind leaf wires stretched after the
+# tree. This runs ahead of hold repair, whose buffers it would otherwise
+# shift by the new buffers' delay.
 estimate_parasitics -placement
 if {[repair_clock_pin_slew 45.0 clock_slew_late] > 0} {
   detailed_placement
 }
+
+# Hold, with 5 ps on scan hops
+estimate_parasitics -placement
+scan_hold_repair 20 5 -max_buffer_percent 30
+detailed_placement
 check_placement -verbose
 
 # Reports

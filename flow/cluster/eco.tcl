@@ -5,29 +5,14 @@ load_routed_stage $build/5_route.odb
 set block [ord::get_db_block]
 
 # A net named like a cell cannot stand in the Verilog netlist, and the SPEF
-# reader takes its NAME:NODE for the cell's pin and drops its parasitics.
-# The clock buffers inserted after the tree (common.tcl) take one name for
-# the buffer and its output net, so such a net gets a suffix, here and in
-# the name map of a copy of the route stage's SPEF. In run 3 this left 22
-# clock nets without parasitics, and the routed slack read 57 ps too well.
-set renames {}
+# reader takes its NAME:NODE for the cell's pin and drops its parasitics,
+# so such a net stops the stage
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    lappend renames $name=$new_name
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "eco: net [$net getName] shares its name with a cell"
   }
 }
-puts "eco: [llength $renames] nets renamed apart from their cells"
 set spef $build/5_route.spef
-if {[llength $renames] > 0} {
-  set spef $build/5_2_eco_input.spef
-  puts [exec python3 scripts/spef_rename_nets.py $build/5_route.spef $spef {*}$renames]
-}
 
 # Parasitics of the routed wires, as the route stage extracted them
 read_spef -corner slow $spef
@@ -155,7 +140,7 @@ proc skew_sram_clocks {step margin prefix} {
       }
       set buffer ${prefix}_$edits
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [get_pins $name/clk]] \
-        -location [list $x $y] -buffer_name $buffer -net_name $buffer
+        -location [list $x $y] -buffer_name $buffer -net_name ${prefix}_net_$edits
       incr edits
     }
   }
@@ -169,10 +154,15 @@ puts "eco: [skew_sram_clocks 30.0 10.0 sram_skew_eco] SRAM clock delay buffers"
 # upd_valid, two SRAM address buses) after -36 ps at global route.
 repair_timing -setup -setup_margin 10
 
+# Slew and capacitance on the routed parasitics, as a backstop to the
+# repairs of the tree stage
+repair_design -slew_margin 10 -cap_margin 10
+
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
 # corner, which lies between the two repaired here, and for the detours of
 # the new wires; setup is guarded by the repair's own check.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+scan_hold_repair 10 5 -max_buffer_percent 10
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -214,11 +204,31 @@ set neighbour_nets {}
 foreach name [concat [eco_neighbour_nets $block $changed_cells 1.0] [eco_extra_nets $build/5_2_eco_extra_nets.txt]] {
   dict set neighbour_nets $name 1
 }
+# A clock net is routed again only if its own pins changed or moved. In
+# run 3 the neighbours' rerouting took in clock nets too, and a port
+# register read 34.9 ps off the mean before the stage and 93.9 ps at
+# sign-off.
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+      return 1
+    }
+  }
+  return 0
+}
 set rerouted 0
+set clock_kept 0
 dict for {name pins} $after {
   set changed [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
   if {!$changed && [dict exists $neighbour_nets $name]} {
-    set changed 1
+    if {[clock_net [$block findNet $name]]} {
+      incr clock_kept
+    } else {
+      set changed 1
+    }
   }
   if {!$changed} {
     foreach pin $pins {
@@ -243,7 +253,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added, [dict size $moved] moved, [llength $changed_cells] changed, $rerouted nets to route again"
+puts "eco: $added cells added, [dict size $moved] moved, [llength $changed_cells] changed, $rerouted nets to route again, $clock_kept neighbouring clock nets kept"
 global_connect
 global_route -end_incremental
 eco_detailed_route $block $build/reports/5_2_eco_drc.rpt $build/5_2_eco_extra_nets.txt

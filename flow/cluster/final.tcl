@@ -16,24 +16,13 @@ global_connect
 check_placement -verbose
 
 # A net named like a cell cannot stand in the Verilog netlist, and the SPEF
-# reader drops its parasitics. The clock buffers inserted after the tree and
-# in the ECO (common.tcl) take one name for the buffer and its output net,
-# so such a net gets a suffix; the ECO renames the ones it finds at its
-# start, and in run 3 its own clock buffers left 6 more.
+# reader drops its parasitics
 set block [ord::get_db_block]
-set renamed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL"} {
-      append new_name _
-    }
-    $net rename $new_name
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    error "final: net [$net getName] shares its name with a cell"
   }
 }
-puts "final: $renamed nets renamed apart from their cells"
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

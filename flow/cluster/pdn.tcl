@@ -42,12 +42,44 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # straps over an SRAM column ended 0.1 um short of that row's rail, which
 # was then fed along the rail from 30 um away (6.2% of drop in the routed
 # cluster's sign-off run 2).
+#
+# Each SRAM also gets M7 straps of its own, and the base and brick banks M6
+# straps, since the top's 10.8 um M6 and M7 pitches fed a base bank through
+# two M6 crossings and one M7 strap per net (1.94% of VDD drop at u_base0
+# in the routed cluster's sign-off run 3). Base bank, 16.7 x 21.6 um at
+# 3.8 mW, so 5.5 mA per net:
+#   budget: 11.2 mV (1.6%) less the 6.6 mV of the rows beside the bank
+#     leaves 4.6 mV from M8 to the M4 pins
+#   before: 16 M5-M6 vias of 2 cuts at 5.9 ohm, one with 0.76 mA (4.5 mV),
+#     behind an M6-M7 via of 1.4 ohm with 1.44 mA (2.0 mV)
+#   after: M6 at 5.4 um, 32 M5-M6 vias, 5.5 mA / 32 x 5.9 ohm = 1.0 mV;
+#     M5 at 3.9 ohm/um runs at most 3 um to a crossing; M7 at 4.32 um
+#     meets every M6 strap within 2.2 um, through 16 M6-M7 vias
+#   rebuilt on run 3's routed cluster: 1.34% of VDD drop and 1.29% of VSS
+#     in the sign-off's analysis, at most 9.4 mV at an SRAM or a row
+# Signals use under 4% of M7 over the center, so it takes the dense
+# straps. M6 carries every signal across an SRAM column, so only the small
+# banks get it: their current per um of height is 1.6 and 2.8 times the
+# pools'. Widths and via arrays are the top's.
 define_pdn_grid -name sram -voltage_domains CORE -macro \
-  -cells {fakeram_256x64 fakeram7_128x64 fakeram_256x128} \
-  -halo {1.0 1.0 1.0 1.0}
+  -cells {fakeram_256x128} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8}
+
+# Base and brick banks
+define_pdn_grid -name sram_small -voltage_domains CORE -macro \
+  -cells {fakeram_256x64 fakeram7_128x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram_small -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram_small -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid sram_small -layer M7 -width 0.544 -spacing 1.616 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid sram_small -layers {M4 M5}
+add_pdn_connect -grid sram_small -layers {M5 M6}
+add_pdn_connect -grid sram_small -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram_small -layers {M7 M8}
 
 # Tiles: their M7 supply straps are joined to the M8 mesh at every crossing
 define_pdn_grid -name tile -voltage_domains CORE -macro -cells {dda_tile} \

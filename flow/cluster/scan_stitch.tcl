@@ -1,5 +1,7 @@
 # Top scan chain stitching by location
 
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+
 set block [ord::get_db_block]
 
 # Follow a clock net back through clock gates and buffers to its port
@@ -106,25 +108,6 @@ set chains [dict create \
   18 [lrange $clk_flops [expr {2 * $third}] end] \
   19 $pclk_flops]
 
-# Keep a synchronizer's first stage off the end of a chain
-# Its output would then reach a port of the other domain's chain.
-proc settle_end {chain} {
-  set last [expr {[llength $chain] - 1}]
-  for {set index $last} {$index >= 0} {incr index -1} {
-    if {![string match *first_stage* [[lindex $chain $index] getName]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "scan_stitch: a chain holds only synchronizer first stages"
-  }
-  if {$index != $last} {
-    set keep [lindex $chain $index]
-    set chain [lreplace $chain $index $index]
-    lappend chain $keep
-  }
-  return $chain
-}
 
 # Net on a flop's QN, made if the flop has none
 proc output_net {block inst} {
@@ -139,7 +122,7 @@ proc output_net {block inst} {
 
 # Stitch each chain from its scan_in port to its scan_out port
 dict for {index chain} $chains {
-  set chain [settle_end $chain]
+  set chain [scan_restitch::settle_end $chain]
   set input [$block findBTerm "scan_in\[$index\]"]
   set output [$block findBTerm "scan_out\[$index\]"]
   if {$input eq "NULL" || $output eq "NULL"} {
@@ -167,10 +150,10 @@ dict for {index chain} $chains {
   }
   # A port buffer between the chain's last flop and its port, as every
   # other port has
-  set last [lindex $chain end]
+  # The buffer stands at its port, so that the long wire from the chain's
+  # last flop is the one that repair_design buffers
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
-  $buffer setLocation {*}[$last getLocation]
-  $buffer setPlacementStatus PLACED
+  scan_restitch::place_at_port $buffer "scan_out\[$index\]"
   [$buffer findITerm A] connect $net
   set port_net [odb::dbNet_create $block "scan_out_port_$index"]
   [$buffer findITerm Y] connect $port_net

@@ -106,10 +106,8 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$apb -max 4000 [get_ports {scan_out[19]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[19]}]
 if {$mode eq "func"} {
-  # Scan data moves only in shift mode, where these paths are timed. The
-  # tiles' chains end at their pins, whose func-mode timing views carry no
-  # scan arcs, so only the top's own chains are named.
-  set_false_path -from [get_ports {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}]
+  # Scan data moves only in shift mode, where these paths are timed.
+  set_false_path -from [get_ports {scan_in[*]}]
   # Scan data moves only in shift mode, where these paths are timed.
   set_false_path -to [get_ports {scan_out[*]}]
 } elseif {$mode eq "flow"} {
@@ -121,10 +119,19 @@ if {$mode eq "func"} {
 
 # Resets
 # rst_n and presetn are asynchronous and enter two-flop synchronizers, so
-# they keep a one-cycle bound and no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# they keep a one-cycle bound and no hold check. In shift mode test_mode
+# bypasses the core reset synchronizer, so rst_n would reach the reset
+# stages as data. The tester holds it high for the whole shift, and every
+# flop then takes SI, so shift mode holds it at 1 like scan_en.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports rst_n]
+  set async_resets [get_ports presetn]
+} else {
+  set async_resets [get_ports {rst_n presetn}]
+}
+set_max_delay 1000 -ignore_clock_latency -from $async_resets
 # Asynchronous resets are synchronized on entry, so they have no hold check.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from $async_resets
 
 # Clock crossings
 # clk and pclk are asynchronous. Every crossing is a four-phase handshake or
