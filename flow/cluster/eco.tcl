@@ -268,6 +268,9 @@ write_spef $build/5_2_eco.spef
 read_spef -corner slow $build/5_2_eco.spef
 read_spef -corner fast $build/5_2_eco.spef
 puts "eco: after"
+# Report the port registers' clock arrivals on the new wires; the limit
+# is set out of reach, so nothing is edited
+balance_port_registers 1000.0 14.0 clock_port_check 0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
