@@ -222,7 +222,12 @@ runs/dda_tile_placed.png: $(TILE)/3_place.odb flow/tile/image.tcl scripts/layout
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(TILE)/3_place.def -rd out=$@ -rd width=800 \
 	  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)"
 
-image: runs/dda_tile_placed.png
+# Layout picture of the tile after its ECO
+runs/dda_tile_routed.png: $(TILE)/6_eco.odb scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(TILE)/6_eco.def -rd out=$@ -rd width=800 \
+	  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)"
+
+image: runs/dda_tile_placed.png runs/dda_tile_routed.png
 
 # Bench cases from the reference model
 cases:
