@@ -32,6 +32,13 @@ Each timing view is written in a session with one corner loaded and from a
 constraint file without a driving cell, so the clock-to-output of the fast
 view is the fast corner's own.
 
+The tile's views are written with the scan controls free, so they carry
+the scan arcs as well as the functional ones and serve both modes. A
+view's input constraint is a single value, taken at an input slew of
+80 ps (SS), 60 ps (TT) or 45 ps (FF). Each data input of the view carries
+that slew as its ``max_transition``, so the cluster's repair and sign-off
+hold the slew at every tile pin to what the view assumed.
+
 Placement and pins
 ------------------
 
@@ -71,4 +78,6 @@ at 100 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 to 15 run
 through the tiles, two each, 16 to 18 through the top's ``clk`` flip-flops
 and 19 through its ``pclk`` ones. Hold ``test_mode`` and ``scan_en`` low in
 functional mode. ``test_mode`` bypasses the reset synchronizers, so the
-resets act straight from their pins in scan test.
+resets act straight from their pins in scan test. Keep ``rst_n`` high for
+the whole shift: the shift-mode constraints hold it at 1, so a reset pulse
+during the shift is not timed.

@@ -5,13 +5,15 @@ design = "design.json"
 # three times its usual time-out
 patience = 3
 
+# A trial layout of the cluster is judged with -D cluster_build=FOLDER
 [vars]
 tile_views = "build/dda_tile/views"
+cluster_build = "build/dda_cluster"
 
 [files]
-synth = "build/dda_cluster/synth.v"
-odb = "build/dda_cluster/6_final.odb"
-gds = "build/dda_cluster/6_final.gds"
+synth = "$cluster_build/synth.v"
+odb = "$cluster_build/6_final.odb"
+gds = "$cluster_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -92,6 +94,13 @@ reason = "read data held by the core side while the acknowledge is up and loaded
 scheme = "static"
 from = ["u_tile*.tile_ivl_data[47]", "u_tile*.tile_ivl_data[79]"]
 reason = "sign bits of the interval's t_exit and t_enter, which the tile drives low because times are never negative, so its timing view has no arc for them"
+
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_tile*.scan_in"]
+reason = "scan data into the tiles' chains: in func mode scan_en is 0, so no tile flop takes SI, and the tester moves scan_in only in shift; the tiles' timing views carry the scan arcs but not the select inside the tile"
 
 # No shift-mode entry for rst_n: in scan shift test_mode bypasses the core
 # reset synchronizer and the tester drives the reset from its pin, but on

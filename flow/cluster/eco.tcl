@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# No slew repair here. In run 4 repair_design on the routed database ran
+# ahead of the incremental global route, so the 26 nets that it made got
+# no route and were never routed (LVS opens), and its buffers, judged with
+# wires estimated from placement, cost 110 ps of setup once routed. Slew
+# is repaired in the tree stage with a margin.
 global_route -start_incremental
 
 # The legalizer, which places each inserted buffer, is set up by one
@@ -153,10 +158,6 @@ puts "eco: [skew_sram_clocks 30.0 10.0 sram_skew_eco] SRAM clock delay buffers"
 # dozen endpoints (the idle status, the update writer's state behind
 # upd_valid, two SRAM address buses) after -36 ps at global route.
 repair_timing -setup -setup_margin 10
-
-# Slew and capacitance on the routed parasitics, as a backstop to the
-# repairs of the tree stage
-repair_design -slew_margin 10 -cap_margin 10
 
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
 # corner, which lies between the two repaired here, and for the detours of
