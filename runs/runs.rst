@@ -45,6 +45,11 @@ run3, 546f497, split          detail route  -0.9      -0.9      +10.0           
 run3, 546f497, split          sign-off      -0.9                                     0      (7)
 run3, 546f497, split          ECO           +10.9     0         +10.0
 run3, 546f497, split          sign-off      +10.9     0         +11.0 (3)            0      6,700 (62%)
+run4, 2f0f212                 synthesis                                                     5,716
+run4, 2f0f212                 placement     +13.1     0         not run
+run4, 2f0f212                 clock tree    +3.0      0         +5.1
+run4, 2f0f212                 detail route  +13.0     0         +1.7                 0
+run4, 2f0f212                 sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
@@ -91,6 +96,14 @@ run3, 546f497                  global route  -35.7       -332      -20.3      0
 run3, 546f497                  detail route  -47.0 (9)   -566      -27.9 (9)            0
 run3, 546f497                  ECO           +4.4        0         +7.2                 0
 run3, 546f497                  sign-off      met (3)               met (3)              0    6,890
+run4, 2f0f212                  placement     +3.9        0                                  6,399
+run4, 2f0f212                  clock tree    -5.0        -5.0      +5.0
+run4, 2f0f212                  global route  -33.1       -262      -8.0       0
+run4, 2f0f212                  detail route  -42.6       -499      -31.8                0
+run4, 2f0f212                  ECO           -110.6      -3,331    -15.3                0
+run4, 2f0f212                  sign-off      -110.6 (3)            -11.8 (3)            0    6,703
+run4 trial, 368362a (10)       ECO           +6.4        0         -14.6                0
+run4 trial, 368362a (10)       sign-off      met (3)               -12.2 (3)            0
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -101,6 +114,10 @@ platform's barred cells.
 
 (8) after the tree stage's late clock slew repair, which followed its hold
 repair (``runs/run3.rst``).
+
+(10) the committed ECO, without its slew repair, run on run4's routed
+database in a folder of its own at four threads, and judged by slack,
+parasitics, lvs, routing, gatesim, electrical and clocks only.
 
 (9) as the ECO stage first read it; the route stage's own report, which
 lacked the parasitics of 22 clock nets, read -51.6 and -5.7 ps.
