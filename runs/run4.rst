@@ -269,5 +269,6 @@ unrouted nets. Two differences remain:
 * the scan paths into and out of the tiles differ by 12 to 25 ps in shift
   mode, on 5 ns of slack.
 
-Not run on this layout: ``make ci`` in a clean clone, and a pinned rebuild
-of the cluster with the committed ECO.
+``.ci/run`` in a clean clone of 4ea981e with an empty HOME passed (exit 0,
+17.2 minutes). Not run: a pinned rebuild of the cluster with the committed
+ECO and its whole sign-off.

@@ -144,6 +144,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   3.5 um from the last VSS strap.
 - The cluster's top has 31,555 own cells against the plan's 15,000, and
   the tile 44,717 against 26,000.
-- `make ci` took 15.5 minutes in a clean clone at 8fe4736; the flat-timing
-  self-test added since takes about 13 seconds. CI was not run again on
-  this commit.
+- `make ci` took 17.2 minutes in a clean clone with an empty HOME
+  (`.ci/run` at 4ea981e, exit 0), while the machine was also running a
+  sign-off; most of it is the mutant runs and the tile flow through global
+  placement.
