@@ -215,8 +215,8 @@ module dda_ray_setup (
       queue_count <= 2'd0;
       queue_credit <= 1'b0;
     end else begin
-      // dispatch sends a ray only with a queue credit in hand
-      assert (!(ray_valid && queue_count == 2'd2 && !queue_pop));
+      // dispatch sends a ray only with a queue credit in hand: asserted at
+      // the end of this module, armed after the first reset
       write_pointer <= write_pointer ^ ray_valid;
       read_pointer <= read_pointer ^ queue_pop;
       queue_count <= queue_count + 2'(ray_valid) - 2'(queue_pop);
@@ -399,5 +399,26 @@ module dda_ray_setup (
   assign load_t_exit = {8'd0, t_exit};
   assign miss_valid = phase[7] && miss;
   assign miss_ray_id = ray_id;
+
+  // Synthesis ignores assertions, so they and their enable stand only in
+  // simulation. Every register starts unknown at power-up, the reset stages
+  // at the center too, so the queue's credit rule is armed after the first
+  // reset, as in the other units.
+`ifndef SYNTHESIS
+  logic checking;
+
+  dda_check_enable u_check (
+    .clk(clk),
+    .rst(rst),
+    .checking(checking)
+  );
+
+  // dispatch sends a ray only with a queue credit in hand
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(ray_valid && queue_count == 2'd2 && !queue_pop));
+    end
+  end
+`endif
 
 endmodule
