@@ -110,7 +110,7 @@ $(CLUSTER)/5_route.odb: $(CLUSTER)/stamps/route
 
 cluster-route: $(CLUSTER)/5_route.odb
 
-# Hold ECO on the routed database
+# Timing ECO on the routed database, in two passes (flow/cluster/eco.tcl)
 $(CLUSTER)/stamps/eco: $(CLUSTER)/5_route.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/5_route.odb $(CLUSTER)/5_route.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco.tcl flow/eco_route.tcl flow/scan_restitch.tcl
 
@@ -118,16 +118,27 @@ $(CLUSTER)/stamps/eco: $(CLUSTER)/5_route.odb FORCE
 $(CLUSTER)/5_2_eco.odb: $(CLUSTER)/stamps/eco
 	rm -f $(CLUSTER)/5_2_eco_extra_nets.txt
 	for try in 1 2 3; do \
-	  $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER)/logs/5_2_eco.log && break; \
+	  ECO_PASS=1 $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER)/logs/5_2_eco.log && break; \
 	  grep -q "DRT-1231" $(CLUSTER)/logs/5_2_eco.log || exit 1; \
 	done
 	test -f $@ -a $@ -nt $<
 
-cluster-eco: $(CLUSTER)/5_2_eco.odb
+$(CLUSTER)/stamps/eco2: $(CLUSTER)/5_2_eco.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_2_eco.odb $(CLUSTER)/5_2_eco.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco.tcl flow/eco_route.tcl flow/scan_restitch.tcl
+
+$(CLUSTER)/5_3_eco.odb: $(CLUSTER)/stamps/eco2
+	rm -f $(CLUSTER)/5_3_eco_extra_nets.txt
+	for try in 1 2 3; do \
+	  ECO_PASS=2 $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER)/logs/5_3_eco.log && break; \
+	  grep -q "DRT-1231" $(CLUSTER)/logs/5_3_eco.log || exit 1; \
+	done
+	test -f $@ -a $@ -nt $<
+
+cluster-eco: $(CLUSTER)/5_3_eco.odb
 
 # Fill, final netlist and the parasitics of each corner
-$(CLUSTER)/stamps/final: $(CLUSTER)/5_2_eco.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/5_2_eco.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
+$(CLUSTER)/stamps/final: $(CLUSTER)/5_3_eco.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_3_eco.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/stamps/final
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/final.tcl 2>&1 | tee $(CLUSTER)/logs/6_final.log

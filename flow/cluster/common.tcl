@@ -160,25 +160,71 @@ proc repair_clock_pin_slew {target prefix} {
   }
   set count 0
   dict for {name net} $nets {
-    set loads {}
-    set sum_x 0.0
-    set sum_y 0.0
+    # A net that also drives tree buffers is a trunk: its register loads
+    # each get a buffer of their own beside them, and the branches stay as
+    # they are. In run 4 one buffer took all fourteen loads of such a net,
+    # ten leaf buffers and four registers across 214 um, and the registers
+    # read 131.9 ps at the typical corner once routed.
+    set registers {}
+    set trunk 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      set box [$inst getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      if {[[$inst getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+        set trunk 1
+      } else {
+        lappend registers $iterm
+      }
     }
-    set x [um [expr {int($sum_x / [llength $loads])}]]
-    set y [um [expr {int($sum_y / [llength $loads])}]]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
-      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
-    puts [format "clock slew: %s, %d loads, buffer at %.1f %.1f" $name [llength $loads] $x $y]
-    incr count
+    if {$trunk} {
+      # Slow registers within 20 um of a group's first one share its buffer
+      set groups {}
+      foreach iterm $registers {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[pin_slew $pin] <= $target} {
+          continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set placed 0
+        for {set k 0} {$k < [llength $groups]} {incr k} {
+          lassign [[[lindex $groups $k 0] getInst] getLocation] gx gy
+          if {abs($x - $gx) + abs($y - $gy) <= [dbu 20.0]} {
+            lset groups $k [concat [lindex $groups $k] [list $iterm]]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} {
+          lappend groups [list $iterm]
+        }
+      }
+    } else {
+      set groups [list [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+      }]]
+    }
+    foreach group $groups {
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm $group {
+        set inst [$iterm getInst]
+        lappend loads [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set box [$inst getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set x [um [expr {int($sum_x / [llength $loads])}]]
+      set y [um [expr {int($sum_y / [llength $loads])}]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      puts [format "clock slew: %s%s, %d loads, buffer at %.1f %.1f" $name \
+        [expr {$trunk ? " (trunk)" : ""}] [llength $loads] $x $y]
+      incr count
+    }
   }
   return $count
 }
@@ -211,7 +257,8 @@ proc clock_gate_of {inst} {
   }
 }
 
-# Clock pins of the registers on the core ports' paths, by name: those that
+# Clock pins of the registers on the core ports' paths, by the timer's name
+# of the pin (see sta_name): those that
 # a data input reaches and those that reach a data output. Scan, reset and
 # test controls are left out, since they reach every flip-flop in the
 # flow's mode.
@@ -238,10 +285,40 @@ proc port_register_pins {} {
     if {[$db findITerm CLK] eq "NULL" || [string match ICG* [[$db getMaster] getName]]} {
       continue
     }
-    dict set pins [$db getName]/CLK $db
+    dict set pins [get_full_name $inst]/CLK $db
   }
   return $pins
 }
+
+# Timer's name of a database name: the database escapes the brackets of
+# names that are not buses, the timer does not. Names are compared in the
+# timer's form; a lookup by database name matched only the 11 of 758 port
+# registers without a bracket in run 4, so the other 747 were never
+# balanced, and sign-off read u_dispatch.entry_skid[211] 57.6 ps late.
+proc sta_name {name} {
+  regsub -all {\\([][])} $name {\1} name
+  return $name
+}
+
+# Half perimeter of the box of a net's pins, in um
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  if {![llength $xs]} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [um [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]]
+}
+
+# Longest net, in half perimeter, that a late port register moves onto
+set port_move_span 80.0
 
 # Bring the port registers within reach of the mean clock arrival, which the
 # port budgets count from. A register more than the limit early gets delay
@@ -332,6 +409,15 @@ proc balance_port_registers {limit step prefix estimate} {
         continue
       }
       set parent [[$driver findITerm A] getNet]
+      # Only onto a short net: in run 4 such moves put port registers and
+      # two reset stages on a trunk of the register tree 214 um across,
+      # whose placement estimate passed and whose routed wire gave them
+      # 131.9 ps of clock slew at the typical corner (u_dispatch_reset)
+      set span [net_span $parent]
+      if {$span > $::port_move_span} {
+        puts [format "port balance: %s stays late; the net above its leaf spans %.0f um" [$inst getName] $span]
+        continue
+      }
       $iterm disconnect
       $iterm connect $parent
       incr edits
@@ -345,4 +431,28 @@ proc balance_port_registers {limit step prefix estimate} {
     }
   }
   return $edits
+}
+
+# Signal and clock nets with two pins or more that have no global-route
+# guides (kind guides) or no wires (kind wires). In run 4 the ECO's repair
+# made 26 nets that no router took up, and sign-off found them open.
+proc unrouted_nets {kind} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {$kind eq "guides"} {
+      set open [expr {[llength [$net getGuides]] == 0}]
+    } else {
+      set open [expr {[$net getWire] eq "NULL"}]
+    }
+    if {$open} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
 }

@@ -112,7 +112,9 @@ proc gated_flops {gate} {
       set master [[$iterm getInst] getMaster]
       if {[$master getName] eq $::tree_buffer} {
         lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      } elseif {[string match "*DFF*" [$master getName]]} {
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]]} {
+        # Every register is a scan flop (SDFHx1) by now, which the pattern
+        # *DFF* of run 4 missed, so that no gate was balanced
         lappend pins $iterm
       }
     }
@@ -162,7 +164,7 @@ set gates {}
 foreach gate [insts_of ICGx1_ASAP7_75t_R] {
   set names {}
   foreach iterm [gated_flops $gate] {
-    lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend names [sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
   }
   if {[llength $names]} {
     lappend gates [list $gate $names]

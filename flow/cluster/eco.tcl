@@ -1,7 +1,27 @@
 # Cluster timing ECO on the routed database
+#
+# Two passes, each a stage of its own. The first (ECO_PASS 1, from the
+# detailed route) balances the port registers and SRAM clocks and repairs
+# setup and hold; the second (ECO_PASS 2, from the first) repairs only the
+# hold misses that the first pass's rerouted wires left. In run 4's trial
+# of the first pass, hold repaired to 10 ps before routing read -14.6 ps
+# once 5,972 nets were routed again and extracted (u_status_regs, whose
+# capture leaf sits behind a 46 ps wire buffer); a second repair on the
+# extracted wires changes a few cells and routes far fewer nets again.
 
 source [file join [file dirname [info script]] common.tcl]
-load_routed_stage $build/5_route.odb
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+if {$pass == 1} {
+  set eco_in 5_route
+  set eco_out 5_2_eco
+} elseif {$pass == 2} {
+  set eco_in 5_2_eco
+  set eco_out 5_3_eco
+} else {
+  error "eco: ECO_PASS is 1 or 2, not $pass"
+}
+puts "eco: pass $pass, $eco_in to $eco_out"
+load_routed_stage $build/$eco_in.odb
 set block [ord::get_db_block]
 
 # A net named like a cell cannot stand in the Verilog netlist, and the SPEF
@@ -12,7 +32,7 @@ foreach net [$block getNets] {
     error "eco: net [$net getName] shares its name with a cell"
   }
 }
-set spef $build/5_route.spef
+set spef $build/$eco_in.spef
 
 # Parasitics of the routed wires, as the route stage extracted them
 read_spef -corner slow $spef
@@ -69,7 +89,9 @@ foreach inst $locked {
 # wires, against the 50 ps that the port budgets allow: in sign-off run 2
 # the gated port registers drifted from 20 ps early after the tree to 60 ps
 # early once routed, as the free tree's long wires slowed
-puts "eco: [balance_port_registers 35.0 14.0 clock_port_eco 0] port clock edits"
+if {$pass == 1} {
+  puts "eco: [balance_port_registers 35.0 14.0 clock_port_eco 0] port clock edits"
+}
 
 # No clock slew repair here: in run 3 six BUFx12 put on routed leaf nets
 # over 50 ps moved their registers' clocks by tens of ps after the repairs
@@ -151,19 +173,24 @@ proc skew_sram_clocks {step margin prefix} {
   }
   return $edits
 }
-puts "eco: [skew_sram_clocks 30.0 10.0 sram_skew_eco] SRAM clock delay buffers"
+if {$pass == 1} {
+  puts "eco: [skew_sram_clocks 30.0 10.0 sram_skew_eco] SRAM clock delay buffers"
 
-# Setup repair on the routed parasitics, with 10 ps in hand for the new
-# wires. In run 3 the routed cluster missed setup by up to 52 ps on a few
-# dozen endpoints (the idle status, the update writer's state behind
-# upd_valid, two SRAM address buses) after -36 ps at global route.
-repair_timing -setup -setup_margin 10
+  # Setup repair on the routed parasitics, with 10 ps in hand for the new
+  # wires. In run 3 the routed cluster missed setup by up to 52 ps on a few
+  # dozen endpoints (the idle status, the update writer's state behind
+  # upd_valid, two SRAM address buses) after -36 ps at global route.
+  repair_timing -setup -setup_margin 10
+}
 
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
 # corner, which lies between the two repaired here, and for the detours of
 # the new wires; setup is guarded by the repair's own check.
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
 scan_hold_repair 10 5 -max_buffer_percent 10
+puts "eco: pass $pass repaired"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -202,7 +229,7 @@ foreach inst [$block getInsts] {
   }
 }
 set neighbour_nets {}
-foreach name [concat [eco_neighbour_nets $block $changed_cells 1.0] [eco_extra_nets $build/5_2_eco_extra_nets.txt]] {
+foreach name [concat [eco_neighbour_nets $block $changed_cells 1.0] [eco_extra_nets $build/${eco_out}_extra_nets.txt]] {
   dict set neighbour_nets $name 1
 }
 # A clock net is routed again only if its own pins changed or moved. In
@@ -257,17 +284,24 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, [dict size $moved] moved, [llength $changed_cells] changed, $rerouted nets to route again, $clock_kept neighbouring clock nets kept"
 global_connect
 global_route -end_incremental
-eco_detailed_route $block $build/reports/5_2_eco_drc.rpt $build/5_2_eco_extra_nets.txt
+if {$rerouted > 0} {
+  eco_detailed_route $block $build/reports/${eco_out}_drc.rpt $build/${eco_out}_extra_nets.txt
+}
+
+set open [unrouted_nets wires]
+if {[llength $open]} {
+  error "eco: [llength $open] nets have no wires: [lrange $open 0 9]"
+}
 
 # Save before extraction, which drops the router's patches
 global_connect
-write_db $build/5_2_eco.odb
+write_db $build/$eco_out.odb
 
 # Timing on the new extraction, both corners
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_2_eco.spef
-read_spef -corner slow $build/5_2_eco.spef
-read_spef -corner fast $build/5_2_eco.spef
+write_spef $build/$eco_out.spef
+read_spef -corner slow $build/$eco_out.spef
+read_spef -corner fast $build/$eco_out.spef
 puts "eco: after"
 # Report the port registers' clock arrivals on the new wires; the limit
 # is set out of reach, so nothing is edited

@@ -3,9 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 load_routed_stage $build/4_cts.odb
 
-# Global route. Repair on global-route parasitics stalled here in its first
-# pass, setup for 30 minutes and hold for 10, so timing is repaired after
-# the tree and judged here only.
+# Global route. Repair of setup on global-route parasitics stalled here in
+# its first pass (30 minutes), so setup is repaired after the tree and in
+# the ECO; slew and hold are repaired here.
 # Layers by resistance, and the worst tenth of nets by slack first: in the
 # trial of the per-unit resets, long nets along the crowded spine went on
 # M2 and M3 (a 90 um hop with 350 um of guides, 555 ps) and the worst
@@ -14,12 +14,41 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
   -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file $build/reports/5_1_congestion.rpt
 
+# Slew, capacitance and hold on global-route parasitics. In run 4 the tree
+# stage's repair, on placement estimates with 20% in hand, left 27 pins
+# over the 320 ps slew limit once routed (worst 420 ps at place20531/A),
+# and hold fell from +5.0 ps after the tree to -8.0 ps here and -31.8 ps
+# once routed, so that the ECO had 343 hold endpoints to repair on the
+# routed database. Slew gets a quarter in hand, as in the tile, for the
+# detailed route's detours; hold gets 20 ps on functional paths and 5 on
+# scan hops, as at the tree stage. Setup is not repaired here (its repair
+# on these parasitics ran for 30 minutes in the first pass of this stage);
+# hold repair keeps setup as it finds it.
+estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+repair_design -slew_margin 25 -cap_margin 10
+source [file join [file dirname [info script]] .. scan_restitch.tcl]
+scan_hold_repair 20 5 -max_buffer_percent 10
+# Legalize the new cells and route the nets that they and the moves changed
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+check_placement -verbose
+set open [unrouted_nets guides]
+if {[llength $open]} {
+  error "grt: [llength $open] nets have no guides after the repair: [lrange $open 0 9]"
+}
+
 # Keep the global route for restarts
 global_connect
 write_db $build/5_1_grt.odb
 
 # Timing on global-route parasitics, both corners
 estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
