@@ -428,7 +428,12 @@ detailed_placement
 # trial placement of the per-unit resets, the free tree spread over 85 ps
 # and port registers stood from 26 ps early to 54 ps late
 estimate_parasitics -placement
+# A late port register can move onto any net above its leaf here, since
+# the late clock slew repair below buffers the slow registers of a trunk.
+# With the ECO's limit of 80 um, u_dispatch.ray_taken stayed 125 ps late.
+set port_move_span 250.0
 puts "port balance: [balance_port_registers 20.0 14.0 clock_port 1] edits"
+set port_move_span 80.0
 detailed_placement
 read_sdc $::env(CLUSTER_SDC)
 estimate_parasitics -placement
