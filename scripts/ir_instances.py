@@ -227,7 +227,9 @@ def read_table(path, columns):
             else:
                 fields = line.split(",")
                 try:
-                    name, net, x, y, layer = fields
+                    if len(fields) != len(columns):
+                        raise ValueError
+                    name, net, x, y, layer = fields[:5]
                     rows.append((name, net, float(x), float(y), layer))
                 except ValueError:
                     raise Failure(f"{path}:{number}: unparsed line {line}")
@@ -241,7 +243,7 @@ def read_table(path, columns):
 def check_bumps(bumps_path, sources_path, layout, args, failures):
     """Every bump sits over M9 straps of its own net, in the checkerboard."""
     units, die, _, straps = layout
-    bumps, bump_die = read_table(bumps_path, ["bump", "net", "x", "y", "layer"])
+    bumps, bump_die = read_table(bumps_path, ["bump", "net", "x", "y", "layer", "footprint_um", "under"])
     points, _ = read_table(sources_path, ["bump", "net", "x", "y", "layer"])
     width, height = die[2] / units, die[3] / units
     print(f"bumps: {len(bumps)} in {bumps_path}, {len(points)} feed points, die {width:.3f} x {height:.3f} um")
