@@ -3,7 +3,9 @@
 # Two passes, each a stage of its own. The first (ECO_PASS 1, from the
 # detailed route) balances the port registers and SRAM clocks and repairs
 # setup and hold; the second (ECO_PASS 2, from the first) repairs only the
-# hold misses that the first pass's rerouted wires left. In run 4's trial
+# hold misses that the first pass's rerouted wires left; the third (ECO_PASS
+# 3, from the second) repairs the last slew, clock slew and hold misses that
+# sign-off found on the second. In run 4's trial
 # of the first pass, hold repaired to 10 ps before routing read -14.6 ps
 # once 5,972 nets were routed again and extracted (u_status_regs, whose
 # capture leaf sits behind a 46 ps wire buffer); a second repair on the
@@ -17,8 +19,11 @@ if {$pass == 1} {
 } elseif {$pass == 2} {
   set eco_in 5_2_eco
   set eco_out 5_3_eco
+} elseif {$pass == 3} {
+  set eco_in 5_3_eco
+  set eco_out 5_4_eco
 } else {
-  error "eco: ECO_PASS is 1 or 2, not $pass"
+  error "eco: ECO_PASS is 1, 2 or 3, not $pass"
 }
 puts "eco: pass $pass, $eco_in to $eco_out"
 load_routed_stage $build/$eco_in.odb
@@ -181,6 +186,20 @@ if {$pass == 1} {
   # dozen endpoints (the idle status, the update writer's state behind
   # upd_valid, two SRAM address buses) after -36 ps at global route.
   repair_timing -setup -setup_margin 10
+}
+
+# Last slew and clock slew misses. Run 5's sign-off of the second pass read
+# 9 pins over the 320 ps limit at SS (408.6 ps at _29609_/A), on nets that
+# the global route's incremental pass had detoured, and one register clock
+# pin at 71.0 ps at TT against 60 (u_mbist.fail). Slew is repaired on the
+# routed parasitics with 10% in hand, after the incremental route has
+# started, so that every net it makes is routed; a register clock pin over
+# 70 ps at SS gets a buffer of its own. Setup is then repaired again with
+# 5 ps in hand for the new wires.
+if {$pass == 3} {
+  puts "eco: [repair_clock_pin_slew 70.0 clock_slew_eco] clock slew buffers"
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5
 }
 
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
