@@ -90,16 +90,20 @@ if {$corner in {fast typical}} {
     foreach port [all_outputs] {
       set name [get_full_name $port]
       # The port's driver, since ports carry no arrival; the wire to the
-      # port adds the same to both
+      # port adds the same to both. An output without one has no arc in the
+      # model, and an arc without a gap stops the rewrite below.
       set driver ""
-      foreach iterm [[[[ord::get_db_block] findBTerm $name] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-          set driver [get_pins [string map {\[ \\[ \] \\]} $pin_name]]
+      set net [[[ord::get_db_block] findBTerm $name] getNet]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            # The database's names come with their brackets escaped
+            set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          }
         }
       }
       if {$driver eq ""} {
-        error "views: no driver found for output $name"
+        continue
       }
       foreach edge {rise fall} {
         set late [get_property $driver arrival_max_$edge]
