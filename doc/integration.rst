@@ -1,83 +1,347 @@
 Integration notes
 =================
 
-Hangzhou-DDA is delivered as one hard macro, ``dda_cluster``, with the eight
-tiles and eight SRAMs inside it. The accelerator places four of them. This
-note gives what you need to place, connect, power and time the macro. The
-ports and registers are in the interface document.
+``dda_cluster`` is delivered as one hard macro that holds the top logic,
+eight instances of the hardened tile ``dda_tile`` and eight SRAMs. The
+accelerator places four of them, each as a strip between the shader array
+(north) and the MLP engine (south). The ports, records and registers are
+defined in the interface document, and the sizes and budgets are derived
+in the specification.
+
+The cluster is not signed off. Its whole sign-off in run 5
+(``runs/run5.rst``) ended ``SIGNOFF FAIL`` with three small misses, which
+are listed at the end. The tile is signed off (``SIGNOFF PASS``, 28
+checks, run 5 on the layout of run 4).
+
+Outline and pins
+----------------
+
+The macro is 936.9 x 187.38 um (175,556 um2, run 4). Positions below are
+taken from its lower left corner. The tiles stand in two rows of four on
+either side of a 36.2 um spine, and the SRAMs stand in columns at the
+center, between x = 369.3 and 567.6 um.
+
+=====================  =====  =====  =============================================
+Ports                  Edge   Layer  Position in run 4
+=====================  =====  =====  =============================================
+``ray_*`` (274 pins)   north  M5     x = 369.7 to 567.3 um, 0.72 um apart
+``ivl_*`` (98 pins)    south  M5     x = 369.8 to 465.9 um, 0.99 um apart
+``clk``, ``rst_n``     south  M5     x = 468.45 and 469.41 um
+``upd_*`` (98 pins)    south  M5     x = 471.9 to 567.1 um, 0.98 um apart
+west group (125 pins)  west   M4     y = 75.6 to 111.7 um, the height of the spine
+``VDD``, ``VSS``       top    M9     the power mesh over the whole macro
+=====================  =====  =====  =============================================
+
+The west group holds ``apb_*``, ``pclk``, ``presetn``, ``test_mode``,
+``scan_en``, ``scan_in[19:0]`` and ``scan_out[19:0]``. North and south pins
+are 0.024 x 0.4 um on M5 tracks, in the order of their names from west to
+east (data bit 0 first, then ready, then valid). West pins are 0.084 x
+0.024 um on M4, in the order that the pin placer chose.
+
+No script in the repository writes a pin list. The exact positions are
+carried by the LEF abstract that ``make views`` writes
+(``build/dda_cluster/views/dda_cluster.lef``) and by the routed DEF
+(``build/dda_cluster/6_final.def``), which gave the figures above.
+
+Inside the macro the tiles route signals on M1 to M6 and the top on M1 to
+M7. M8 and M9 carry only the power mesh, and in run 4 no signal wire was
+routed on them. The abstract is written with every occupied layer blocked
+over the whole macro (``write_abstract_lef -bloat_occupied_layers``).
+Plan none of your routing over it. No recorded run has built the cluster's
+abstract yet, and its obstructions are not recorded.
 
 Hand-off views
 --------------
 
-``make views`` writes them under ``build/views/``:
+``make views`` builds ``tile-views`` and ``cluster-views``. The cluster's
+views are written from the final database of the cluster flow, one corner
+per session, into ``build/dda_cluster/views/`` unless a path is given:
 
-==========================  ================================================
-View                        Use
-==========================  ================================================
-``dda_cluster.gds``         layout, with the tiles' and SRAMs' cells
-``dda_cluster.lef``         abstract: outline, pins, obstructions up to M7
-``dda_cluster_slow.lib``    timing model at SS, 0.63 V, 100 C
-``dda_cluster_fast.lib``    timing model at FF
-``dda_cluster.v``           final netlist
-``dda_cluster_*.spef``      parasitics per corner
-``dda_cluster_func.sdc``,   constraints per mode
-``dda_cluster_shift.sdc``
-``dda_tile.gds``,           the hardened tile and its abstract, placed eight
-``dda_tile.lef``,           times inside the cluster
-``dda_tile_*.lib``
-``bumps.csv``               bump-to-rail assignment
-==========================  ================================================
+==================  ====================================================  =========================
+View                File                                                  Note
+==================  ====================================================  =========================
+GDS                 ``build/dda_cluster/6_final.gds``                     SRAMs are empty cells
+LEF abstract        ``dda_cluster.lef``
+Liberty             ``dda_cluster_slow.lib``, ``dda_cluster_fast.lib``    SS and FF, func mode
+Netlist             ``dda_cluster.v``                                     final netlist
+SPEF                ``dda_cluster_slow.spef``, ``dda_cluster_fast.spef``  SS and FF
+SDC                 ``dda_cluster.sdc``                                   both modes in one file
+Tile GDS, netlist   ``build/dda_tile/6_eco.gds``, ``6_eco.v``             from the tile's ECO stage
+Tile LEF            ``build/dda_tile/views/dda_tile.lef``
+Tile Liberty, SPEF  ``build/dda_tile/views/dda_tile_*.lib``, ``.spef``    slow, typical and fast
+==================  ====================================================  =========================
 
-Each timing view is written in a session with one corner loaded and from a
-constraint file without a driving cell, so the clock-to-output of the fast
-view is the fast corner's own.
+These views are missing or partial:
 
-The tile's views are written with the scan controls free, so they carry
-the scan arcs as well as the functional ones and serve both modes. A
-view's input constraint is a single value, taken at an input slew of
-80 ps (SS), 60 ps (TT) or 45 ps (FF). Each data input of the view carries
-that slew as its ``max_transition``, so the cluster's repair and sign-off
-hold the slew at every tile pin to what the view assumed.
+* No typical Liberty or SPEF is built for the cluster, only SS and FF.
+* No SDC per mode is built. The single file is a copy of
+  ``flow/constraints/dda_cluster.sdc``, which picks ``func`` or ``shift``
+  from the Tcl variable ``mode`` (or ``SIGNOFF_MODE``) and defaults to
+  ``func``. It sources ``/opt/signoff/sdc.tcl`` of the sign-off command, so
+  it reads only where that command is installed.
+* The Liberty views are written in ``func`` mode, on the routed tree and
+  without port drivers. No cluster view models shift-mode timing.
+* The kit's SRAM macros have no layout and stay empty cells in the GDS.
+* The bump-to-rail assignment is not written by ``make views``. It is
+  committed as ``flow/cluster/bumps.csv``, and the IR maps of run 5 are
+  committed in ``runs/`` (``ir_cluster_VDD.png``, ``ir_cluster_VSS.png``,
+  ``ir_tile_VDD.png``, ``ir_tile_VSS.png``).
 
-Placement and pins
+Run 4 built the tile's views and the cluster's GDS, netlist and SPEF. No
+recorded run has built the cluster's LEF, Liberty views or SDC copy yet.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` runs at 1.0 GHz in ``func`` mode and at 100 MHz in ``shift`` mode.
+``pclk`` runs at 100 MHz in both modes and is asynchronous to ``clk``.
+Every crossing between the two clocks is inside the macro.
+
+Each budget below is the external delay, the share of the cycle that your
+logic may use outside the macro, after the clock edge for an input and
+before it for an output. The minimum external delay is 0 on every port. The
+figures come from ``flow/constraints/dda_cluster.sdc`` and the
+``[[timing.port]]`` entries of ``signoff/dda_cluster.toml``.
+
+============================================  =====  ===  ==========  =================
+Ports                                         Clock  Dir  func        shift
+============================================  =====  ===  ==========  =================
+``ray_valid``, ``ray_data``                   clk    in   450 ps      450 ps
+``ray_ready``                                 clk    out  450 ps      450 ps
+``ivl_valid``, ``ivl_data``                   clk    out  400 ps      400 ps
+``ivl_ready``                                 clk    in   400 ps      400 ps
+``upd_valid``, ``upd_data``                   clk    in   500 ps      500 ps
+``upd_ready``                                 clk    out  500 ps      500 ps
+``apb_sel``, ``apb_enable``, ``apb_write``    pclk   in   4.0 ns      4.0 ns
+``apb_addr``, ``apb_wdata``                   pclk   in   4.0 ns      4.0 ns
+``apb_rdata``, ``apb_ready``, ``apb_slverr``  pclk   out  4.0 ns      4.0 ns
+``scan_in[18:0]``                             clk    in   false path  4.0 ns
+``scan_out[18:0]``                            clk    out  false path  4.0 ns
+``scan_in[19]``                               pclk   in   false path  4.0 ns
+``scan_out[19]``                              pclk   out  false path  4.0 ns
+``scan_en``                                   clk    in   held at 0   held at 1, 4.0 ns
+``test_mode``                                        in   held at 0   held at 1
+``rst_n``                                            in   1.0 ns max  held at 1
+``presetn``                                          in   1.0 ns max  1.0 ns max
+============================================  =====  ===  ==========  =================
+
+The sign-off's port check still holds the scan ports to 4.0 ns in ``func``
+mode, because the tiles' chain inputs reach the tile pins there. The resets
+have a 1.0 ns maximum delay without clock latency and no hold check, since
+both enter synchronizers. In the constraints every input is driven by
+``BUFx4_ASAP7_75t_R`` and every output sees 10 fF.
+
+The budgets count from the mean clock arrival at the cluster's port
+registers (the SDC takes the port register nearest that mean as its
+reference pin). Balance your tree so that the registers on your side of
+the ports see each clock at the same time as those port registers, with the
+insertion delays below inside the macro. The figures are the mean arrival
+at the port registers (758 on ``clk``, 44 on ``pclk``) in run 5's cluster
+sign-off (after ECO pass 3), and are the same in both modes:
+
+=========  ========  ========  ========
+Clock      SS        TT        FF
+=========  ========  ========  ========
+``clk``    674.0 ps  505.5 ps  410.5 ps
+``pclk``   58.4 ps   43.0 ps   34.5 ps
+=========  ========  ========  ========
+
+At SS the latest ``clk`` port register (``u_dispatch.entry_skid[211]``)
+is clocked at 715.4 ps, 41.5 ps from the mean, within the 50 ps that the
+port budgets allow.
+
+Start-up and reset
 ------------------
 
-The cluster is a 5:1 strip meant to sit between the shader array (north)
-and the MLP engine (south). The ray input is on the north edge above the
-center, the interval output and the update stream on the south edge below
-the center with ``clk`` and ``rst_n``, and the APB port, ``pclk``,
-``presetn`` and the scan ports on the west edge. Signal routing uses M1 to M7.
-Keep your own signals off M8 and M9 above the macro: they carry the
-cluster's power mesh.
+Both resets are asynchronous, active-low inputs, each synchronized inside
+by two flip-flops (``rst_n`` at the center, ``presetn`` at the west end).
+Both clocks must run during a reset. Bring the macro up as follows:
 
-Power
------
+1. Hold ``test_mode`` and ``scan_en`` low.
+2. Hold ``rst_n`` low for at least 32 ``clk`` cycles and ``presetn`` low
+   for at least 4 ``pclk`` cycles. The lengths are derived in the
+   specification, section Resets. The testbench starts with 40 and 6.
+3. If you want a memory test, run the BIST (see Test).
+4. Write a full frame (macrocell bitmap, brick bitmaps, bases and pool)
+   before you trace rays. A core reset leaves every tile's macrocell bitmap
+   empty and keeps the SRAM contents.
 
-VDD and VSS bumps alternate in a checkerboard at 50 um pitch over the whole
-macro, the first at (25, 25) um from its lower left corner. ``bumps.csv``
-lists each bump with its rail and position. The grid is sized for the peak
-workload: static drop stays within 3% per rail at 1.25 times the peak
-power, in every tile instance, with these bumps as the only sources.
+The interface document (section Resets) gives what the ports show during
+and after each reset and what a reset of one domain alone does.
 
-Clocks and resets
------------------
+The testbench run ``test=resets`` applies the resets at these minimum
+lengths, alone and together, in mid-traffic, in mid-frame and in each cycle
+of a core-side APB access, with an access in the first cycle after each
+reset. In run 5 it passed on the RTL, on the synthesized netlist and on the
+final netlist, each from three random start states and an all-ones start.
 
-``clk`` (1.0 GHz) and ``pclk`` (100 MHz) are asynchronous to each other.
-Every crossing between them is inside the macro. Both resets are
-asynchronous inputs, synchronized inside, and must be held for their
-minimum lengths (32 ``clk`` cycles, 4 ``pclk`` cycles) with both clocks
-running. Port budgets are given against the mean clock arrival at the port
-registers: 450 ps on ``ray_*``, 400 ps on ``ivl_*``, 500 ps on ``upd_*`` and
-4.0 ns on ``apb_*``.
+Loading a scene
+---------------
+
+Updates are taken in frames between ray batches. The rules are given in
+the interface document, sections Update record and Update frames. From
+your side a frame goes as follows:
+
+1. Offer the first beat on ``upd_valid`` and ``upd_data``. The frame opens
+   in the next cycle, and ``ray_ready`` falls.
+2. Keep taking interval records. The first beat is accepted only when every
+   ray in the cluster has returned its last record and no ray is on its way
+   to a tile.
+3. Send the beats. ``upd_ready`` follows the update writer. A beat for a
+   brick bitmap, base word or pool slot (targets 1 to 3) takes three cycles
+   and a macrocell bitmap beat one. Gaps in ``upd_valid`` are allowed.
+4. Close the frame with an end-of-frame beat (target 4). ``ray_ready``
+   rises once every earlier beat is written, and rays taken after that see
+   the whole frame.
+
+A beat with a bad target, index or parity is dropped and counted in
+``ERRORS`` (0x020). A dropped end-of-frame beat does not close the frame.
+``FRAMES`` (0x024) counts the frames closed. The run ``test=frames``
+passed in run 4 on the RTL and on the synthesized netlist.
+
+Power and bumps
+---------------
+
+Peak power is 142.98 mW at TT on ``test=peak`` in run 5, with each tile at
+11.69 mW from the tile's own sign-off. Power at SS and FF is not
+recorded. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The grid expects 76 bumps, VDD and VSS alternating in a checkerboard at
+50 um pitch: 4 rows at y = 25, 75, 125 and 175 um and 19 columns from
+x = 25 to 925 um, 38 on each rail. The bump at (25, 25) um is VDD, and so is
+every bump whose row and column numbers add up to an even number.
+``flow/cluster/bumps.csv`` lists each bump with its rail, position, 16 um
+footprint and the tile instance under it (``top`` for the 28 bumps over
+the spine and the SRAM columns), and ``flow/cluster/bump_sources.csv`` gives the feed points
+on M9 under each 16 um bump footprint that the IR analysis used. Place each
+cluster so that your bumps land on these positions with these rails. The
+grid has been analyzed with these bumps only. A mirrored placement, or one
+at another offset to your bump array, moves the bumps against the M9 straps
+and has not been analyzed.
+
+M8 (horizontal) and M9 (vertical) carry meshes over the whole macro and
+nothing else. Their straps are 1.6 um wide, with one VDD and one VSS strap
+every 10 um, centered at 2.5 um (VDD) and 7.5 um (VSS) modulo 10 um, so
+every bump footprint covers straps of both rails. M9 is the supply pin
+layer. M8 joins the tiles' M7 supply straps and the top's M7 straps at
+every crossing.
+
+Static drop is taken at the measured power with a 0.7 V supply at TT. The
+limit at this power is 2.4% per rail, which is the specification's 3% at
+1.25 times peak power (section Power and IR drop). In run 5 the cluster's
+own drop, from the bumps to the tile pins and the top's cells, was 1.335%
+on VDD (9.34 mV at ``u_base0``) and 1.435% on VSS (10.0 mV at the clock
+buffer of ``u_base0``), against 1.8%. ``make ir-instances`` adds the tile's
+own drop (2.63 mV on VDD, 3.45 mV on VSS) to the top's drop at each tile
+instance. In run 5 it scaled the top's memory path to one read per bank per
+cycle (4.611 mW added against 1.368 mW measured at 1.83 reads per cycle),
+and these sums are estimates. All sixteen passed against 2.4%:
+
+===========  ================  ======  ========  ========
+Instance     Origin (um)       Orient  VDD drop  VSS drop
+===========  ================  ======  ========  ========
+``u_tile0``  0, 0              R0      0.896%    0.956%
+``u_tile1``  0, 111.799        MX      1.046%    1.041%
+``u_tile2``  160.992, 0        R0      0.993%    0.849%
+``u_tile3``  160.992, 111.799  MX      1.027%    1.020%
+``u_tile4``  626.894, 0        MY      0.933%    0.868%
+``u_tile5``  626.894, 111.799  R180    1.016%    1.025%
+``u_tile6``  787.886, 0        MY      0.902%    0.963%
+``u_tile7``  787.886, 111.799  R180    1.026%    1.036%
+===========  ================  ======  ========  ========
 
 Test
 ----
 
-The macro has 20 scan chains (``scan_in[19:0]``, ``scan_out[19:0]``) shifted
-at 100 MHz with ``scan_en`` and ``test_mode`` high. Chains 0 to 15 run
-through the tiles, two each, 16 to 18 through the top's ``clk`` flip-flops
-and 19 through its ``pclk`` ones. Hold ``test_mode`` and ``scan_en`` low in
-functional mode. ``test_mode`` bypasses the reset synchronizers, so the
-resets act straight from their pins in scan test. Keep ``rst_n`` high for
-the whole shift: the shift-mode constraints hold it at 1, so a reset pulse
-during the shift is not timed.
+The macro has 20 scan chains, shifted at 100 MHz. For shift, hold
+``scan_en`` and ``test_mode`` at 1, and hold ``rst_n`` and ``presetn``
+high for the whole shift. In functional mode both controls are 0.
+In scan test ``test_mode`` bypasses both reset synchronizers, and the
+resets act straight from their pins. The constraints have no capture mode,
+so a capture cycle (``test_mode`` high, ``scan_en`` low) is timed by
+neither ``func`` nor ``shift``.
+
+Chain ``2i`` and ``2i+1`` are the two chains of tile ``u_tile<i>``
+(i = 0 to 7). Lengths are those of run 4's final netlist:
+
+==============  ======================  ======  ======  =========
+Chain           Flops of                Clock   Flops   Inverting
+==============  ======================  ======  ======  =========
+``2i``          ``u_tile<i>``, chain 0  clk     3,531   yes
+``2i+1``        ``u_tile<i>``, chain 1  clk     3,532   no
+16              top                     clk     2,841   yes
+17              top                     clk     2,851   yes
+18              top                     clk     2,854   no
+19              top                     pclk    51      yes
+==============  ======================  ======  ======  =========
+
+An inverting chain returns the complement of the bits shifted in. The 20
+chains hold 65,101 flops. In run 4 the scan shift simulation
+(``make scan-cluster``) shifted through all 20 chains of the final netlist
+and passed, with both clocks at 10 ns, ``pclk`` 2.5 ns behind ``clk``, both
+resets high and the functional inputs idle. It writes the order of the
+flops in each chain to ``build/checks/scan_cluster/chains.txt``.
+
+The memory BIST runs March C- on all eight SRAMs. To run it:
+
+1. Write 1 to ``CONTROL`` (0x008) bit 0. From then on ``ray_ready`` is low.
+2. The test starts once no frame is open and the cluster is idle. A
+   request made inside a frame waits for its end-of-frame beat, and an
+   update offered while the test runs waits until it ends.
+3. Read ``STATUS`` (0x00C) until bit 1 (pending or running) is clear.
+   Bit 2 is then set, and bit 3 is set if any read compared wrong.
+4. Write a full frame before you trace rays, because the test leaves every
+   SRAM word zero and the macrocell bitmaps empty.
+
+The run ``test=bist`` gave these results in run 4 on the RTL. The time is
+counted by the testbench from its request, or from the end-of-frame beat
+for the request made inside a frame.
+
+=============================  ==========  ==========  ================
+Case                           Time        ``STATUS``  Meaning
+=============================  ==========  ==========  ================
+requested with rays in flight  2,800.0 ns  0x00000004  done
+requested inside a frame       2,648.2 ns  0x00000014  done, idle
+requested on an idle cluster   2,590.0 ns  0x00000005  done, frame open
+=============================  ==========  ==========  ================
+
+Bit 3 stayed clear in every case. The run also passed on the synthesized
+netlist from three random start states and an all-ones start. The SRAMs
+are the project's own simulation models, and no run injects a memory
+fault. The fail flag has not been seen set in a recorded run.
+
+Estimates
+---------
+
+These figures rest on models that are not final:
+
+* The kit's SRAMs have only typical timing views. They serve at SS and FF
+  with a 10% derate in place of 5%, so timing through the SRAMs is an
+  estimate.
+* SRAM power rests on the SRAM Liberty views and on the specification's
+  full-access figures (2.5 mW per 256x128, 1.5 mW per 256x64 and 1.0 mW
+  per 128x64), so peak power and every IR figure above are estimates.
+* Inside the cluster each tile is timed by its Liberty view.
+
+Open items
+----------
+
+These items of ``signoff/pending`` were open after run 5 (ECO pass 3):
+
+=========================  ====================================================  ==========
+Item                       Run 5 figure                                          Limit
+=========================  ====================================================  ==========
+setup                      -10.3 ps at SS, 1 endpoint (``u_tile6/ret_valid``)    0 ps
+hold                       -1.43 ps at FF, 5 scan hops                           0 ps
+slew                       332 ps at SS, 1 pin over                              320 ps
+clock slew                 122.6 ps at TT, 1 of 8,597 pins (``u_mbist.fail``)    60 ps
+=========================  ====================================================  ==========
+
+Routing, LVS, parasitics, port-register skew and the gate-level runs pass.
+Flat timing across both levels (``make flat-timing``) fails on the same
+setup and hold misses. At SS the hold paths from the tiles' outputs read
+8 to 18 ps worse flat than through the tile's slow view (56 ps of slack or
+more), and the scan paths into and out of the tiles differ by 22 to 38 ps
+on 4.5 ns of slack. Add the SS difference when you budget hold against a
+tile output at the slow corner.

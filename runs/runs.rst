@@ -104,6 +104,14 @@ run4, 2f0f212                  ECO           -110.6      -3,331    -15.3        
 run4, 2f0f212                  sign-off      -110.6 (3)            -11.8 (3)            0    6,703
 run4 trial, 368362a (10)       ECO           +6.4        0         -14.6                0
 run4 trial, 368362a (10)       sign-off      met (3)               -12.2 (3)            0
+run5, 5337dcd                  placement     +3.9        0                                  6,399
+run5, 5337dcd                  clock tree    +12.0       0         +5.0
+run5, 5337dcd                  global route  -88.9 (11)  -186      -15.0      0
+run5, 5337dcd                  detail route  -60.5       -331      -24.8                0
+run5, 5337dcd                  ECO pass 2    +3.2        0         -1.0                 0
+run5, 5337dcd                  sign-off      +3.2 (3)              -0.97 (3)            0    6,854
+run5, 6e85c08                  ECO pass 3    -10.3       -10.3     -1.4                 0
+run5, 6e85c08                  sign-off      -10.3 (3)             -1.43 (3)            0    6,856
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -121,3 +129,6 @@ parasitics, lvs, routing, gatesim, electrical and clocks only.
 
 (9) as the ECO stage first read it; the route stage's own report, which
 lacked the parasitics of 22 clock nets, read -51.6 and -5.7 ps.
+
+(11) after the stage's slew and hold repair and the incremental route of
+the changed nets; before them -20.9 and -9.6 ps (``runs/run5.rst``).
