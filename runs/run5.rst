@@ -251,3 +251,35 @@ scan paths into and out of the tiles in shift mode differ by 23 to 38 ps
 on 4.5 ns of slack, and at FF the scan-out paths by 22 to 37 ps, where the
 fast view's early clock-to-output reads setup kinder than the tile; these
 are not yet traced further.
+
+After the record: a clock ECO trial
+-----------------------------------
+
+A trial in the build folder, not part of the committed flow, went on from
+the third pass. A stage of its own gave every register more than 60 um from
+its leaf buffer and over 80 ps of clock slew at SS a BUFx12 beside it,
+driven from the leaf buffer's input net; only ``u_mbist.fail`` qualified
+(137.6 um, 132.0 ps), and it read 16.8 ps once routed again. At 55 ps four
+more registers came in at 60 to 63 ps, which sign-off had read within the
+limit at TT, and they were left alone. The slews had first been read after
+the incremental route had started, where every pin read 11.7 ps; they are
+read on the extracted wires before it.
+
+The third pass then ran once more on that result:
+
+.. code-block:: text
+
+   clock ECO     65 nets routed again (599 > 35 > 16 > 0); setup -17.9 ps, hold -5.0 ps
+   pass 3 again  2 slew misses (1 buffer), 5 cells resized, 8 + 23 hold buffers
+                 repaired: setup +7.0 ps, hold +5.3 ps; 1,132 nets routed again
+                 after: setup -32.9 ps, hold +5.3 ps, worst port register 41.4 ps off
+
+The new setup miss is the update port path ``upd_data[92]`` to
+``u_update_writer.ready_q``, which now runs through five hold buffers
+(``hold31793``, ``hold34193`` to ``hold34196``) ahead of the port's input
+buffer: each hold repair keeps setup only as it reads it on estimated
+wires, and the reroute then takes that setup away. The next step is a
+setup margin on every hold repair of the flow (``repair_timing -hold
+-setup_margin``), which reaches back to the tree stage, and a full second
+global route in place of the incremental one. The trial was not signed
+off, and its layout is not the record.

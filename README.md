@@ -127,7 +127,11 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   hops; the layout after the second pass had met setup.
 - `u_mbist.fail` hangs on a clock leaf whose other loads lie about 138 um
   away; its clock pin reads 122.6 ps at TT. The clock slew repair buffers
-  a leaf at its loads' centre, which does not reach a far register.
+  a leaf at its loads' centre, which does not reach a far register. A
+  trial that gave it a buffer of its own fixed its slew (16.8 ps at SS),
+  but the next ECO pass's hold buffers on the `upd_data[92]` port path
+  cost 32.9 ps of setup once routed (`runs/run5.rst`): no hold repair of
+  the flow keeps a setup margin.
 - The global-route stage's repair is followed by an incremental route that
   detoured the changed nets (setup -20.9 ps before it, -88.9 ps after); a
   trial with a full second global route kept -35.2 ps. Nine slew misses
