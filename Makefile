@@ -24,7 +24,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: all ci synth floorplan place cts route final views signoff \
 	tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-eco tile-views tile-signoff tile-early \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-signoff cluster-early \
-	check-floorplan eco-test formal image clean FORCE
+	check-floorplan eco-test formal image clean handoff tile-handoff cluster-handoff FORCE
 
 all: final views
 
@@ -34,7 +34,7 @@ place: tile-place cluster-place
 cts: tile-cts cluster-cts
 route: tile-route cluster-route
 final: tile-eco cluster-final
-views: tile-views cluster-views
+views: handoff
 # The cluster's power, IR and levels checks read the tile's report, so the
 # tile's run ends first
 signoff:
@@ -200,6 +200,33 @@ formal:
 # Self-test of the routing ECO helpers
 eco-test:
 	tclsh tests/eco/test_eco_route.tcl
+
+# Hand-off views of both levels from the final databases, one folder a
+# level: GDS, abstract, timing models by corner (the tile's carry the scan
+# arcs; the cluster's come by mode), netlist, parasitics by corner and the
+# constraints of each mode. Nothing of these is committed.
+HANDOFF := $(BUILD)/handoff
+handoff: tile-handoff cluster-handoff
+
+tile-handoff: $(TILE)/views/dda_tile.lef $(TILE)/6_eco.odb
+	rm -rf $(HANDOFF)/dda_tile
+	mkdir -p $(HANDOFF)/dda_tile
+	for mode in func shift; do \
+	  TILE_BUILD=$(TILE) VIEW_SOURCE=$(TILE)/6_eco.odb VIEW_MODE=$$mode VIEW_OUT=$(HANDOFF)/dda_tile \
+	    $(OPENROAD) flow/tile/handoff_sdc.tcl 2>&1 | tee $(TILE)/logs/handoff_sdc_$$mode.log || exit 1; \
+	done
+	cp $(TILE)/6_eco.gds $(HANDOFF)/dda_tile/dda_tile.gds
+	cp $(TILE)/6_eco.v $(HANDOFF)/dda_tile/dda_tile.v
+	cp $(TILE)/views/dda_tile.lef $(HANDOFF)/dda_tile/
+	for corner in slow typical fast; do \
+	  cp $(TILE)/views/dda_tile_$$corner.lib $(TILE)/views/dda_tile_$$corner.spef $(HANDOFF)/dda_tile/ || exit 1; \
+	done
+
+cluster-handoff: cluster-views
+	rm -rf $(HANDOFF)/dda_cluster
+	mkdir -p $(HANDOFF)/dda_cluster
+	cp $(CLUSTER)/views/* $(HANDOFF)/dda_cluster/
+	cp $(CLUSTER)/6_final.gds $(HANDOFF)/dda_cluster/dda_cluster.gds
 
 # What CI runs
 ci: eco-test flat-timing-test

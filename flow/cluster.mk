@@ -175,17 +175,24 @@ $(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_eco.gds
 
 cluster-final: $(CLUSTER)/6_final.gds
 
-# Hand-off views: abstract and a timing model a corner, one session each,
-# beside the final netlist, parasitics and constraints
+# Hand-off views: the abstract, a timing model for each mode and corner
+# (one session each), each mode's constraints as the timer holds them, and
+# the final netlist and parasitics of each corner
 $(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/6_final.odb
+	rm -rf $(CLUSTER)/views
 	mkdir -p $(CLUSTER)/views
-	for corner in slow fast; do \
-	  $(CLUSTER_ENV) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
-	    $(CLUSTER_OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$$corner.log || exit 1; \
-	  cp $(CLUSTER)/6_final_$$corner.spef $(CLUSTER)/views/dda_cluster_$$corner.spef; \
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    $(CLUSTER_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner TIMING_VIEWS=1 \
+	      $(CLUSTER_OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	  $(CLUSTER_ENV) VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_SDC=1 \
+	    $(CLUSTER_OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$${mode}_sdc.log || exit 1; \
 	done
+	cp $(CLUSTER)/6_final_slow.spef $(CLUSTER)/views/dda_cluster_slow.spef
+	cp $(CLUSTER)/6_final_slow.spef $(CLUSTER)/views/dda_cluster_typical.spef
+	cp $(CLUSTER)/6_final_fast.spef $(CLUSTER)/views/dda_cluster_fast.spef
 	cp $(CLUSTER)/6_final.v $(CLUSTER)/views/dda_cluster.v
-	cp $(CLUSTER_SDC) $(CLUSTER)/views/dda_cluster.sdc
 	test -f $@ -a $@ -nt $<
 
 cluster-views: $(CLUSTER)/views/dda_cluster.lef $(CLUSTER)/6_final.gds
