@@ -471,6 +471,69 @@ foreach share {0 0.05 0.5 0.95 1} {
 repair_timing -setup -setup_margin 40
 detailed_placement
 
+# Registers far from their leaf buffer. The tree builder can hang a register
+# on a leaf whose other loads lie far off: in run 5, u_mbist.fail stood
+# 137.6 um from its leaf buffer, whose seven other loads lay near x = 600 um,
+# so that the late slew repair below put its buffer at their centre and the
+# register read 122.6 ps of clock slew at TT once routed, against 60. A
+# register on a leaf net (one that drives no tree buffer) more than 60 um
+# from the net's driver gets a tree buffer of its own beside it, driven from
+# the driver's input net, so that it stays at its leaf's depth. (Trunk nets
+# are left to the late slew repair, which buffers their slow registers by
+# group.) In a trial on run 5's routed layout this took u_mbist.fail to
+# 16.8 ps at SS.
+proc repair_clock_reach {reach prefix} {
+  global srams tree_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tree_buffer]
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set cell [[$inst getMaster] getName]
+    if {$cell in [concat dda_tile $srams] || [string match ICG* $cell]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set driver ""
+    set trunk 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[[[$term getInst] getMaster] getName] eq $tree_buffer} {
+        set trunk 1
+      }
+    }
+    if {$trunk || $driver eq "" || [[$driver getMaster] getName] ne $tree_buffer} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
+    if {$distance <= $reach} {
+      continue
+    }
+    set name ${prefix}_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock reach: %s, %.1f um from %s, gets %s" [$inst getName] $distance \
+      [$driver getName] $name]
+    incr count
+  }
+  return $count
+}
+estimate_parasitics -placement
+if {[repair_clock_reach 60.0 clock_reach] > 0} {
+  detailed_placement
+}
+
 # Clock pins that repair and legalization left slow: in the routed cluster
 # of sign-off run 2, the synchronizer's and two other flip-flops were 150
 # to 210 ps at the typical corner, behind leaf wires stretched after the
@@ -481,9 +544,15 @@ if {[repair_clock_pin_slew 45.0 clock_slew_late] > 0} {
   detailed_placement
 }
 
-# Hold, with 5 ps on scan hops
+# Hold, with 5 ps on scan hops. Each hold buffer keeps 30 ps of setup in
+# hand: hold repair otherwise spends setup down to zero as it reads it here,
+# and the routed wires then take it away (run 5's trial after the record:
+# upd_data[92] to u_update_writer.ready_q behind five hold buffers, -32.9 ps
+# of setup once routed). Global route reads the worst paths 40 to 60 ps
+# slower than this estimate; the global-route stage keeps 20 ps and the ECO
+# 10 ps, and repairs the hold that is left.
 estimate_parasitics -placement
-scan_hold_repair 20 5 -max_buffer_percent 30
+scan_hold_repair 20 5 -max_buffer_percent 30 -setup_margin 30
 detailed_placement
 check_placement -verbose
 

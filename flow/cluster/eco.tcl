@@ -204,9 +204,10 @@ if {$pass == 3} {
 
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
 # corner, which lies between the two repaired here, and for the detours of
-# the new wires; setup is guarded by the repair's own check.
+# the new wires. Each hold buffer keeps 10 ps of setup in hand for the
+# rerouted wires (see the tree stage).
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
-scan_hold_repair 10 5 -max_buffer_percent 10
+scan_hold_repair 10 5 -max_buffer_percent 10 -setup_margin 10
 puts "eco: pass $pass repaired"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -23,7 +23,7 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # detailed route's detours; hold gets 20 ps on functional paths and 5 on
 # scan hops, as at the tree stage. Setup is not repaired here (its repair
 # on these parasitics ran for 30 minutes in the first pass of this stage);
-# hold repair keeps setup as it finds it.
+# each hold buffer keeps 20 ps of setup in hand for the routed wires.
 estimate_parasitics -global_routing
 puts "grt: before repair"
 report_worst_slack -max -digits 1
@@ -31,11 +31,16 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 repair_design -slew_margin 25 -cap_margin 10
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
-scan_hold_repair 20 5 -max_buffer_percent 10
-# Legalize the new cells and route the nets that they and the moves changed
-global_route -start_incremental
+scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20
+# Legalize the new cells and route every net again, with the first route's
+# options. In run 5 an incremental route of the nets that the repair and
+# the legalizer changed took setup from -20.9 to -88.9 ps and hold from
+# +4.7 to -15.0 ps (GRT-0115 congestion at the detours); a full second
+# route of the same database, in a trial, read -35.2 and +3.7 ps.
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 set open [unrouted_nets guides]
 if {[llength $open]} {
