@@ -40,55 +40,65 @@ east (data bit 0 first, then ready, then valid). West pins are 0.084 x
 
 No script in the repository writes a pin list. The exact positions are
 carried by the LEF abstract that ``make views`` writes
-(``build/dda_cluster/views/dda_cluster.lef``) and by the routed DEF
+(``build/handoff/dda_cluster/dda_cluster.lef``) and by the routed DEF
 (``build/dda_cluster/6_final.def``), which gave the figures above.
 
 Inside the macro the tiles route signals on M1 to M6 and the top on M1 to
 M7. M8 and M9 carry only the power mesh, and in run 4 no signal wire was
 routed on them. The abstract is written with every occupied layer blocked
 over the whole macro (``write_abstract_lef -bloat_occupied_layers``).
-Plan none of your routing over it. No recorded run has built the cluster's
-abstract yet, and its obstructions are not recorded.
+Plan none of your routing over it.
 
 Hand-off views
 --------------
 
-``make views`` builds ``tile-views`` and ``cluster-views``. The cluster's
-views are written from the final database of the cluster flow, one corner
-per session, into ``build/dda_cluster/views/`` unless a path is given:
+``make views`` builds both levels' views from their final databases and
+collects them in ``build/handoff/dda_tile/`` and
+``build/handoff/dda_cluster/``. Nothing of these is committed. Each timing
+model is written in a session of its own, one corner and one mode at a
+time, on the routed tree, from constraints without port drivers (a driving
+cell would be counted into every arc of the model):
 
-==================  ====================================================  =========================
-View                File                                                  Note
-==================  ====================================================  =========================
-GDS                 ``build/dda_cluster/6_final.gds``                     SRAMs are empty cells
-LEF abstract        ``dda_cluster.lef``
-Liberty             ``dda_cluster_slow.lib``, ``dda_cluster_fast.lib``    SS and FF, func mode
-Netlist             ``dda_cluster.v``                                     final netlist
-SPEF                ``dda_cluster_slow.spef``, ``dda_cluster_fast.spef``  SS and FF
-SDC                 ``dda_cluster.sdc``                                   both modes in one file
-Tile GDS, netlist   ``build/dda_tile/6_eco.gds``, ``6_eco.v``             from the tile's ECO stage
-Tile LEF            ``build/dda_tile/views/dda_tile.lef``
-Tile Liberty, SPEF  ``build/dda_tile/views/dda_tile_*.lib``, ``.spef``    slow, typical and fast
-==================  ====================================================  =========================
+==================  =============================================================  ==========================================
+View                Cluster (``build/handoff/dda_cluster/``)                       Note
+==================  =============================================================  ==========================================
+GDS                 ``dda_cluster.gds``                                            tile layouts merged; SRAMs are empty cells
+LEF abstract        ``dda_cluster.lef``                                            every occupied layer blocked
+Liberty             ``dda_cluster_func_{slow,typical,fast}.lib``,                  SS, TT and FF, one model a mode
+                    ``dda_cluster_shift_{slow,typical,fast}.lib``
+Netlist             ``dda_cluster.v``                                              final netlist, tiles and SRAMs as cells
+SPEF                ``dda_cluster_{slow,typical,fast}.spef``                       one extraction rule set: the same file
+SDC                 ``dda_cluster_func.sdc``, ``dda_cluster_shift.sdc``            as the timer holds each mode
+==================  =============================================================  ==========================================
 
-These views are missing or partial:
+The tile's folder (``build/handoff/dda_tile/``) holds ``dda_tile.gds``,
+``dda_tile.lef``, ``dda_tile.v``, ``dda_tile_{slow,typical,fast}.lib`` and
+``.spef`` and ``dda_tile_{func,shift}.sdc``. Its timing models are the ones
+that the cluster was laid out and signed off against. They are written in
+a mode of their own that times ``func`` with the scan ports as well, so
+that one model serves the cluster in both modes; the fast and typical
+models carry the early clock-to-output (``runs/run5.rst``), and the table
+of hierarchical against flat slacks of the same paths is in
+``runs/run5.rst`` and ``runs/run6.rst``.
 
-* No typical Liberty or SPEF is built for the cluster, only SS and FF.
-* No SDC per mode is built. The single file is a copy of
-  ``flow/constraints/dda_cluster.sdc``, which picks ``func`` or ``shift``
-  from the Tcl variable ``mode`` (or ``SIGNOFF_MODE``) and defaults to
-  ``func``. It sources ``/opt/signoff/sdc.tcl`` of the sign-off command, so
-  it reads only where that command is installed.
-* The Liberty views are written in ``func`` mode, on the routed tree and
-  without port drivers. No cluster view models shift-mode timing.
-* The kit's SRAM macros have no layout and stay empty cells in the GDS.
+The per-mode SDC files are written by the timer from the project's
+constraints (``flow/constraints/dda_cluster.sdc``), so that the port
+budgets, which follow the clock tree, stand as numbers referred to a
+register clock pin of the macro (``-reference_pin``), with the driving
+cells and loads of the constraints. The project's own file selects the
+mode from a Tcl variable and sources a helper of the sign-off command, so
+it is not handed off.
+
+These views are partial:
+
+* The kit's SRAM macros have no layout and stay empty cells in the GDS, and
+  their Liberty views are typical only; every corner's model reads them
+  with a doubled derate.
 * The bump-to-rail assignment is not written by ``make views``. It is
-  committed as ``flow/cluster/bumps.csv``, and the IR maps of run 5 are
-  committed in ``runs/`` (``ir_cluster_VDD.png``, ``ir_cluster_VSS.png``,
-  ``ir_tile_VDD.png``, ``ir_tile_VSS.png``).
-
-Run 4 built the tile's views and the cluster's GDS, netlist and SPEF. No
-recorded run has built the cluster's LEF, Liberty views or SDC copy yet.
+  committed as ``flow/cluster/bumps.csv`` with its generator
+  (``flow/cluster/bumps.py``), and the IR maps are committed in ``runs/``
+  (``ir_cluster_VDD.png``, ``ir_cluster_VSS.png``, ``ir_tile_VDD.png``,
+  ``ir_tile_VSS.png``).
 
 Clocks and port budgets
 -----------------------

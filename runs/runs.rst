@@ -96,7 +96,7 @@ run3, 546f497                  global route  -35.7       -332      -20.3      0
 run3, 546f497                  detail route  -47.0 (9)   -566      -27.9 (9)            0
 run3, 546f497                  ECO           +4.4        0         +7.2                 0
 run3, 546f497                  sign-off      met (3)               met (3)              0    6,890
-run4, 2f0f212                  placement     +3.9        0                                  6,399
+run4, 2f0f212                  placement     +3.9        0                                   6,399
 run4, 2f0f212                  clock tree    -5.0        -5.0      +5.0
 run4, 2f0f212                  global route  -33.1       -262      -8.0       0
 run4, 2f0f212                  detail route  -42.6       -499      -31.8                0
@@ -104,7 +104,7 @@ run4, 2f0f212                  ECO           -110.6      -3,331    -15.3        
 run4, 2f0f212                  sign-off      -110.6 (3)            -11.8 (3)            0    6,703
 run4 trial, 368362a (10)       ECO           +6.4        0         -14.6                0
 run4 trial, 368362a (10)       sign-off      met (3)               -12.2 (3)            0
-run5, 5337dcd                  placement     +3.9        0                                  6,399
+run5, 5337dcd                  placement     +3.9        0                                   6,399
 run5, 5337dcd                  clock tree    +12.0       0         +5.0
 run5, 5337dcd                  global route  -88.9 (11)  -186      -15.0      0
 run5, 5337dcd                  detail route  -60.5       -331      -24.8                0
@@ -112,6 +112,13 @@ run5, 5337dcd                  ECO pass 2    +3.2        0         -1.0         
 run5, 5337dcd                  sign-off      +3.2 (3)              -0.97 (3)            0    6,854
 run5, 6e85c08                  ECO pass 3    -10.3       -10.3     -1.4                 0
 run5, 6e85c08                  sign-off      -10.3 (3)             -1.43 (3)            0    6,856
+run6, 9fc3cc9                  clock tree    +29.5       0         +5.0
+run6, 9fc3cc9                  global route  -22.8 (12)  -91       +2.8       0
+run6, 9fc3cc9                  detail route  -15.7       -74       -3.6                 0
+run6, 9fc3cc9                  ECO pass 1    +10.4       0         +4.9                 0
+run6, 9fc3cc9                  ECO pass 3    -18.0       -18       +5.2                 0
+run6, 2451ed7                  ECO sizing    +12.2       0         +5.2                 0
+run6, 2451ed7                  sign-off      +12.2 (3)             +5.2 (3)             0    6,864
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -132,3 +139,6 @@ lacked the parasitics of 22 clock nets, read -51.6 and -5.7 ps.
 
 (11) after the stage's slew and hold repair and the incremental route of
 the changed nets; before them -20.9 and -9.6 ps (``runs/run5.rst``).
+
+(12) after the stage's slew and hold repair and a full second route of
+every net; before them -19.5 and -8.2 ps (``runs/run6.rst``).

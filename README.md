@@ -8,28 +8,23 @@ clock at SS: eight hardened tiles (`dda_tile`, 6 ray contexts each) and a top
 (`dda_cluster`) with the dispatch, memory arbiter, interval collector, update
 writer, BIST, APB registers and eight SRAMs.
 
-![routed tile](runs/dda_tile_routed.png)
-
-The routed tile, 149.0 x 75.6 um (`runs/dda_tile_routed.png`, run run4).
-
 ![routed cluster](runs/cluster_routed.png)
 
-The routed cluster, with the tiles and SRAMs drawn as their abstracts
-(`runs/cluster_routed.png`, run run5, after ECO pass 3).
+The routed cluster, 936.9 x 187.4 um, with the eight tiles and the SRAM
+columns drawn as their abstracts (`runs/cluster_routed.png`, run run6).
+The routed tile is in `runs/dda_tile_routed.png`.
 
-**Status: not signed off.** The tile is signed off (`SIGNOFF PASS`, 28
-checks, run run5 on the layout of run4, RTL of 5337dcd). The cluster is
-routed to GDS against the tile's final views, and its whole sign-off in
-both modes ends `SIGNOFF FAIL` with three small misses open
-(`runs/run5.rst`): setup -10.3 ps at SS on one endpoint, hold -1.43 ps at
-FF on five scan hops, one pin at 332 ps against the 320 ps slew limit, and
-one register clock pin (`u_mbist.fail`) at 122.6 ps against 60 ps at TT.
-Run5 closed routing, LVS, parasitics, port-register skew (41.5 ps against
-50), the gate-level runs (20 of 20) and setup up to the ECO's third pass;
-the layout after the second pass met setup and missed hold by 0.97 ps,
-slew on 9 pins and clock slew by 11 ps. Flat timing fails on the same
-misses as the sign-off, and the tile-output hold paths that read 9 to
-19 ps worse flat in run4 now agree within 2.7 ps at FF.
+**Status: both levels signed off.** The cluster's whole sign-off in both
+modes ends `SIGNOFF PASS` (29 checks, run run6, flow of 2451ed7; record
+`runs/run6.rst`): setup +12.2 ps at SS, hold +5.2 ps at FF, port-register
+skew 49.1 ps against 50, clock slew 33.9 ps against 60 at TT, no pin over
+the slew limit, DRC 0, static drop 1.335% (VDD) and 1.411% (VSS) against
+1.8%, 142.94 mW at the peak workload. The tile is signed off as well
+(`SIGNOFF PASS`, 28 checks, run run5 on the layout of run4, RTL of
+5337dcd). `signoff/pending` is empty. Both levels were laid out by `make`
+from committed files, the cluster from its tree stage on; one `make
+signoff` from an empty `build/` has not been run yet (see Known
+weaknesses).
 
 **RTL freeze: 546f497**, with two changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -43,15 +38,15 @@ test, named in the commit message.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` holds their
-records. "run5" is the second closure pass: the tile's views and sign-off
-again on run4's layout and RTL of 5337dcd, and the cluster from its tree
-stage on with the flow of 6e85c08 (ECO in three passes), its whole
-sign-off after the second and the third pass, and the project's own
-checks. "run4" is the closure pass on the RTL of 2f0f212 with the flow
-of cb3b0b2 (the cluster's ECO with its slew repair run ahead of the incremental global route, a version that was not committed): the tile's layout and whole sign-off (`SIGNOFF PASS`), the
-cluster's layout from its floorplan against the tile's final views and its
-whole sign-off, and the project's own checks; "run3" the pass before it,
-for comparison; "ci" the CI steps (`make ci`) on the same RTL.
+records. "run6" is the third closure pass: the cluster laid out again by
+`make` from its tree stage with the flow of 9fc3cc9 and 2451ed7 (far
+registers on their own clock buffer, a setup margin on every hold repair,
+a full second global route, and a sizing stage after the ECO's third
+pass), its whole sign-off and the project's own checks on that layout.
+"run5" is the pass before it: the tile's views and sign-off again on
+run4's layout and RTL of 5337dcd. "run4" is the closure pass on the RTL of
+2f0f212, with the tile's layout and whole sign-off; "ci" the CI steps
+(`make ci`) on the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -68,22 +63,22 @@ for comparison; "ci" the CI steps (`make ci`) on the same RTL.
 | Tile slew at SS | 320 ps | 282 ps | run4 |
 | Tile static IR drop, peak workload | 0.6% | VDD 0.376%, VSS 0.493% at 11.69 mW (run3: 0.552%, 0.412%) | run4 |
 | Tile DRC, LVS, equivalence, gate-level runs | clean | clean | run4 |
-| Hold buffers, tree and route stages | fewer toggling cells | tile 1,874 (run3 4,795); top 3,855 at the tree stage (run4 1,216, run3 9,413) | run5 |
-| Cluster detailed route, ECO route | no violations | 0 after 7 iterations; each ECO pass 0 | run5 |
-| Cluster setup at SS, func and shift | 0 ps or more | -10.3 ps, 1 endpoint (`u_tile6/ret_valid`), after ECO pass 3 (open); +3.2 ps after pass 2 (run4: -110.6 ps) | run5 |
-| Cluster hold at SS, TT, FF | 0 ps or more | -1.43 ps at FF, 5 scan hops (open; run4: -11.8 ps, 7) | run5 |
-| Cluster slew at SS | 320 ps | 332 ps, 1 pin over (open; run4: 420 ps, 27 pins; run3: 968 ps, 282) | run5 |
-| Cluster port-register skew at SS | 50 ps | 41.5 ps, 0 of 758 registers over (run4: 57.6 ps, 1) | run5 |
-| Cluster clock slew at TT | 60 ps | 122.6 ps on 1 of 8,597 pins, `u_mbist.fail` (open; 71.0 ps after ECO pass 2; run4: 131.9 ps, 6) | run5 |
-| Cluster power, peak workload (TT) | for the grid | 142.98 mW, the eight tiles at 11.69 mW each (run4: 142.6 mW) | run5 |
-| Cluster static IR drop, own | 1.8% | VDD 1.335% at `u_base0`, VSS 1.435% (run3: 1.943%, 1.73%) | run5 |
-| IR drop at each tile, top plus tile | 2.4% | at most 1.046% (VDD), 1.041% (VSS) | `scripts/ir_instances.py`, run5 |
-| Cluster DRC | clean | 0 violations (258 rules) | run5 |
-| Cluster LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 (run4: 26 nets open, 10 of 20) | run5 |
-| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | fails on the sign-off's own misses (setup -8.9 ps flat against -10.3 ps, hold -1.4 ps at FF); tile-output hold paths agree within 2.7 ps at FF (run4: 9 to 19 ps); at SS those read 8 to 18 ps worse flat on 56 ps of slack, and scan paths into and out of the tiles differ by 22 to 38 ps on 4.5 ns (open) | `scripts/flat_timing.py`, run5 |
-| Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run5 (after ECO pass 2) |
-| Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run5 |
-| SLVT share | 28% at most | tile 24.4%; cluster top 0% (L and R only) | `scripts/slvt_share.py`, run5 |
+| Hold buffers, tree and route stages | fewer toggling cells | tile 1,874 (run3 4,795); top 3,820 at the tree stage, 2 at global route, 40 in the ECO (run5 3,855 at the tree stage, run3 9,413) | run6 |
+| Cluster detailed route, ECO route | no violations | 0 after detailed route; each ECO pass and the sizing stage 0 | run6 |
+| Cluster setup at SS, func and shift | 0 ps or more | +12.2 ps (`u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east`) (run5: -10.3 ps; run4: -110.6 ps) | run6 |
+| Cluster hold at SS, TT, FF | 0 ps or more | +5.2 ps at FF, a scan hop (run5: -1.43 ps; run4: -11.8 ps) | run6 |
+| Cluster slew at SS | 320 ps | 311.2 ps, 0 pins over (run5: 332 ps, 1; run4: 420 ps, 27; run3: 968 ps, 282) | run6 |
+| Cluster port-register skew at SS | 50 ps | 49.1 ps, 0 of 758 registers over, `u_dispatch.entry_skid[211]` (run5: 41.5 ps; run4: 57.6 ps) | run6 |
+| Cluster clock slew at TT | 60 ps | 33.9 ps, 0 of 8,597 pins over (run5: 122.6 ps on `u_mbist.fail`; run4: 131.9 ps) | run6 |
+| Cluster power, peak workload (TT) | for the grid | 142.94 mW, the eight tiles at 11.69 mW each (run5: 142.98 mW) | run6 |
+| Cluster static IR drop, own | 1.8% | VDD 1.335% at `u_base0`, VSS 1.411% (run5: 1.335%, 1.435%; run3: 1.943%, 1.73%) | run6 |
+| IR drop at each tile, top plus tile | 2.4% | at most 1.046% (VDD, `u_tile1`), 1.041% (VSS) | `scripts/ir_instances.py`, run6 |
+| Cluster DRC | clean | 0 violations (258 rules) | run6 |
+| Cluster LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run6 |
+| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | slack met flat in every run (setup +12.2 ps at SS, hold +3.3 ps at FF); func at FF passes (tile-output hold within 0.7 ps); fails the 10 ps comparison on paths that do not bind: at SS tile-output hold reads 18 to 19 ps worse flat on 50 ps of slack, and in shift the tile scan-out paths 25 to 30 ps worse flat on 5.1 ns (open) | `scripts/flat_timing.py`, run6 |
+| Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run6 (tile: run5) |
+| Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run6 |
+| SLVT share | 28% at most | tile 24.4%; cluster top 0% (L and R only) | `scripts/slvt_share.py`, run6 |
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`), cluster 100% / 100% | run4, ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run4, ci |
 
@@ -120,25 +115,24 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 ## Known weaknesses
 
-- The cluster is not signed off (`signoff/pending`, `runs/run5.rst`).
-  The ECO's third pass repaired slew on the routed parasitics with wires
-  of the new buffers estimated from placement, and once routed it left
-  setup -10.3 ps on one spine return path and hold -1.43 ps on five scan
-  hops; the layout after the second pass had met setup.
-- `u_mbist.fail` hangs on a clock leaf whose other loads lie about 138 um
-  away; its clock pin reads 122.6 ps at TT. The clock slew repair buffers
-  a leaf at its loads' centre, which does not reach a far register. A
-  trial that gave it a buffer of its own fixed its slew (16.8 ps at SS),
-  but the next ECO pass's hold buffers on the `upd_data[92]` port path
-  cost 32.9 ps of setup once routed (`runs/run5.rst`): no hold repair of
-  the flow keeps a setup margin.
-- The global-route stage's repair is followed by an incremental route that
-  detoured the changed nets (setup -20.9 ps before it, -88.9 ps after); a
-  trial with a full second global route kept -35.2 ps. Nine slew misses
-  after the second ECO pass lay on such nets.
-- Tree-stage hold buffers at the top rose from 1,216 (run4) to 3,855, with
-  the gate balance now active and the tile views' early clock-to-output at
-  FF; not yet traced path by path.
+- The cluster's margins are thin: port-register skew 49.1 ps against 50
+  at SS (`u_dispatch.entry_skid[211]`), hold +5.2 ps at FF and setup
+  +12.2 ps at SS. The late register is one that the tree stage gave a
+  clock buffer of its own, 129 um from its leaf; its buffer's input wire
+  makes it the latest port register, and no flow step moves a register
+  behind a clock gate (`runs/run6.rst`).
+- The ECO's third pass repairs slew after the incremental route has
+  started, where the timer reads each new net as a wire of no length: in
+  run6 it left setup -18.0 ps and four pins at 370 ps once routed. The
+  sizing stage after it repaired both without making a net; the pass
+  itself is unchanged.
+- One `make signoff` from an empty `build/` (both levels from synthesis,
+  then both sign-offs and the own checks) has not been run; run6 rebuilt
+  the cluster from its tree stage, and the tile's layout is run4's, both
+  by `make` with content stamps that match the committed files.
+- Tree-stage hold buffers at the top stand at 3,820 (run4 1,216), with the
+  gate balance active and the tile views' early clock-to-output at FF; not
+  yet traced path by path.
 - The tile views carry one arc per output, so the fast and typical views
   take the early clock-to-output and read setup at those corners up to
   10.4 and 14.3 ps kind, and the slow view reads hold at SS 8 to 18 ps
@@ -151,7 +145,5 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   3.5 um from the last VSS strap.
 - The cluster's top has 31,555 own cells against the plan's 15,000, and
   the tile 44,717 against 26,000.
-- `make ci` took 14.8 minutes in a clean clone with an empty HOME
-  (`.ci/run` at 5787ba0, exit 0), while the machine was also running a
-  layout stage; most of it is the mutant runs and the tile flow through
-  global placement.
+- The kit's SRAMs have typical timing views only and no layout; their
+  paths are timed with a doubled derate, and their power is estimated.
