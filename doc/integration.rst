@@ -8,10 +8,10 @@ accelerator places four of them, each as a strip between the shader array
 defined in the interface document, and the sizes and budgets are derived
 in the specification.
 
-The cluster is not signed off. Its whole sign-off in run 5
-(``runs/run5.rst``) ended ``SIGNOFF FAIL`` with three small misses, which
-are listed at the end. The tile is signed off (``SIGNOFF PASS``, 28
-checks, run 5 on the layout of run 4).
+Both levels are signed off. The cluster's whole sign-off in run 6
+(``runs/run6.rst``) ended ``SIGNOFF PASS`` with 29 checks, and the tile's
+(``SIGNOFF PASS``, 28 checks) in run 5 on the layout of run 4. What is
+estimated or still open is listed at the end.
 
 Outline and pins
 ----------------
@@ -146,19 +146,19 @@ registers (the SDC takes the port register nearest that mean as its
 reference pin). Balance your tree so that the registers on your side of
 the ports see each clock at the same time as those port registers, with the
 insertion delays below inside the macro. The figures are the mean arrival
-at the port registers (758 on ``clk``, 44 on ``pclk``) in run 5's cluster
-sign-off (after ECO pass 3), and are the same in both modes:
+at the port registers (758 on ``clk``, 44 on ``pclk``) in run 6's cluster
+sign-off, and are the same in both modes:
 
 =========  ========  ========  ========
 Clock      SS        TT        FF
 =========  ========  ========  ========
-``clk``    674.0 ps  505.5 ps  410.5 ps
-``pclk``   58.4 ps   43.0 ps   34.5 ps
+``clk``    675.6 ps  506.9 ps  411.6 ps
+``pclk``   58.3 ps   43.0 ps   34.5 ps
 =========  ========  ========  ========
 
 At SS the latest ``clk`` port register (``u_dispatch.entry_skid[211]``)
-is clocked at 715.4 ps, 41.5 ps from the mean, within the 50 ps that the
-port budgets allow.
+is clocked at 724.7 ps, 49.1 ps from the mean, within the 50 ps that the
+port budgets allow but with only 0.9 ps to spare.
 
 Start-up and reset
 ------------------
@@ -182,7 +182,7 @@ and after each reset and what a reset of one domain alone does.
 The testbench run ``test=resets`` applies the resets at these minimum
 lengths, alone and together, in mid-traffic, in mid-frame and in each cycle
 of a core-side APB access, with an access in the first cycle after each
-reset. In run 5 it passed on the RTL, on the synthesized netlist and on the
+reset. In run 6 it passed on the RTL, on the synthesized netlist and on the
 final netlist, each from three random start states and an all-ones start.
 
 Loading a scene
@@ -212,7 +212,7 @@ passed in run 4 on the RTL and on the synthesized netlist.
 Power and bumps
 ---------------
 
-Peak power is 142.98 mW at TT on ``test=peak`` in run 5, with each tile at
+Peak power is 142.94 mW at TT on ``test=peak`` in run 6, with each tile at
 11.69 mW from the tile's own sign-off. Power at SS and FF is not
 recorded. The activity comes from a simulation without cell delays, so
 glitch power is left out.
@@ -239,13 +239,13 @@ every crossing.
 
 Static drop is taken at the measured power with a 0.7 V supply at TT. The
 limit at this power is 2.4% per rail, which is the specification's 3% at
-1.25 times peak power (section Power and IR drop). In run 5 the cluster's
+1.25 times peak power (section Power and IR drop). In run 6 the cluster's
 own drop, from the bumps to the tile pins and the top's cells, was 1.335%
-on VDD (9.34 mV at ``u_base0``) and 1.435% on VSS (10.0 mV at the clock
+on VDD (9.34 mV at ``u_base0``) and 1.411% on VSS (9.88 mV at the clock
 buffer of ``u_base0``), against 1.8%. ``make ir-instances`` adds the tile's
 own drop (2.63 mV on VDD, 3.45 mV on VSS) to the top's drop at each tile
-instance. In run 5 it scaled the top's memory path to one read per bank per
-cycle (4.611 mW added against 1.368 mW measured at 1.83 reads per cycle),
+instance. In run 6 it scaled the top's memory path to one read per bank per
+cycle (4.613 mW added against 1.369 mW measured at 1.83 reads per cycle),
 and these sums are estimates. All sixteen passed against 2.4%:
 
 ===========  ================  ======  ========  ========
@@ -337,21 +337,21 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-These items of ``signoff/pending`` were open after run 5 (ECO pass 3):
+``signoff/pending`` is empty after run 6. These items are still open in the
+project's own checks, or are estimates:
 
-=========================  ====================================================  ==========
-Item                       Run 5 figure                                          Limit
-=========================  ====================================================  ==========
-setup                      -10.3 ps at SS, 1 endpoint (``u_tile6/ret_valid``)    0 ps
-hold                       -1.43 ps at FF, 5 scan hops                           0 ps
-slew                       332 ps at SS, 1 pin over                              320 ps
-clock slew                 122.6 ps at TT, 1 of 8,597 pins (``u_mbist.fail``)    60 ps
-=========================  ====================================================  ==========
-
-Routing, LVS, parasitics, port-register skew and the gate-level runs pass.
-Flat timing across both levels (``make flat-timing``) fails on the same
-setup and hold misses. At SS the hold paths from the tiles' outputs read
-8 to 18 ps worse flat than through the tile's slow view (56 ps of slack or
-more), and the scan paths into and out of the tiles differ by 22 to 38 ps
-on 4.5 ns of slack. Add the SS difference when you budget hold against a
-tile output at the slow corner.
+* Flat timing across both levels (``make flat-timing``) meets every slack
+  flat: setup +12.2 ps at SS and hold +3.3 ps at FF. It fails its own 10 ps
+  comparison with the hierarchical slack on paths that do not bind: at SS
+  the hold paths from the tiles' outputs read 18 to 19 ps worse flat than
+  through the tile's slow view (50 ps of slack or more), and in shift the
+  tile scan-out paths read 25 to 30 ps worse flat on 5.1 ns of setup. The
+  tile's timing model has one arc per output, with the late clock-to-output
+  in its slow view and the early one in its fast and typical views. Add
+  the SS difference when you budget hold against a tile output at the slow
+  corner.
+* The cluster's margins are small: port-register skew 49.1 ps against 50
+  at SS, hold +5.2 ps at FF, setup +12.2 ps at SS.
+* The SRAMs' timing views are typical only (every corner reads them with a
+  doubled derate), their power at full access is scaled from the peak
+  workload, and they have no layout in the GDS.
