@@ -91,6 +91,12 @@ it is not handed off.
 
 These views are partial:
 
+* The cluster's timing models take each arc from the late path of their
+  own corner, as ``write_timing_model`` writes it: unlike the tile's fast
+  and typical models, their clock-to-output is not lowered to the early
+  path, so hold at a cluster output reads kinder through the model than
+  flat. By how much has not been measured; for the tile the same effect
+  was up to 10.4 ps at FF (``runs/run5.rst``).
 * The kit's SRAM macros have no layout and stay empty cells in the GDS, and
   their Liberty views are typical only; every corner's model reads them
   with a doubled derate.

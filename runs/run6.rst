@@ -169,3 +169,27 @@ late clock-to-output), and in shift the tile scan-out paths read 25 to
 30 ps worse flat on 5.1 ns of setup (the fast view carries the early
 one). A timing view with one arc per output cannot carry both; these
 stay open.
+
+Hand-off views
+--------------
+
+``make views`` then built both levels' hand-off folders from these
+databases (``build/handoff/dda_tile`` and ``build/handoff/dda_cluster``):
+the cluster's abstract, timing models for ``func`` and ``shift`` at SS, TT
+and FF (one session each), the netlist, the parasitics of each corner, the
+GDS and the constraints of each mode written by the timer, beside the
+tile's GDS, abstract, three models, netlist, parasitics and constraints.
+
+Release runs
+------------
+
+``signoff run --release`` at both levels, each in a folder of its own, with
+``signoff/pending`` empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS dda_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dda_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The cluster's release run compared this run's recorded figures
+(``runs/signoff.csv``) as well: ``record``, 24 of 24 items passed.

@@ -82,6 +82,18 @@ run4's layout and RTL of 5337dcd. "run4" is the closure pass on the RTL of
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`), cluster 100% / 100% | run4, ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run4, ci |
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0` on `main`: RTL of 5337dcd, the
+cluster flow of 2451ed7, and the figures of run6 (the cluster) and run5
+on run4's layout (the tile). Its views are built from the final
+databases by `make views` and are not committed.
+
+| Level | `signoff run --release` | Layout |
+|---|---|---|
+| `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable | run4's layout, views and sign-off of run5 |
+| `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable | run6's layout, flow of 2451ed7 |
+
 ## Building
 
 You need the installed tools of this machine: `signoff` (the project's
@@ -95,7 +107,7 @@ Verilog, KLayout and Python 3.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make cluster-place` | a level through placement |
 | `make final` | both levels to GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode; `doc/integration.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` (the tile's run before the cluster's) and the project's own checks |
 | `make formal` | the proof that the tile's surviving mutant 92 cannot change the tile's ports while returns follow their requests (about 6 minutes) |
 | `make image` | the tile's pictures, placed and routed; `make cluster-image` the cluster's |
@@ -147,3 +159,6 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   the tile 44,717 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
+- `make ci` took 20.2 minutes in a clean clone of 0e7cf0f with an empty
+  HOME (`.ci/run`, exit 0), while the machine also ran a sign-off; most
+  of it is the mutant runs and the tile flow through global placement.
