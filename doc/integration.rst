@@ -91,12 +91,16 @@ it is not handed off.
 
 These views are partial:
 
-* The cluster's timing models take each arc from the late path of their
-  own corner, as ``write_timing_model`` writes it: unlike the tile's fast
-  and typical models, their clock-to-output is not lowered to the early
-  path, so hold at a cluster output reads kinder through the model than
-  flat. By how much has not been measured; for the tile the same effect
-  was up to 10.4 ps at FF (``runs/run5.rst``).
+* Each timing model has one delay per arc, so the fast and typical models
+  carry the early clock-to-output (for hold, which binds at FF) and the
+  slow model the late one (for setup), as the tile's do: each output arc of
+  the fast and typical models is lowered by the gap between the late and
+  early arrival at the output's driver, without derates. The data outputs
+  are registered and move by 20 ps or less; ``ray_ready``, ``ivl_valid``
+  and ``upd_ready`` are driven through logic from several registers and
+  move by up to 174.5 ps at FF (``ray_ready``) and 205.8 ps at TT. Setup
+  at a cluster output is therefore right only through the slow model, and
+  reads kinder through the typical and fast ones.
 * The kit's SRAM macros have no layout and stay empty cells in the GDS, and
   their Liberty views are typical only; every corner's model reads them
   with a doubled derate.

@@ -191,7 +191,10 @@ cluster-final: $(CLUSTER)/6_final.gds
 # Hand-off views: the abstract, a timing model for each mode and corner
 # (one session each), each mode's constraints as the timer holds them, and
 # the final netlist and parasitics of each corner
-$(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/6_final.odb
+$(CLUSTER)/stamps/views: $(CLUSTER)/6_final.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/6_final.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib $(CLUSTER_VIEWS)/dda_tile_typical.lib flow/cluster/views.tcl
+
+$(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/stamps/views
 	rm -rf $(CLUSTER)/views
 	mkdir -p $(CLUSTER)/views
 	for mode in func shift; do \
