@@ -179,6 +179,11 @@ the cluster's abstract, timing models for ``func`` and ``shift`` at SS, TT
 and FF (one session each), the netlist, the parasitics of each corner, the
 GDS and the constraints of each mode written by the timer, beside the
 tile's GDS, abstract, three models, netlist, parasitics and constraints.
+The cluster's fast and typical models carry the early clock-to-output, as
+the tile's do: 306 output tables in ``func`` and 112 in ``shift`` were
+lowered, the registered data outputs by 20 ps or less, and ``ray_ready``,
+``ivl_valid`` and ``upd_ready``, driven through logic, by up to 174.5 ps
+at FF (``ray_ready``) and 205.8 ps at TT.
 
 Release runs
 ------------
