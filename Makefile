@@ -16,7 +16,11 @@ TILE := $(BUILD)/dda_tile
 CLUSTER := $(BUILD)/dda_cluster
 STAMP := python3 scripts/stamp.py
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
-SIGNOFF := signoff run
+# Sign-off runs: cores, and flags such as --record
+SIGNOFF_JOBS ?= 12
+SIGNOFF_SIDE_JOBS ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The platform overwrites DONT_USE_CELLS, so it is passed on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -36,11 +40,14 @@ route: tile-route cluster-route
 final: tile-eco cluster-final
 views: handoff
 # The cluster's power, IR and levels checks read the tile's report, so the
-# tile's run ends first
+# tile's sign-off ends before the cluster's starts. It runs beside the
+# cluster's layout, which reads only the tile's views, at SIGNOFF_SIDE_JOBS
+# cores, so that it and the layout's NUM_CORES threads fit the machine.
 signoff:
-	$(MAKE) tile-signoff
+	$(MAKE) tile-views
+	$(MAKE) -j2 tile-signoff cluster-final SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)
 	$(MAKE) cluster-signoff
-	$(MAKE) -k checks
+	$(MAKE) -k -j2 checks
 
 # Tile sources from its design file
 TILE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dda_tile.json"))["files"]))')
