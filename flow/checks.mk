@@ -29,7 +29,7 @@ ir-instances:
 
 # Flat timing across the hierarchy, with the sign-off's worst tile paths compared
 flat-timing:
-	python3 scripts/flat_timing.py --top $(SIGNOFF_CLUSTER_OUT) --block $(SIGNOFF_TILE_OUT) --out $(BUILD)/checks/flat --compare
+	python3 scripts/flat_timing.py --top $(SIGNOFF_CLUSTER_OUT) --block $(SIGNOFF_TILE_OUT) --out $(BUILD)/checks/flat --compare --constraints
 
 # Flat timing script on a small two-tile case, good and bad
 flat-timing-test:

@@ -103,7 +103,7 @@ def corner_files(args, corner):
     return top_netlist, block_netlist, top_spef, block_spef
 
 
-def session(args, mode, corner, files, folder, paths):
+def session(args, mode, corner, files, folder, paths, constraints):
     top_netlist, block_netlist, top_spef, block_spef = files
     netlists = [block_netlist, top_netlist]
     libs = libraries(corner, flavours(netlists), folder)
@@ -120,6 +120,9 @@ def session(args, mode, corner, files, folder, paths):
                        FLAT_CORNER=corner,
                        FLAT_PATHS=str(stem))
     environment.pop("FLAT_COMPARE", None)
+    environment.pop("FLAT_EFFECTIVE", None)
+    if constraints:
+        environment["FLAT_EFFECTIVE"] = str(constraints)
     if paths:
         request = stem.with_suffix(".compare_request.tsv")
         request.write_text("".join(f"{row['check']}\t{row['end']}\n" for row in paths))
@@ -243,6 +246,11 @@ def main():
                         help="the cluster sign-off's path table (sta.tsv) whose tile paths are timed flat too; "
                              "{mode} and {corner} (SS, FF) in the name are filled in; without a name, "
                              "TOP/timing/{mode}/{corner}/sta.tsv")
+    parser.add_argument("--constraints", nargs="?", const="", metavar="SDC",
+                        help="the cluster sign-off's constraints of each mode and corner as its timer held them "
+                             "(write_sdc, in ns and fF), sourced in place of --sdc, so that the port budgets keep "
+                             "the reference registers of the hierarchical run; {mode} and {corner} (SS, FF) in the "
+                             "name are filled in; without a name, TOP/timing/{mode}/{corner}/effective.sdc")
     parser.add_argument("--compare-count", type=int, default=10, help="worst setup and worst hold paths compared")
     parser.add_argument("--compare-limit", type=float, default=10.0,
                         help="ps by which flat and hierarchical slack may differ")
@@ -253,6 +261,8 @@ def main():
         parser.error("give --top or --top-netlist, and --block or --block-netlist")
     if args.compare == "" and not args.top:
         parser.error("--compare without a table needs --top")
+    if args.constraints == "" and not args.top:
+        parser.error("--constraints without a file needs --top")
 
     folder = Path(args.out).resolve()
     folder.mkdir(parents=True, exist_ok=True)
@@ -267,12 +277,20 @@ def main():
                 table = Path(pattern.format(mode=mode, corner=CORNERS[corner]))
                 paths[mode, corner] = hierarchical_paths(table, args.instances, args.compare_count)
                 print(f"  {mode} {corner}: {len(paths[mode, corner])} tile paths to compare from {table}")
+        # The sign-off's own constraints of each mode and corner
+        constraints = {}
+        if args.constraints is not None:
+            pattern = args.constraints or str(Path(args.top) / "timing" / "{mode}" / "{corner}" / "effective.sdc")
+            for mode, corner in jobs:
+                constraints[mode, corner] = need(pattern.format(mode=mode, corner=CORNERS[corner]),
+                                                 "sign-off constraints").resolve()
+                print(f"  {mode} {corner}: constraints from {constraints[mode, corner]}")
         files = {}
         for corner in args.corners:
             top_netlist, block_netlist, top_spef, block_spef = corner_files(args, corner)
             files[corner] = (top_netlist, block_netlist, plain_divider(top_spef, folder), plain_divider(block_spef, folder))
         with ThreadPoolExecutor(4) as pool:
-            results = list(pool.map(lambda job: session(args, *job, files[job[1]], folder, paths.get(job)), jobs))
+            results = list(pool.map(lambda job: session(args, *job, files[job[1]], folder, paths.get(job), constraints.get(job)), jobs))
     except Failure as failure:
         print(f"FAIL flat timing: {failure}")
         return 1

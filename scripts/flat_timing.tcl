@@ -160,7 +160,24 @@ set ::mode $mode
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
-source $::env(FLAT_SDC)
+# The sign-off's constraints as its timer held them, where given: the port
+# budgets then keep the reference registers that the hierarchical run chose
+# at the mean clock arrival of the top's own registers. Sourced flat, the
+# project's constraints take the mean over the tiles' registers too, which
+# moves every port budget (by 30 ps at SS in run 6).
+if {[info exists ::env(FLAT_EFFECTIVE)] && $::env(FLAT_EFFECTIVE) ne ""} {
+  if {![file isfile $::env(FLAT_EFFECTIVE)]} {
+    puts "FLAT ERROR missing file $::env(FLAT_EFFECTIVE)"
+    exit 1
+  }
+  # write_sdc writes in the units of the sign-off's session
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  source $::env(FLAT_EFFECTIVE)
+  puts "FLAT CONSTRAINTS $::env(FLAT_EFFECTIVE)"
+} else {
+  source $::env(FLAT_SDC)
+  puts "FLAT CONSTRAINTS $::env(FLAT_SDC)"
+}
 # Scan inputs are false in func mode. The cluster's constraints name only
 # the top's own chains, since its tiles' timing views carry no scan arcs;
 # flat, the tiles' chains appear and take the same exception.

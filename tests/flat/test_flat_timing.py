@@ -91,6 +91,16 @@ def main():
                        ["--modes", "func", "--corners", "slow", "--compare", str(folder / "hier_paths_near.tsv")], "pass",
                        ["4 tile paths to compare", "1 passed, 0 failed"]))
 
+    # Source the sign-off's constraints in place of the project's
+    results.append(run("constraints", folder,
+                       ["--modes", "func", "--corners", "slow", "--constraints", str(CASES / "flat_effective.sdc")],
+                       "pass", ["func slow: constraints from", "setup 0.566"]))
+
+    # Name sign-off constraints that are not there
+    results.append(run("constraints_missing", folder,
+                       ["--modes", "func", "--corners", "slow", "--constraints", str(folder / "none_{mode}_{corner}.sdc")],
+                       "fail", ["missing sign-off constraints", "none_func_SS.sdc"]))
+
     print(f"{sum(results)} of {len(results)} cases as expected")
     return 0 if all(results) else 1
 
