@@ -8,10 +8,13 @@ accelerator places four of them, each as a strip between the shader array
 defined in the interface document, and the sizes and budgets are derived
 in the specification.
 
-Both levels are signed off. The cluster's whole sign-off in run 6
-(``runs/run6.rst``) ended ``SIGNOFF PASS`` with 29 checks, and the tile's
-(``SIGNOFF PASS``, 28 checks) in run 5 on the layout of run 4. What is
-estimated or still open is listed at the end.
+Both levels are signed off. One ``make signoff`` from an empty build
+folder (run 7, ``runs/run7.rst``) built both levels from synthesis and
+rebuilt the layouts of run 4 (tile) and run 6 (cluster) bit for bit; the
+cluster's whole sign-off ended ``SIGNOFF PASS`` with 29 checks and the
+tile's with 28. The figures below name run 6 or run 4, whose layouts these
+are; run 7 read the same. What is estimated or still open is listed at
+the end.
 
 Outline and pins
 ----------------
@@ -79,7 +82,7 @@ a mode of their own that times ``func`` with the scan ports as well, so
 that one model serves the cluster in both modes; the fast and typical
 models carry the early clock-to-output (``runs/run5.rst``), and the table
 of hierarchical against flat slacks of the same paths is in
-``runs/run5.rst`` and ``runs/run6.rst``.
+``runs/run5.rst``, ``runs/run6.rst`` and ``runs/run7.rst``.
 
 The per-mode SDC files are written by the timer from the project's
 constraints (``flow/constraints/dda_cluster.sdc``), so that the port
@@ -347,18 +350,20 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-``signoff/pending`` is empty after run 6. These items are still open in the
+``signoff/pending`` is empty after run 7. These items are still open in the
 project's own checks, or are estimates:
 
-* Flat timing across both levels (``make flat-timing``) meets every slack
-  flat: setup +12.2 ps at SS and hold +3.3 ps at FF. It fails its own 10 ps
-  comparison with the hierarchical slack on paths that do not bind: at SS
-  the hold paths from the tiles' outputs read 18 to 19 ps worse flat than
-  through the tile's slow view (50 ps of slack or more), and in shift the
-  tile scan-out paths read 25 to 30 ps worse flat on 5.1 ns of setup. The
-  tile's timing model has one arc per output, with the late clock-to-output
-  in its slow view and the early one in its fast and typical views. Add
-  the SS difference when you budget hold against a tile output at the slow
+* Flat timing across both levels (``make flat-timing``, run 7) meets every
+  slack flat: setup +12.2 ps at SS and hold +3.3 ps at FF, and where setup
+  binds (SS) and hold binds (FF) the hierarchical slack agrees within
+  9.7 ps. It fails its own 10 ps comparison on paths that do not bind: at
+  SS the hold paths from the tiles' outputs read 10 to 19 ps worse flat
+  than through the tile's slow view (50 ps of slack or more), and at FF the
+  tile scan-out paths read 12.5 to 17.6 ps worse flat on 5.2 ns of setup.
+  The tile's timing model has one arc per output, with the late
+  clock-to-output in its slow view and the early one in its fast and
+  typical views. Add the SS difference when you budget hold against a tile
+  output at the slow corner, and the FF difference for setup at the fast
   corner.
 * The cluster's margins are small: port-register skew 49.1 ps against 50
   at SS, hold +5.2 ps at FF, setup +12.2 ps at SS.

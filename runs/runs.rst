@@ -50,6 +50,7 @@ run4, 2f0f212                 placement     +13.1     0         not run
 run4, 2f0f212                 clock tree    +3.0      0         +5.1
 run4, 2f0f212                 detail route  +13.0     0         +1.7                 0
 run4, 2f0f212                 sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
+run7, ac99b3c (13)            sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
@@ -119,6 +120,8 @@ run6, 9fc3cc9                  ECO pass 1    +10.4       0         +4.9         
 run6, 9fc3cc9                  ECO pass 3    -18.0       -18       +5.2                 0
 run6, 2451ed7                  ECO sizing    +12.2       0         +5.2                 0
 run6, 2451ed7                  sign-off      +12.2 (3)             +5.2 (3)             0    6,864
+run7, ac99b3c (13)             ECO sizing    +12.2       0         +5.2                 0
+run7, ac99b3c (13)             sign-off      +12.2 (3)             +5.2 (3)             0    6,864
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -142,3 +145,7 @@ the changed nets; before them -20.9 and -9.6 ps (``runs/run5.rst``).
 
 (12) after the stage's slew and hold repair and a full second route of
 every net; before them -19.5 and -8.2 ps (``runs/run6.rst``).
+
+(13) one ``make signoff`` from an empty ``build/`` in a clean clone
+(``runs/run7.rst``); every stage's output was identical to that of the
+run in the row above it (run4's tile, run6's cluster).

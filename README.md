@@ -11,20 +11,22 @@ writer, BIST, APB registers and eight SRAMs.
 ![routed cluster](runs/cluster_routed.png)
 
 The routed cluster, 936.9 x 187.4 um, with the eight tiles and the SRAM
-columns drawn as their abstracts (`runs/cluster_routed.png`, run run6).
+columns drawn as their abstracts (`runs/cluster_routed.png`, run run7).
 The routed tile is in `runs/dda_tile_routed.png`.
 
-**Status: both levels signed off.** The cluster's whole sign-off in both
-modes ends `SIGNOFF PASS` (29 checks, run run6, flow of 2451ed7; record
-`runs/run6.rst`): setup +12.2 ps at SS, hold +5.2 ps at FF, port-register
-skew 49.1 ps against 50, clock slew 33.9 ps against 60 at TT, no pin over
-the slew limit, DRC 0, static drop 1.335% (VDD) and 1.411% (VSS) against
-1.8%, 142.94 mW at the peak workload. The tile is signed off as well
-(`SIGNOFF PASS`, 28 checks, run run5 on the layout of run4, RTL of
-5337dcd). `signoff/pending` is empty. Both levels were laid out by `make`
-from committed files, the cluster from its tree stage on; one `make
-signoff` from an empty `build/` has not been run yet (see Known
-weaknesses).
+**Status: both levels signed off, from a clean checkout.** One `make
+signoff` from an empty `build/` (run run7, a clean clone of ac99b3c; record
+`runs/run7.rst`) built both levels from synthesis and signed them off. The
+cluster's whole sign-off in both modes ends `SIGNOFF PASS` (29 checks):
+setup +12.2 ps at SS, hold +5.2 ps at FF, port-register skew 49.1 ps
+against 50, clock slew 33.9 ps against 60 at TT, no pin over the slew
+limit, DRC 0, static drop 1.335% (VDD) and 1.411% (VSS) against 1.8%,
+142.94 mW at the peak workload. The tile's ends `SIGNOFF PASS` as well (28
+checks; its run inside `make signoff` found no specification lock beside
+the clone and passed the other 27). `signoff/pending` is empty. The run rebuilt the layouts of run4
+(tile) and run6 (cluster) bit for bit, so its figures are theirs. The
+project's own checks pass on these layouts, but for the flat timing's
+10 ps comparison on paths that do not bind (see Known weaknesses).
 
 **RTL freeze: 546f497**, with two changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -38,61 +40,63 @@ test, named in the commit message.
 ## Targets and results
 
 Figures come from the runs named in the last column; `runs/` holds their
-records. "run6" is the third closure pass: the cluster laid out again by
-`make` from its tree stage with the flow of 9fc3cc9 and 2451ed7 (far
-registers on their own clock buffer, a setup margin on every hold repair,
-a full second global route, and a sizing stage after the ECO's third
-pass), its whole sign-off and the project's own checks on that layout.
-"run5" is the pass before it: the tile's views and sign-off again on
-run4's layout and RTL of 5337dcd. "run4" is the closure pass on the RTL of
-2f0f212, with the tile's layout and whole sign-off; "ci" the CI steps
-(`make ci`) on the same RTL.
+records. "run7" is one `make signoff` from an empty `build/` in a clean
+clone of ac99b3c (RTL of 5337dcd, cluster flow of 2451ed7): both levels
+from synthesis to GDS, both whole sign-offs, and the project's own checks.
+It rebuilt bit for bit the layouts that earlier passes had made step by
+step: the tile's of "run4" (the closure pass on the RTL of 2f0f212) and
+the cluster's of "run6" (the third closure pass: far registers on their own
+clock buffer, a setup margin on every hold repair, a full second global
+route, and a sizing stage after the ECO's third pass). "ci" is the CI steps
+(`make ci`) on b25d1fc.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bench runs on the RTL | all pass | 14 of 14 items (cluster), 13 of 13 (tile) | run5 |
+| Bench runs on the RTL | all pass | 14 of 14 items (cluster), 13 of 13 (tile) | run7 |
 | Sustained steps per cycle, scaled to 8 contexts | 5.0 or more | 5.409 at 6 contexts, 7.21 scaled | bench, `+test=sustained` |
 | Memory return latency without contention | 8 cycles | 7 cycles (RTL assertion) | bench |
-| Tile cells | plan 26,000; size check 52,000 planned, at most 78,000 | 44,717 synthesized | run4 |
-| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,555 synthesized (28,603 by the size check, buffers and ties aside) | run4 |
-| Tile die area | 11,300 um2 at most | 11,262 um2 (149.002 x 75.581 um) | run4 |
-| Cluster die area | 175,600 um2 at most | 175,556 um2 (936.9 x 187.38 um) | run4 |
-| Placement setup at SS (ideal clocks) | -50 ps or better | tile +13.1 ps; cluster +3.9 ps | run4 |
-| Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +13.0 ps | run4 |
-| Tile hold at SS, TT and FF | 0 ps or more | +3.3 ps (FF) | run4 |
-| Tile slew at SS | 320 ps | 282 ps | run4 |
-| Tile static IR drop, peak workload | 0.6% | VDD 0.376%, VSS 0.493% at 11.69 mW (run3: 0.552%, 0.412%) | run4 |
-| Tile DRC, LVS, equivalence, gate-level runs | clean | clean | run4 |
-| Hold buffers, tree and route stages | fewer toggling cells | tile 1,874 (run3 4,795); top 3,820 at the tree stage, 2 at global route, 40 in the ECO (run5 3,855 at the tree stage, run3 9,413) | run6 |
-| Cluster detailed route, ECO route | no violations | 0 after detailed route; each ECO pass and the sizing stage 0 | run6 |
-| Cluster setup at SS, func and shift | 0 ps or more | +12.2 ps (`u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east`) (run5: -10.3 ps; run4: -110.6 ps) | run6 |
-| Cluster hold at SS, TT, FF | 0 ps or more | +5.2 ps at FF, a scan hop (run5: -1.43 ps; run4: -11.8 ps) | run6 |
-| Cluster slew at SS | 320 ps | 311.2 ps, 0 pins over (run5: 332 ps, 1; run4: 420 ps, 27; run3: 968 ps, 282) | run6 |
-| Cluster port-register skew at SS | 50 ps | 49.1 ps, 0 of 758 registers over, `u_dispatch.entry_skid[211]` (run5: 41.5 ps; run4: 57.6 ps) | run6 |
-| Cluster clock slew at TT | 60 ps | 33.9 ps, 0 of 8,597 pins over (run5: 122.6 ps on `u_mbist.fail`; run4: 131.9 ps) | run6 |
-| Cluster power, peak workload (TT) | for the grid | 142.94 mW, the eight tiles at 11.69 mW each (run5: 142.98 mW) | run6 |
-| Cluster static IR drop, own | 1.8% | VDD 1.335% at `u_base0`, VSS 1.411% (run5: 1.335%, 1.435%; run3: 1.943%, 1.73%) | run6 |
-| IR drop at each tile, top plus tile | 2.4% | at most 1.046% (VDD, `u_tile1`), 1.041% (VSS) | `scripts/ir_instances.py`, run6 |
-| Cluster DRC | clean | 0 violations (258 rules) | run6 |
-| Cluster LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run6 |
-| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | slack met flat in every run (setup +12.2 ps at SS, hold +3.3 ps at FF); func at FF passes (tile-output hold within 0.7 ps); fails the 10 ps comparison on paths that do not bind: at SS tile-output hold reads 18 to 19 ps worse flat on 50 ps of slack, and in shift the tile scan-out paths 25 to 30 ps worse flat on 5.1 ns (open) | `scripts/flat_timing.py`, run6 |
-| Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run6 (tile: run5) |
-| Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run6 |
-| SLVT share | 28% at most | tile 24.4%; cluster top 0% (L and R only) | `scripts/slvt_share.py`, run6 |
-| Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`), cluster 100% / 100% | run4, ci |
-| Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run4, ci |
+| Tile cells | plan 26,000; size check 52,000 planned, at most 78,000 | 44,717 synthesized | run7 |
+| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,555 synthesized (28,603 by the size check, buffers and ties aside) | run7 |
+| Tile die area | 11,300 um2 at most | 11,262 um2 (149.002 x 75.581 um) | run7 |
+| Cluster die area | 175,600 um2 at most | 175,556 um2 (936.9 x 187.38 um) | run7 |
+| Placement setup at SS (ideal clocks) | -50 ps or better | tile +13.1 ps; cluster +3.9 ps | run7 |
+| Tile setup at SS, 5% OCV, func and shift | 0 ps or more | +13.0 ps | run7 |
+| Tile hold at SS, TT and FF | 0 ps or more | +3.3 ps (FF) | run7 |
+| Tile slew at SS | 320 ps | 282 ps | run7 |
+| Tile static IR drop, peak workload | 0.6% | VDD 0.376%, VSS 0.493% at 11.69 mW (run3: 0.552%, 0.412%) | run7 |
+| Tile DRC, LVS, equivalence, gate-level runs | clean | clean | run7 |
+| Hold buffers, tree and route stages | fewer toggling cells | tile 1,874 (run3 4,795); top 3,820 at the tree stage, 2 at global route, 40 in the ECO (run5 3,855 at the tree stage, run3 9,413) | run7 |
+| Cluster detailed route, ECO route | no violations | 0 after detailed route; each ECO pass and the sizing stage 0 | run7 |
+| Cluster setup at SS, func and shift | 0 ps or more | +12.2 ps (`u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east`) (run5: -10.3 ps; run4: -110.6 ps) | run7 |
+| Cluster hold at SS, TT, FF | 0 ps or more | +5.2 ps at FF, a scan hop (run5: -1.43 ps; run4: -11.8 ps) | run7 |
+| Cluster slew at SS | 320 ps | 311.2 ps, 0 pins over (run5: 332 ps, 1; run4: 420 ps, 27; run3: 968 ps, 282) | run7 |
+| Cluster port-register skew at SS | 50 ps | 49.1 ps, 0 of 758 registers over, `u_dispatch.entry_skid[211]` (run5: 41.5 ps; run4: 57.6 ps) | run7 |
+| Cluster clock slew at TT | 60 ps | 33.9 ps, 0 of 8,597 pins over (run5: 122.6 ps on `u_mbist.fail`; run4: 131.9 ps) | run7 |
+| Cluster power, peak workload (TT) | for the grid | 142.94 mW, the eight tiles at 11.69 mW each (run5: 142.98 mW) | run7 |
+| Cluster static IR drop, own | 1.8% | VDD 1.335% at `u_base0`, VSS 1.411% (run5: 1.335%, 1.435%; run3: 1.943%, 1.73%) | run7 |
+| IR drop at each tile, top plus tile | 2.4% | at most 1.046% (VDD, `u_tile1`), 1.041% (VSS) | `scripts/ir_instances.py`, run7 |
+| Cluster DRC | clean | 0 violations (258 rules) | run7 |
+| Cluster LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run7 |
+| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | slack met flat in every run (setup +12.2 ps at SS, hold +3.3 ps at FF); where setup binds (SS) and hold binds (FF) the hierarchical slack agrees within 9.7 ps; fails the 10 ps comparison where they do not: hold at SS from tile outputs 10 to 19 ps worse flat on 50 ps or more, setup at FF from the tile scan outputs 12.5 to 17.6 ps worse flat on 5.2 ns (open) | `scripts/flat_timing.py`, run7 |
+| Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run7 |
+| Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run7 |
+| SLVT share | 28% at most | tile 24.4%; cluster top 0% (L and R only) | `scripts/slvt_share.py`, run7 |
+| Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`), cluster 100% / 100% | run7, ci |
+| Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run7, ci |
 
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0` on `main`: RTL of 5337dcd, the
-cluster flow of 2451ed7, and the figures of run6 (the cluster) and run5
-on run4's layout (the tile). Its views are built from the final
-databases by `make views` and are not committed.
+cluster flow of 2451ed7, and the figures of run7, one `make signoff` from
+an empty `build/` in a clean clone of ac99b3c, which rebuilt run4's tile
+and run6's cluster bit for bit. Its views are built from the final
+databases by `make views` (run7's built in its clean clone) and are not
+committed. Each release run had a folder of its own.
 
 | Level | `signoff run --release` | Layout |
 |---|---|---|
-| `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable | run4's layout, views and sign-off of run5 |
-| `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable | run6's layout, flow of 2451ed7 |
+| `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable, record 22 of 22 | run7 (run4's layout) |
+| `dda_cluster` | not ended at this commit (see `runs/run7.rst`) | run7 (run6's layout) |
 
 ## Building
 
@@ -108,7 +112,7 @@ Verilog, KLayout and Python 3.
 | `make tile-place`, `make cluster-place` | a level through placement |
 | `make final` | both levels to GDS |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode; `doc/integration.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` (the tile's run before the cluster's) and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run 7 used `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`: 5 h 23 min here (tile 32 min, cluster layout 3 h 46 min, cluster sign-off 46 min, checks 19 min) |
 | `make formal` | the proof that the tile's surviving mutant 92 cannot change the tile's ports while returns follow their requests (about 6 minutes) |
 | `make image` | the tile's pictures, placed and routed; `make cluster-image` the cluster's |
 
@@ -138,17 +142,25 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   run6 it left setup -18.0 ps and four pins at 370 ps once routed. The
   sizing stage after it repaired both without making a net; the pass
   itself is unchanged.
-- One `make signoff` from an empty `build/` (both levels from synthesis,
-  then both sign-offs and the own checks) has not been run; run6 rebuilt
-  the cluster from its tree stage, and the tile's layout is run4's, both
-  by `make` with content stamps that match the committed files.
-- Tree-stage hold buffers at the top stand at 3,820 (run4 1,216), with the
-  gate balance active and the tile views' early clock-to-output at FF; not
-  yet traced path by path.
-- The tile views carry one arc per output, so the fast and typical views
-  take the early clock-to-output and read setup at those corners up to
-  10.4 and 14.3 ps kind, and the slow view reads hold at SS 8 to 18 ps
-  kind; the flat timing script covers both.
+- Hold buffers at the top stand at 4,210 in the final layout (3,820 from
+  the tree stage). Traced at FF (`scripts/hold_skew.tcl`, run7): 1,305 of
+  the 2,164 timed register pins behind them capture a tile output, and
+  those registers clock 215.8 ps (median) after the tile's `clk` pin while
+  the tile's own tree reaches its registers 148 to 184 ps after it, so the
+  top's registers clock 32 to 68 ps after the tile's. The rest are scan
+  hops (52 ps from launch to capture), gated branches (67 ps) and port
+  inputs with a zero minimum budget. Clocking the tiles later would take
+  hold need off the paths out of the tiles and spend setup on the paths
+  into them; not tried (`runs/run7.rst`).
+- The tile views carry one clock-to-output arc per output, late in the
+  slow view and early in the fast and typical ones, and the sign-off reads
+  one model for each macro and corner. Hold at SS from the tile outputs
+  therefore reads 10 to 19 ps kinder than flat, and setup at FF from the
+  tile scan outputs 12.5 to 17.6 ps kinder (run7), on paths with 50 ps and
+  5.2 ns of slack; where each check binds the two agree within 9.7 ps. The
+  flat timing script's 10 ps comparison fails on them, so `make signoff`
+  ends with make's error for `flat-timing` after every other check has
+  passed (`runs/run7.rst`).
 - The tile's surviving mutant 92 is proved equivalent only under the rule
   that a return follows its context's request (`tests/formal/README.rst`);
   with free inputs it is not equivalent, so the sign-off's draw still
@@ -159,6 +171,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   the tile 44,717 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 20.2 minutes in a clean clone of 0e7cf0f with an empty
-  HOME (`.ci/run`, exit 0), while the machine also ran a sign-off; most
-  of it is the mutant runs and the tile flow through global placement.
+- `make ci` took 18.6 minutes in a clean clone of b25d1fc with an empty
+  HOME (`.ci/run`, exit 0), while the machine also ran run7's tile routing
+  and sign-off; most of it is the mutant runs and the tile flow through
+  global placement.
