@@ -219,9 +219,14 @@ the cluster's layout (``-j 6``):
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS dda_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
-The cluster's (``-j 3``) started beside the cluster's sign-off and had not
-ended when this record was written; its verdict is added below once it
-has.
+The cluster's (``-j 3``) ran beside the cluster's sign-off and the checks,
+from 20:22 to 22:40, and compared this run's recorded figures
+(``runs/signoff.csv``) as well:
+
+.. code-block:: text
+
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dda_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 CI
 --

@@ -96,7 +96,7 @@ committed. Each release run had a folder of its own.
 | Level | `signoff run --release` | Layout |
 |---|---|---|
 | `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable, record 22 of 22 | run7 (run4's layout) |
-| `dda_cluster` | not ended at this commit (see `runs/run7.rst`) | run7 (run6's layout) |
+| `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable, record 24 of 24 | run7 (run6's layout) |
 
 ## Building
 
