@@ -28,7 +28,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 .PHONY: all ci synth floorplan place cts route final views signoff \
 	tile-synth tile-floorplan tile-global-place tile-place tile-cts tile-route tile-final tile-eco tile-views tile-signoff tile-early \
 	cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final cluster-views cluster-signoff cluster-early \
-	check-floorplan eco-test formal image clean handoff tile-handoff cluster-handoff FORCE
+	check-floorplan eco-test views-test formal image clean handoff tile-handoff cluster-handoff FORCE
 
 all: final views
 
@@ -147,7 +147,7 @@ tile-eco: $(TILE)/6_eco.odb
 # checks, whose figures are then estimates.
 TILE_VIEW_SOURCE ?= $(TILE)/6_eco.odb
 $(TILE)/stamps/views: $(TILE_VIEW_SOURCE) FORCE
-	@$(STAMP) $@ $(TILE_VIEW_SOURCE) $(TILE_STAGE_INPUTS) flow/tile/views.tcl
+	@$(STAMP) $@ $(TILE_VIEW_SOURCE) $(TILE_STAGE_INPUTS) flow/tile/views.tcl flow/timing_views.tcl
 
 $(TILE)/views/dda_tile.lef: $(TILE)/stamps/views
 	mkdir -p $(TILE)/views
@@ -208,9 +208,15 @@ formal:
 eco-test:
 	tclsh tests/eco/test_eco_route.tcl
 
+# Self-test of the timing views' early and late clock-to-output arcs
+views-test:
+	tclsh tests/views/test_timing_views.tcl
+
 # Hand-off views of both levels from the final databases, one folder a
 # level: GDS, abstract, timing models by corner (the tile's carry the scan
-# arcs; the cluster's come by mode), netlist, parasitics by corner and the
+# arcs; the cluster's come by mode; both carry a late and an early
+# clock-to-output arc for each output, and the tile's are its
+# dda_tile_CORNER_early_late.lib), netlist, parasitics by corner and the
 # constraints of each mode. Nothing of these is committed.
 HANDOFF := $(BUILD)/handoff
 handoff: tile-handoff cluster-handoff
@@ -226,7 +232,8 @@ tile-handoff: $(TILE)/views/dda_tile.lef $(TILE)/6_eco.odb
 	cp $(TILE)/6_eco.v $(HANDOFF)/dda_tile/dda_tile.v
 	cp $(TILE)/views/dda_tile.lef $(HANDOFF)/dda_tile/
 	for corner in slow typical fast; do \
-	  cp $(TILE)/views/dda_tile_$$corner.lib $(TILE)/views/dda_tile_$$corner.spef $(HANDOFF)/dda_tile/ || exit 1; \
+	  cp $(TILE)/views/dda_tile_$${corner}_early_late.lib $(HANDOFF)/dda_tile/dda_tile_$$corner.lib || exit 1; \
+	  cp $(TILE)/views/dda_tile_$$corner.spef $(HANDOFF)/dda_tile/ || exit 1; \
 	done
 
 cluster-handoff: cluster-views
@@ -236,7 +243,7 @@ cluster-handoff: cluster-views
 	cp $(CLUSTER)/6_final.gds $(HANDOFF)/dda_cluster/dda_cluster.gds
 
 # What CI runs
-ci: eco-test flat-timing-test
+ci: eco-test views-test flat-timing-test
 	$(SIGNOFF) signoff/dda_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/tile
 	$(SIGNOFF) signoff/dda_cluster.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/cluster
 	$(MAKE) tile-global-place

@@ -77,12 +77,33 @@ SDC                 ``dda_cluster_func.sdc``, ``dda_cluster_shift.sdc``         
 The tile's folder (``build/handoff/dda_tile/``) holds ``dda_tile.gds``,
 ``dda_tile.lef``, ``dda_tile.v``, ``dda_tile_{slow,typical,fast}.lib`` and
 ``.spef`` and ``dda_tile_{func,shift}.sdc``. Its timing models are the ones
-that the cluster was laid out and signed off against. They are written in
-a mode of their own that times ``func`` with the scan ports as well, so
-that one model serves the cluster in both modes; the fast and typical
-models carry the early clock-to-output (``runs/run5.rst``), and the table
-of hierarchical against flat slacks of the same paths is in
-``runs/run5.rst``, ``runs/run6.rst`` and ``runs/run7.rst``.
+that the cluster is signed off against (the tile build's
+``views/dda_tile_CORNER_early_late.lib``). They are written in a mode of
+their own that times ``func`` with the scan ports as well, so that one
+model serves the cluster in both modes. The table of hierarchical against
+flat slacks of the same paths is in ``runs/run8.rst``.
+
+Every model of both levels carries two clock-to-output arcs for each
+output: one timing group with the late path and one with the early path,
+marked ``sdf_cond : "late"`` and ``sdf_cond : "early"`` and with no
+``when``. A timer that reads both takes the later for setup and the
+earlier for hold, as from a max and a min library; OpenSTA does (a single
+group would keep one delay for both checks). The early tables are the late
+ones less the gap between the late and early arrival at the output's
+driver, taken at each load of the table without derates
+(``flow/timing_views.tcl``). The tile's gap is 21.5 ps at most (SS). The
+cluster's registered outputs move by 20 ps or less at FF and TT; its
+``ray_ready``, ``ivl_valid`` and ``upd_ready`` are driven through logic
+from several registers and their early paths are up to 256.4 ps (SS),
+205.8 ps (TT) and 174.5 ps (FF) shorter. A timer that keeps only one of
+two groups between the same pins would lose one of the two checks: read
+the models with OpenSTA, or split them into a max and a min library by
+the ``sdf_cond`` marks.
+
+The cluster's own layout flow reads the tile's layout views
+(``views/dda_tile_CORNER.lib``), which carry one arc for each output: the
+late path at SS, where the flow repairs setup, and the early path at FF
+and TT, where it repairs hold. They are not handed off.
 
 The per-mode SDC files are written by the timer from the project's
 constraints (``flow/constraints/dda_cluster.sdc``), so that the port
@@ -94,16 +115,6 @@ it is not handed off.
 
 These views are partial:
 
-* Each timing model has one delay per arc, so the fast and typical models
-  carry the early clock-to-output (for hold, which binds at FF) and the
-  slow model the late one (for setup), as the tile's do: each output arc of
-  the fast and typical models is lowered by the gap between the late and
-  early arrival at the output's driver, without derates. The data outputs
-  are registered and move by 20 ps or less; ``ray_ready``, ``ivl_valid``
-  and ``upd_ready`` are driven through logic from several registers and
-  move by up to 174.5 ps at FF (``ray_ready``) and 205.8 ps at TT. Setup
-  at a cluster output is therefore right only through the slow model, and
-  reads kinder through the typical and fast ones.
 * The kit's SRAM macros have no layout and stay empty cells in the GDS, and
   their Liberty views are typical only; every corner's model reads them
   with a doubled derate.

@@ -192,7 +192,8 @@ cluster-final: $(CLUSTER)/6_final.gds
 # (one session each), each mode's constraints as the timer holds them, and
 # the final netlist and parasitics of each corner
 $(CLUSTER)/stamps/views: $(CLUSTER)/6_final.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/6_final.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib $(CLUSTER_VIEWS)/dda_tile_typical.lib flow/cluster/views.tcl
+	@$(STAMP) $@ $(CLUSTER)/6_final.odb $(CLUSTER_INPUTS) $(foreach corner,slow typical fast,$(CLUSTER_VIEWS)/dda_tile_$(corner)_early_late.lib) \
+	  flow/cluster/views.tcl flow/timing_views.tcl
 
 $(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/stamps/views
 	rm -rf $(CLUSTER)/views

@@ -35,12 +35,13 @@ model = ["rtl/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
 
-# Hardened tile, from the tile flow's views
+# Hardened tile, from the tile flow's views: the timing views with a late
+# and an early clock-to-output arc for each output
 [[macro]]
 name = "dda_tile"
 lef = "$tile_views/dda_tile.lef"
 gds = "build/dda_tile/6_eco.gds"
-lib = { slow = "$tile_views/dda_tile_slow.lib", typical = "$tile_views/dda_tile_typical.lib", fast = "$tile_views/dda_tile_fast.lib" }
+lib = { slow = "$tile_views/dda_tile_slow_early_late.lib", typical = "$tile_views/dda_tile_typical_early_late.lib", fast = "$tile_views/dda_tile_fast_early_late.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

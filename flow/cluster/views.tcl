@@ -12,8 +12,8 @@ if {$mode ni {func shift}} {
   error "views: VIEW_MODE is func or shift, not $mode"
 }
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-set tile_lib [dict get [list slow $::env(TILE_LIB_SLOW) fast $::env(TILE_LIB_FAST) \
-  typical [string map {_slow.lib _typical.lib} $::env(TILE_LIB_SLOW)]] $corner]
+# The tile's view with its late and early clock-to-output arcs
+set tile_lib [file join [file dirname $::env(TILE_LEF)] dda_tile_${corner}_early_late.lib]
 source $platform/liberty_suppressions.tcl
 foreach vt $vts {
   foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {
@@ -50,127 +50,15 @@ if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $build/views/dda_cluster.lef
 }
 
-# Early clock-to-output at the fast and typical corners, as in the tile's
-# views (flow/tile/views.tcl): a Liberty arc has one delay for both checks,
-# and the model takes the late path, so hold at a cluster output would read
-# kinder through the model than flat. Each output arc of the fast and
-# typical models is lowered by the gap between the late and early arrival
-# at the output's driver, at each load of its table, without derates; the
-# slow model keeps the late path, for setup.
-if {$corner in {fast typical}} {
-  set handle [open $view_file]
-  set lines [split [read $handle] \n]
-  close $handle
-
-  # Loads of every output table
-  set loads {}
-  foreach line $lines {
-    if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> list]} {
-      foreach value [split $list ,] {
-        dict set loads [string trim $value] 1
-      }
-    }
-  }
-  set_timing_derate -early 1.0 -cell_delay
-  set_timing_derate -late 1.0 -cell_delay
-  set_timing_derate -early 1.0 -net_delay
-  set_timing_derate -late 1.0 -net_delay
-  set gaps {}
-  foreach load [dict keys $loads] {
-    set_load $load [all_outputs]
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      # The port's driver, since ports carry no arrival; the wire to the
-      # port adds the same to both. An output without one has no arc in the
-      # model, and an arc without a gap stops the rewrite below.
-      set driver ""
-      set net [[[ord::get_db_block] findBTerm $name] getNet]
-      if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            # The database's names come with their brackets escaped
-            set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-          }
-        }
-      }
-      if {$driver eq ""} {
-        continue
-      }
-      foreach edge {rise fall} {
-        set late [get_property $driver arrival_max_$edge]
-        set early [get_property $driver arrival_min_$edge]
-        if {$late eq "" || $early eq ""} {
-          continue
-        }
-        dict set gaps $name,$edge,$load [expr {$late - $early}]
-      }
-    }
-  }
-
-  # Rewrite the clock-to-output tables of the output pins
-  set out {}
-  set pin ""
-  set direction ""
-  set related ""
-  set table ""
-  set index {}
-  set lowered 0
-  set worst 0.0
-  set worst_pin ""
-  set wide {}
-  foreach line $lines {
-    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
-      set direction ""
-      set related ""
-    }
-    regexp {^\s*direction : (\w+);} $line -> direction
-    regexp {^\s*related_pin : "([^"]+)";} $line -> related
-    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|\w+_constraint)\(} $line -> table]} {
-      set index {}
-    }
-    if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> list]} {
-      set index {}
-      foreach value [split $list ,] {
-        lappend index [string trim $value]
-      }
-    }
-    if {$direction eq "output" && $related in {clk pclk} && $table in {cell_rise cell_fall}
-        && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent list]} {
-      set edge [string range $table 5 end]
-      set values [split $list ,]
-      if {[llength $values] != [llength $index]} {
-        error "views: $pin $table has [llength $values] values for [llength $index] loads"
-      }
-      set new {}
-      foreach value $values load $index {
-        if {![dict exists $gaps $pin,$edge,$load]} {
-          error "views: no early arrival at $pin ($edge, $load fF)"
-        }
-        set gap [dict get $gaps $pin,$edge,$load]
-        if {$gap < 0.0} {
-          error "views: $pin reads its early arrival after its late one ($edge, $load fF)"
-        }
-        if {$gap > 20.0} {
-          dict set wide $pin 1
-        }
-        if {$gap > $worst} {
-          set worst $gap
-          set worst_pin $pin
-        }
-        lappend new [format %.5f [expr {[string trim $value] - $gap}]]
-      }
-      set line "${indent}values(\"[join $new ,]\");"
-      incr lowered
-    }
-    lappend out $line
-  }
-  if {$lowered == 0} {
-    error "views: no clock-to-output table found in $view_file"
-  }
-  set handle [open $view_file w]
-  puts -nonewline $handle [join $out \n]
-  close $handle
-  puts [format "views: %d clock-to-output tables take the early path at %s, lowered by up to %.1f ps (%s)" \
-    $lowered $corner $worst $worst_pin]
-  puts "views: outputs lowered by more than 20 ps: [lsort [dict keys $wide]]"
-}
+# Early and late clock-to-output, as in the tile's views
+# (flow/timing_views.tcl): each output's arc from clk or pclk is given twice,
+# with the late path and the early one, so that a top reads setup on the
+# first and hold on the second at every corner.
+source flow/timing_views.tcl
+set lines [view_read $view_file]
+view_gaps $lines
+lassign [view_early_late [view_walk $lines] {clk pclk}] out doubled
+view_write $view_file $out
+puts [format "views: %d outputs carry a late and an early clock-to-output arc at %s, early by up to %.1f ps (%s)" \
+  $doubled $corner $::view_worst $::view_worst_pin]
+puts "views: outputs early by more than 20 ps: [lsort [dict keys $::view_wide]]"

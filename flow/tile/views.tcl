@@ -56,121 +56,25 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/dda_tile.lef
 }
 
-# Early clock-to-output at the fast and typical corners. A Liberty arc has
-# one delay for both checks, and the model takes the late path, on the
-# library's larger pin capacitances; the top's hold checks then read the
-# tile's outputs 9 to 19 ps later than the flat netlist does at the fast
-# corner (run 4's flat timing, tile outputs into the collector). Hold binds
-# at the fast corner and setup at the slow one, so the fast and typical
-# views carry the early path: each output arc is lowered by the gap
-# between the late and early arrival at the port, taken at each load of
-# its table without derates, as the model's own delays are. The slow view
-# keeps the late path, for setup.
+# Early and late clock-to-output (flow/timing_views.tcl). Two views are
+# written at each corner:
+# - dda_tile_CORNER.lib, the layout views that the cluster's flow reads,
+#   carry one arc an output: the late path at the slow corner, where setup
+#   binds, and the early path at the fast and typical ones, where hold does.
+# - dda_tile_CORNER_early_late.lib, the views of the cluster's sign-off,
+#   its hand-off models and the tile's hand-off, carry both.
+source flow/timing_views.tcl
+set lines [view_read $view_file]
+view_gaps $lines
+set walk [view_walk $lines]
 if {$corner in {fast typical}} {
-  set handle [open $view_file]
-  set lines [split [read $handle] \n]
-  close $handle
-
-  # Loads of every output table
-  set loads {}
-  foreach line $lines {
-    if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> list]} {
-      foreach value [split $list ,] {
-        dict set loads [string trim $value] 1
-      }
-    }
-  }
-  set_timing_derate -early 1.0 -cell_delay
-  set_timing_derate -late 1.0 -cell_delay
-  set_timing_derate -early 1.0 -net_delay
-  set_timing_derate -late 1.0 -net_delay
-  set gaps {}
-  foreach load [dict keys $loads] {
-    set_load $load [all_outputs]
-    foreach port [all_outputs] {
-      set name [get_full_name $port]
-      # The port's driver, since ports carry no arrival; the wire to the
-      # port adds the same to both. An output without one has no arc in the
-      # model, and an arc without a gap stops the rewrite below.
-      set driver ""
-      set net [[[ord::get_db_block] findBTerm $name] getNet]
-      if {$net ne "NULL"} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            # The database's names come with their brackets escaped
-            set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-          }
-        }
-      }
-      if {$driver eq ""} {
-        continue
-      }
-      foreach edge {rise fall} {
-        set late [get_property $driver arrival_max_$edge]
-        set early [get_property $driver arrival_min_$edge]
-        if {$late eq "" || $early eq ""} {
-          continue
-        }
-        dict set gaps $name,$edge,$load [expr {$late - $early}]
-      }
-    }
-  }
-
-  # Rewrite the clock-to-output tables of the output pins
-  set out {}
-  set pin ""
-  set direction ""
-  set related ""
-  set table ""
-  set index {}
-  set lowered 0
-  set worst 0.0
-  foreach line $lines {
-    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
-      set direction ""
-      set related ""
-    }
-    regexp {^\s*direction : (\w+);} $line -> direction
-    regexp {^\s*related_pin : "([^"]+)";} $line -> related
-    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|\w+_constraint)\(} $line -> table]} {
-      set index {}
-    }
-    if {[regexp {^\s*index_1\("([^"]+)"\)} $line -> list]} {
-      set index {}
-      foreach value [split $list ,] {
-        lappend index [string trim $value]
-      }
-    }
-    if {$direction eq "output" && $related eq "clk" && $table in {cell_rise cell_fall}
-        && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent list]} {
-      set edge [string range $table 5 end]
-      set values [split $list ,]
-      if {[llength $values] != [llength $index]} {
-        error "views: $pin $table has [llength $values] values for [llength $index] loads"
-      }
-      set new {}
-      foreach value $values load $index {
-        if {![dict exists $gaps $pin,$edge,$load]} {
-          error "views: no early arrival at $pin ($edge, $load fF)"
-        }
-        set gap [dict get $gaps $pin,$edge,$load]
-        if {$gap < 0.0} {
-          error "views: $pin reads its early arrival after its late one ($edge, $load fF)"
-        }
-        set worst [expr {max($worst, $gap)}]
-        lappend new [format %.5f [expr {[string trim $value] - $gap}]]
-      }
-      set line "${indent}values(\"[join $new ,]\");"
-      incr lowered
-    }
-    lappend out $line
-  }
-  if {$lowered == 0} {
-    error "views: no clock-to-output table found in $view_file"
-  }
-  set handle [open $view_file w]
-  puts -nonewline $handle [join $out \n]
-  close $handle
+  lassign [view_one_arc $walk clk] out lowered
+  view_write $view_file $out
   puts [format "views: %d clock-to-output tables take the early path at %s, lowered by up to %.1f ps" \
-    $lowered $corner $worst]
+    $lowered $corner $::view_worst]
 }
+set early_late_file $build/views/dda_tile_${corner}_early_late.lib
+lassign [view_early_late $walk clk] out doubled
+view_write $early_late_file $out
+puts [format "views: %d outputs carry a late and an early clock-to-output arc at %s in %s, early by up to %.1f ps (%s)" \
+  $doubled $corner $early_late_file $::view_worst $::view_worst_pin]

@@ -1,0 +1,143 @@
+# Self-test of the timing-model rewrite in flow/timing_views.tcl, in plain
+# tclsh
+#
+# The gaps that view_gaps takes from the timer are given by hand. Each case
+# runs view_one_arc or view_early_late on a small model and checks the
+# lines that come out, or that a model which the rewrite cannot read stops
+# it with an error.
+#
+# usage: tclsh tests/views/test_timing_views.tcl
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+source [file join $root flow timing_views.tcl]
+
+set model {library("m") {
+  cell("m") {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("d") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(template_1) {
+          index_1("1.00000,  2.00000");
+          values("5.00000,6.00000");
+        }
+      }
+    }
+    pin("q") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("1.00000,  2.00000");
+          values("100.00000,110.00000");
+        }
+        rise_transition(template_1) {
+          index_1("1.00000,  2.00000");
+          values("7.00000,8.00000");
+        }
+        cell_fall(template_1) {
+          index_1("1.00000,  2.00000");
+          values("90.00000,95.00000");
+        }
+        fall_transition(template_1) {
+          index_1("1.00000,  2.00000");
+          values("6.00000,7.00000");
+        }
+      }
+    }
+  }
+}}
+
+proc gaps {} {
+  set ::view_gaps [dict create q,rise,1.00000 4.0 q,rise,2.00000 5.0 q,fall,1.00000 3.0 q,fall,2.00000 2.5]
+  set ::view_worst 0.0
+  set ::view_worst_pin ""
+  set ::view_wide {}
+}
+
+set failures 0
+proc expect {name condition} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "PASS $name"
+  } else {
+    puts "FAIL $name"
+    incr ::failures
+  }
+}
+proc expect_error {name script pattern} {
+  if {[catch {uplevel 1 $script} message]} {
+    if {[string match $pattern $message]} {
+      puts "PASS $name (error: $message)"
+      return
+    }
+    puts "FAIL $name: error '$message' is not '$pattern'"
+  } else {
+    puts "FAIL $name: no error"
+  }
+  incr ::failures
+}
+
+set lines [split $model \n]
+
+# One arc: the delay tables lowered by their gaps, nothing else touched
+gaps
+lassign [view_one_arc [view_walk $lines] clk] out lowered
+set text [join $out \n]
+expect "one arc: two delay tables lowered" {$lowered == 2}
+expect "one arc: rise lowered by 4 and 5 ps" {[string first {values("96.00000,105.00000");} $text] >= 0}
+expect "one arc: fall lowered by 3 and 2.5 ps" {[string first {values("87.00000,92.50000");} $text] >= 0}
+expect "one arc: transitions and constraints kept" {[string first {values("7.00000,8.00000");} $text] >= 0
+  && [string first {values("5.00000,6.00000");} $text] >= 0}
+expect "one arc: same number of lines" {[llength $out] == [llength $lines]}
+expect "one arc: worst gap 5 ps at q" {$::view_worst == 5.0 && $::view_worst_pin eq "q"}
+
+# Early and late: the output's group twice, marked, early tables lowered
+gaps
+lassign [view_early_late [view_walk $lines] clk] out doubled
+set text [join $out \n]
+expect "early and late: one group doubled" {$doubled == 1}
+expect "early and late: two groups at q" {[regexp -all {timing_type : rising_edge;} $text] == 2}
+expect "early and late: late group marked and kept" {[regexp {sdf_cond : "late";\n\s*cell_rise\(template_1\) \{\n[^\n]*\n\s*values\("100.00000,110.00000"\);} $text]}
+expect "early and late: early group marked and lowered" {[regexp {sdf_cond : "early";\n\s*cell_rise\(template_1\) \{\n[^\n]*\n\s*values\("96.00000,105.00000"\);} $text]}
+expect "early and late: setup group kept once" {[regexp -all {setup_rising} $text] == 1}
+expect "early and late: 22 lines more (a 20-line group and two marks)" {[llength $out] == [llength $lines] + 22}
+expect "early and late: braces balance" {[regexp -all {\{} $text] == [regexp -all {\}} $text]}
+
+# A second clock's group is doubled only when that clock is named
+gaps
+set pclk_lines [split [string map {{related_pin : "clk";
+        timing_type : rising_edge;} {related_pin : "pclk";
+        timing_type : rising_edge;}} $model] \n]
+lassign [view_early_late [view_walk $pclk_lines] {clk pclk}] out doubled
+expect "early and late: pclk group doubled when named" {$doubled == 1}
+expect_error "early and late: no clock-to-output group for clk alone" {
+  view_early_late [view_walk $pclk_lines] clk
+} "views: no clock-to-output group found"
+
+# Models that the rewrite cannot read stop it
+gaps
+dict unset ::view_gaps q,fall,2.00000
+expect_error "a load without a gap" {view_early_late [view_walk $lines] clk} "views: no early arrival at q (fall, 2.00000 fF)"
+gaps
+dict set ::view_gaps q,rise,1.00000 -1.0
+expect_error "an early arrival after the late one" {view_one_arc [view_walk $lines] clk} "views: q reads its early arrival after its late one*"
+gaps
+set short [split [string map {{values("100.00000,110.00000");} {values("100.00000");}} $model] \n]
+expect_error "a table with fewer values than loads" {view_one_arc [view_walk $short] clk} "views: q cell_rise has 1 values for 2 loads"
+gaps
+set untyped [split [string map {{timing_type : rising_edge;} {timing_type : combinational;}} $model] \n]
+expect_error "a clock group without an edge type" {view_early_late [view_walk $untyped] clk} "views: a clock-to-output group of q has 0 edge types*"
+gaps
+expect_error "a model that ends inside a group" {view_early_late [view_walk [lrange $lines 0 end-5]] clk} "views: the model ends inside a timing group"
+
+if {$failures} {
+  puts "timing views self-test: $failures failed"
+  exit 1
+}
+puts "timing views self-test: all passed"
