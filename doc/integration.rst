@@ -12,9 +12,12 @@ Both levels are signed off. One ``make signoff`` from an empty build
 folder (run 7, ``runs/run7.rst``) built both levels from synthesis and
 rebuilt the layouts of run 4 (tile) and run 6 (cluster) bit for bit; the
 cluster's whole sign-off ended ``SIGNOFF PASS`` with 29 checks and the
-tile's with 28. The figures below name run 6 or run 4, whose layouts these
-are; run 7 read the same. What is estimated or still open is listed at
-the end.
+tile's with 28. Run 8 (``runs/run8.rst``) signed the same layouts off
+again against the tile's timing models with a late and an early
+clock-to-output arc for each output, which the hand-off now carries; flat
+timing then agreed with the hierarchical slack within 10 ps. The figures
+below name run 6 or run 4, whose layouts these are; runs 7 and 8 read the
+same. What is estimated or still open is listed at the end.
 
 Outline and pins
 ----------------
@@ -357,27 +360,30 @@ These figures rest on models that are not final:
   full-access figures (2.5 mW per 256x128, 1.5 mW per 256x64 and 1.0 mW
   per 128x64), so peak power and every IR figure above are estimates.
 * Inside the cluster each tile is timed by its Liberty view.
+* Flat timing across both levels (``make flat-timing``, run 8) meets every
+  slack flat (setup +12.2 ps at SS, hold +3.3 ps at FF) and agrees with the
+  hierarchical slack of the same paths within 10 ps in both modes at SS and
+  FF. The closest are the tile scan-out paths at SS, which read 9.7 ps
+  worse flat than through the tile's slow model (4.55 ns of setup), and
+  the hold paths from the tiles' ``req_addr`` at SS, which read up to
+  6.0 ps better flat (``runs/run8.rst``).
 
 Open items
 ----------
 
-``signoff/pending`` is empty after run 7. These items are still open in the
-project's own checks, or are estimates:
+``signoff/pending`` is empty after run 8, and the project's own checks
+pass. These items are margins, estimates or still open:
 
-* Flat timing across both levels (``make flat-timing``, run 7) meets every
-  slack flat: setup +12.2 ps at SS and hold +3.3 ps at FF, and where setup
-  binds (SS) and hold binds (FF) the hierarchical slack agrees within
-  9.7 ps. It fails its own 10 ps comparison on paths that do not bind: at
-  SS the hold paths from the tiles' outputs read 10 to 19 ps worse flat
-  than through the tile's slow view (50 ps of slack or more), and at FF the
-  tile scan-out paths read 12.5 to 17.6 ps worse flat on 5.2 ns of setup.
-  The tile's timing model has one arc per output, with the late
-  clock-to-output in its slow view and the early one in its fast and
-  typical views. Add the SS difference when you budget hold against a tile
-  output at the slow corner, and the FF difference for setup at the fast
-  corner.
 * The cluster's margins are small: port-register skew 49.1 ps against 50
   at SS, hold +5.2 ps at FF, setup +12.2 ps at SS.
 * The SRAMs' timing views are typical only (every corner reads them with a
   doubled derate), their power at full access is scaled from the peak
   workload, and they have no layout in the GDS.
+* The two clock-to-output groups of each output are told apart only by
+  ``sdf_cond``, which Liberty means to stand beside a ``when``. OpenSTA
+  reads both and takes the later for setup and the earlier for hold; no
+  other timer has read these models here.
+* The cluster's layout was repaired against the tile's one-arc layout
+  views, and only its sign-off reads the two-arc views. Laying the cluster
+  out against the two-arc views would rerun its layout from synthesis
+  (about four hours) and has not been done.

@@ -51,6 +51,7 @@ run4, 2f0f212                 clock tree    +3.0      0         +5.1
 run4, 2f0f212                 detail route  +13.0     0         +1.7                 0
 run4, 2f0f212                 sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
 run7, ac99b3c (13)            sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
+run8, 68228f4 (14)            sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
@@ -122,6 +123,7 @@ run6, 2451ed7                  ECO sizing    +12.2       0         +5.2         
 run6, 2451ed7                  sign-off      +12.2 (3)             +5.2 (3)             0    6,864
 run7, ac99b3c (13)             ECO sizing    +12.2       0         +5.2                 0
 run7, ac99b3c (13)             sign-off      +12.2 (3)             +5.2 (3)             0    6,864
+run8, 68228f4 (14)             sign-off      +12.2 (3)             +5.2 (3)             0    6,864
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -149,3 +151,9 @@ every net; before them -19.5 and -8.2 ps (``runs/run6.rst``).
 (13) one ``make signoff`` from an empty ``build/`` in a clean clone
 (``runs/run7.rst``); every stage's output was identical to that of the
 run in the row above it (run4's tile, run6's cluster).
+
+(14) ``make signoff`` again in run 7's clone, moved on to 68228f4, whose
+tile timing views carry a late and an early clock-to-output arc for each
+output (``runs/run8.rst``); only the tile's views stage ran again among the
+layout stages, so the layouts are run 7's. The cluster's sign-off read the
+two-arc views.

@@ -24,9 +24,13 @@ limit, DRC 0, static drop 1.335% (VDD) and 1.411% (VSS) against 1.8%,
 142.94 mW at the peak workload. The tile's ends `SIGNOFF PASS` as well (28
 checks; its run inside `make signoff` found no specification lock beside
 the clone and passed the other 27). `signoff/pending` is empty. The run rebuilt the layouts of run4
-(tile) and run6 (cluster) bit for bit, so its figures are theirs. The
-project's own checks pass on these layouts, but for the flat timing's
-10 ps comparison on paths that do not bind (see Known weaknesses).
+(tile) and run6 (cluster) bit for bit, so its figures are theirs. Run8
+(`runs/run8.rst`) took that clone on to 68228f4, whose tile timing views
+carry a late and an early clock-to-output arc for each output, and ran
+`make signoff` again: the layouts' stamps held, both sign-offs ended
+`SIGNOFF PASS` with the same figures, and the project's own checks all
+passed, flat timing among them (every compared path within 9.7 ps of the
+hierarchical slack); `make signoff` exited 0.
 
 **RTL freeze: 546f497**, with two changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -47,8 +51,12 @@ It rebuilt bit for bit the layouts that earlier passes had made step by
 step: the tile's of "run4" (the closure pass on the RTL of 2f0f212) and
 the cluster's of "run6" (the third closure pass: far registers on their own
 clock buffer, a setup margin on every hold repair, a full second global
-route, and a sizing stage after the ECO's third pass). "ci" is the CI steps
-(`make ci`) on b25d1fc.
+route, and a sizing stage after the ECO's third pass). "run8" is `make
+signoff` again in run7's clone at 68228f4, on the same layouts, with the
+cluster's sign-off reading tile views that carry a late and an early
+clock-to-output arc for each output; every sign-off figure and every own
+check's result came out as run7's, and flat timing passed. "ci" is the CI
+steps (`make ci`) on 68228f4.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,26 +85,33 @@ route, and a sizing stage after the ECO's third pass). "ci" is the CI steps
 | IR drop at each tile, top plus tile | 2.4% | at most 1.046% (VDD, `u_tile1`), 1.041% (VSS) | `scripts/ir_instances.py`, run7 |
 | Cluster DRC | clean | 0 violations (258 rules) | run7 |
 | Cluster LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run7 |
-| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | slack met flat in every run (setup +12.2 ps at SS, hold +3.3 ps at FF); where setup binds (SS) and hold binds (FF) the hierarchical slack agrees within 9.7 ps; fails the 10 ps comparison where they do not: hold at SS from tile outputs 10 to 19 ps worse flat on 50 ps or more, setup at FF from the tile scan outputs 12.5 to 17.6 ps worse flat on 5.2 ns (open) | `scripts/flat_timing.py`, run7 |
+| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | met flat in every run (setup +12.2 ps at SS, hold +3.3 ps at FF); the 10 worst setup and 10 worst hold paths through the tiles in each of the four runs within 9.7 ps of the hierarchical slack (run7, one-arc tile views: 19.2 ps) | `scripts/flat_timing.py`, run8 |
 | Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run7 |
 | Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run7 |
 | SLVT share | 28% at most | tile 24.4%; cluster top 0% (L and R only) | `scripts/slvt_share.py`, run7 |
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`), cluster 100% / 100% | run7, ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run7, ci |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0` on `main`: RTL of 5337dcd, the
-cluster flow of 2451ed7, and the figures of run7, one `make signoff` from
-an empty `build/` in a clean clone of ac99b3c, which rebuilt run4's tile
-and run6's cluster bit for bit. Its views are built from the final
-databases by `make views` (run7's built in its clean clone) and are not
-committed. Each release run had a folder of its own.
+Release 1.1 is the commit tagged `v1.1` on `main`: RTL of 5337dcd, the
+cluster flow of 2451ed7, the layouts of run7 (one `make signoff` from an
+empty `build/` in a clean clone of ac99b3c, which rebuilt run4's tile and
+run6's cluster bit for bit), and the timing views of 68228f4, with a late
+and an early clock-to-output arc for each output, against which run8
+signed the cluster off again and flat timing passed. Its views are built
+from the final databases by `make views` (run8's built in its clone) and
+are not committed. Each release run had a folder of its own, in run8's
+clone at 68228f4.
 
 | Level | `signoff run --release` | Layout |
 |---|---|---|
-| `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable, record 22 of 22 | run7 (run4's layout) |
-| `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable, record 24 of 24 | run7 (run6's layout) |
+| `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable, record 22 of 22 | run8 (run4's layout) |
+| `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable, record 24 of 24 | run8 (run6's layout) |
+
+Release 1.0 (tag `v1.0`, 8e3d2fd) had the same layouts and release
+verdicts, with one-arc tile timing views, and flat timing failed its 10 ps
+comparison in three of its four runs (`runs/run7.rst`).
 
 ## Building
 
@@ -107,12 +122,12 @@ Verilog, KLayout and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: the routing ECO helpers' self-test, lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off at both levels, floorplan and scan checks |
+| `make ci` | the test command: the self-tests of the routing ECO helpers, the timing views' rewrite and the flat timing script, lock, design, bench, mutants and coverage at both levels, the tile flow through global placement, early sign-off at both levels, floorplan and scan checks |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make cluster-place` | a level through placement |
 | `make final` | both levels to GDS |
-| `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the SDC of each mode; `doc/integration.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run 7 used `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`: 5 h 23 min here (tile 32 min, cluster layout 3 h 46 min, cluster sign-off 46 min, checks 19 min) |
+| `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF with a late and an early clock-to-output arc for each output, netlist, SPEF, the SDC of each mode; `doc/integration.rst`) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run 7 used `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`: 5 h 23 min here (tile 32 min, cluster layout 3 h 46 min, cluster sign-off 46 min, checks 19 min); run8, the same command in run7's build after a change to the tile's views script, took 95 min (views 4 min, the two sign-offs, checks) |
 | `make formal` | the proof that the tile's surviving mutant 92 cannot change the tile's ports while returns follow their requests (about 6 minutes) |
 | `make image` | the tile's pictures, placed and routed; `make cluster-image` the cluster's |
 
@@ -152,15 +167,17 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   inputs with a zero minimum budget. Clocking the tiles later would take
   hold need off the paths out of the tiles and spend setup on the paths
   into them; not tried (`runs/run7.rst`).
-- The tile views carry one clock-to-output arc per output, late in the
-  slow view and early in the fast and typical ones, and the sign-off reads
-  one model for each macro and corner. Hold at SS from the tile outputs
-  therefore reads 10 to 19 ps kinder than flat, and setup at FF from the
-  tile scan outputs 12.5 to 17.6 ps kinder (run7), on paths with 50 ps and
-  5.2 ns of slack; where each check binds the two agree within 9.7 ps. The
-  flat timing script's 10 ps comparison fails on them, so `make signoff`
-  ends with make's error for `flat-timing` after every other check has
-  passed (`runs/run7.rst`).
+- The cluster's layout flow repairs against the tile's one-arc layout
+  views (late clock-to-output at SS, early at FF and TT); only the
+  cluster's sign-off and the hand-off read the two-arc views. Hold at SS
+  from a tile output was thus repaired 10 to 19 ps kinder than it is; the
+  sign-off found it met on the two-arc views (run8). Moving the layout flow
+  to the two-arc views reruns the cluster from synthesis (about four
+  hours) and has not been done.
+- The two clock-to-output groups of each output in the timing models of
+  both levels are told apart only by `sdf_cond`, which Liberty means to
+  stand beside a `when`. OpenSTA reads both (the later for setup, the
+  earlier for hold); no other timer has read them here.
 - The tile's surviving mutant 92 is proved equivalent only under the rule
   that a return follows its context's request (`tests/formal/README.rst`);
   with free inputs it is not equivalent, so the sign-off's draw still
@@ -171,7 +188,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   the tile 44,717 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 18.6 minutes in a clean clone of b25d1fc with an empty
-  HOME (`.ci/run`, exit 0), while the machine also ran run7's tile routing
-  and sign-off; most of it is the mutant runs and the tile flow through
-  global placement.
+- `make ci` took 20.7 minutes in a clean clone of 68228f4 with an empty
+  HOME (`.ci/run`, exit 0), while the machine also ran run8's sign-off;
+  most of it is the mutant runs and the tile flow through global
+  placement.
