@@ -384,6 +384,7 @@ pass. These items are margins, estimates or still open:
   reads both and takes the later for setup and the earlier for hold; no
   other timer has read these models here.
 * The cluster's layout was repaired against the tile's one-arc layout
-  views, and only its sign-off reads the two-arc views. Laying the cluster
-  out against the two-arc views would rerun its layout from synthesis
-  (about four hours) and has not been done.
+  views, and only its sign-off reads the two-arc views. On the two-arc
+  views the clock tree stage places 762 of its 55,983 cells elsewhere
+  (``runs/run8.rst``), so laying the cluster out against them gives a new
+  layout to close and sign off; not done.

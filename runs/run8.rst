@@ -181,3 +181,27 @@ CI
 ``.ci/run`` in a fresh clone of 68228f4 with an empty HOME, beside this
 run's sign-off: exit 0 in 20 min 44 s, the new timing views' self-test
 among its steps (``timing views self-test: all passed``).
+
+The layout flow on the two-arc views
+------------------------------------
+
+The cluster's layout flow still reads the one-arc layout views. Whether it
+would lay the cluster out the same on the two-arc views was tried at the
+clock tree stage: ``flow/cluster/cts.tcl`` at eight threads in a folder of
+its own, from the build's ``3_place.odb``, once with the one-arc views (the
+control) and once with the two-arc views:
+
+.. code-block:: text
+
+   cts: 4_cts.odb trial 4769d2ae08ce025dbd30ba38f298d17f build 4769d2ae08ce025dbd30ba38f298d17f IDENTICAL   (one-arc)
+   cts: 4_cts.odb trial 9d1f8e0b6fc63d2e962da7167c2dd8f5 build 4769d2ae08ce025dbd30ba38f298d17f DIFFERENT   (two-arc)
+
+The control repeats the stage bit for bit, so the difference is the
+views'. The two logs differ in one line, the setup repair's total negative
+slack at its start (-19,699.3 against -19,700.8 ps, worst -137.4 ps in
+both); the database has the same 55,983 cells with the same masters, 3,819
+hold cells in both, and 762 cells at other positions. Laying the cluster
+out on the two-arc views therefore gives another layout, to be closed and
+signed off from the clock tree on (about four hours), and was not done in
+this run. The same trial of the global route and ECO stages was started
+and stopped once the clock tree stage had differed.

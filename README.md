@@ -171,9 +171,11 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   views (late clock-to-output at SS, early at FF and TT); only the
   cluster's sign-off and the hand-off read the two-arc views. Hold at SS
   from a tile output was thus repaired 10 to 19 ps kinder than it is; the
-  sign-off found it met on the two-arc views (run8). Moving the layout flow
-  to the two-arc views reruns the cluster from synthesis (about four
-  hours) and has not been done.
+  sign-off found it met on the two-arc views (run8). On the two-arc views
+  the clock tree stage already places 762 of its 55,983 cells elsewhere
+  (a trial with a bit-for-bit control, `runs/run8.rst`), so moving the
+  layout flow to them makes a new layout to close and sign off (about four
+  hours); not done.
 - The two clock-to-output groups of each output in the timing models of
   both levels are told apart only by `sdf_cond`, which Liberty means to
   stand beside a `when`. OpenSTA reads both (the later for setup, the
