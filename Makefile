@@ -264,9 +264,14 @@ runs/dda_tile_placed.png: $(TILE)/3_place.odb flow/tile/image.tcl scripts/layout
 	  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)"
 
 # Layout picture of the tile after its ECO
+# The signal routing covers the whole tile, so only the cells, the power
+# straps (M6, M7) and the signal pins are drawn. Filler and decap cells
+# are hidden, so free rows show white.
 runs/dda_tile_routed.png: $(TILE)/6_eco.odb scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(TILE)/6_eco.def -rd out=$@ -rd width=800 \
-	  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)"
+	  -rd lefs="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)" \
+	  -rd layers="OUTLINE #..1 #ffffff #404040, OUTLINE #1.. #c4d2e4 #8a9cb8, M6.SPECIAL #1a7a3a 2, M7.SPECIAL #f4c4c4 #c03030, M5.PIN #000000 3" \
+	  -rd hide_cells="FILLER* DECAP*"
 
 image: runs/dda_tile_placed.png runs/dda_tile_routed.png
 
