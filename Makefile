@@ -215,8 +215,7 @@ views-test:
 # Hand-off views of both levels from the final databases, one folder a
 # level: GDS, abstract, timing models by corner (the tile's carry the scan
 # arcs; the cluster's come by mode; both carry a late and an early
-# clock-to-output arc for each output, and the tile's are its
-# dda_tile_CORNER_early_late.lib), netlist, parasitics by corner and the
+# clock-to-output arc for each output), netlist, parasitics by corner and the
 # constraints of each mode. Nothing of these is committed.
 HANDOFF := $(BUILD)/handoff
 handoff: tile-handoff cluster-handoff
@@ -232,7 +231,7 @@ tile-handoff: $(TILE)/views/dda_tile.lef $(TILE)/6_eco.odb
 	cp $(TILE)/6_eco.v $(HANDOFF)/dda_tile/dda_tile.v
 	cp $(TILE)/views/dda_tile.lef $(HANDOFF)/dda_tile/
 	for corner in slow typical fast; do \
-	  cp $(TILE)/views/dda_tile_$${corner}_early_late.lib $(HANDOFF)/dda_tile/dda_tile_$$corner.lib || exit 1; \
+	  cp $(TILE)/views/dda_tile_$$corner.lib $(HANDOFF)/dda_tile/ || exit 1; \
 	  cp $(TILE)/views/dda_tile_$$corner.spef $(HANDOFF)/dda_tile/ || exit 1; \
 	done
 

@@ -80,8 +80,8 @@ SDC                 ``dda_cluster_func.sdc``, ``dda_cluster_shift.sdc``         
 The tile's folder (``build/handoff/dda_tile/``) holds ``dda_tile.gds``,
 ``dda_tile.lef``, ``dda_tile.v``, ``dda_tile_{slow,typical,fast}.lib`` and
 ``.spef`` and ``dda_tile_{func,shift}.sdc``. Its timing models are the ones
-that the cluster is signed off against (the tile build's
-``views/dda_tile_CORNER_early_late.lib``). They are written in a mode of
+that the cluster is laid out and signed off against (the tile build's
+``views/dda_tile_CORNER.lib``). They are written in a mode of
 their own that times ``func`` with the scan ports as well, so that one
 model serves the cluster in both modes. The table of hierarchical against
 flat slacks of the same paths is in ``runs/run8.rst``.

@@ -192,7 +192,7 @@ cluster-final: $(CLUSTER)/6_final.gds
 # (one session each), each mode's constraints as the timer holds them, and
 # the final netlist and parasitics of each corner
 $(CLUSTER)/stamps/views: $(CLUSTER)/6_final.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/6_final.odb $(CLUSTER_INPUTS) $(foreach corner,slow typical fast,$(CLUSTER_VIEWS)/dda_tile_$(corner)_early_late.lib) \
+	@$(STAMP) $@ $(CLUSTER)/6_final.odb $(CLUSTER_INPUTS) $(foreach corner,slow typical fast,$(CLUSTER_VIEWS)/dda_tile_$(corner).lib) \
 	  flow/cluster/views.tcl flow/timing_views.tcl
 
 $(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/stamps/views

@@ -8,15 +8,13 @@
 # tile's outputs in run 4's flat timing; up to 206 ps at the cluster's
 # ray_ready, whose early and late paths differ in length). The gap between
 # the late and the early arrival at each output is taken at each load of its
-# table, without derates, as the model's own delays are; from it:
-# - view_one_arc lowers every clock-to-output table to the early path (the
-#   tile's layout views at the fast and typical corners, where hold binds);
-# - view_early_late gives each output's clock-to-output group twice, with
-#   the late tables and with the early ones. Two groups between the same pins
-#   with the same condition are one arc to the timer, which keeps one, so
-#   they differ in sdf_cond ("late", "early"); neither has a when, so the
-#   timer reads both and takes the later for setup and the earlier for hold,
-#   as it would from a max and a min library.
+# table, without derates, as the model's own delays are. view_early_late
+# then gives each output's clock-to-output group twice, with the late tables
+# and with the early ones. Two groups between the same pins with the same
+# condition are one arc to the timer, which keeps one, so they differ in
+# sdf_cond ("late", "early"); neither has a when, so the timer reads both
+# and takes the later for setup and the earlier for hold, as it would from a
+# max and a min library.
 
 # Gap between the late and early arrival at each output's driver, by
 # output, edge and load of the model's tables
@@ -136,24 +134,6 @@ proc view_early_line {step} {
     lappend new [format %.5f [expr {[string trim $value] - $gap}]]
   }
   return "${indent}values(\"[join $new ,]\");"
-}
-
-# Every clock-to-output table on the early path; the lines and their count
-proc view_one_arc {walk clocks} {
-  set out {}
-  set lowered 0
-  foreach step $walk {
-    if {[view_delay_values $step $clocks]} {
-      lappend out [view_early_line $step]
-      incr lowered
-    } else {
-      lappend out [lindex $step 0]
-    }
-  }
-  if {$lowered == 0} {
-    error "views: no clock-to-output table found"
-  }
-  return [list $out $lowered]
 }
 
 # Each output's clock-to-output group late and early; the lines and the

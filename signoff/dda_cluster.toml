@@ -41,7 +41,7 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "dda_tile"
 lef = "$tile_views/dda_tile.lef"
 gds = "build/dda_tile/6_eco.gds"
-lib = { slow = "$tile_views/dda_tile_slow_early_late.lib", typical = "$tile_views/dda_tile_typical_early_late.lib", fast = "$tile_views/dda_tile_fast_early_late.lib" }
+lib = { slow = "$tile_views/dda_tile_slow.lib", typical = "$tile_views/dda_tile_typical.lib", fast = "$tile_views/dda_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -13,7 +13,7 @@ if {$mode ni {func shift}} {
 }
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 # The tile's view with its late and early clock-to-output arcs
-set tile_lib [file join [file dirname $::env(TILE_LEF)] dda_tile_${corner}_early_late.lib]
+set tile_lib [file join [file dirname $::env(TILE_LEF)] dda_tile_${corner}.lib]
 source $platform/liberty_suppressions.tcl
 foreach vt $vts {
   foreach group {AO_211120.lib.gz INVBUF_220122.lib.gz OA_211120.lib.gz SIMPLE_211120.lib.gz SEQ_220123.lib} {

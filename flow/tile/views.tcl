@@ -56,25 +56,13 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/dda_tile.lef
 }
 
-# Early and late clock-to-output (flow/timing_views.tcl). Two views are
-# written at each corner:
-# - dda_tile_CORNER.lib, the layout views that the cluster's flow reads,
-#   carry one arc an output: the late path at the slow corner, where setup
-#   binds, and the early path at the fast and typical ones, where hold does.
-# - dda_tile_CORNER_early_late.lib, the views of the cluster's sign-off,
-#   its hand-off models and the tile's hand-off, carry both.
+# Give each output a late and an early clock-to-output arc
+# (flow/timing_views.tcl). The cluster's layout flow, its sign-off and the
+# hand-off all read this one view.
 source flow/timing_views.tcl
 set lines [view_read $view_file]
 view_gaps $lines
-set walk [view_walk $lines]
-if {$corner in {fast typical}} {
-  lassign [view_one_arc $walk clk] out lowered
-  view_write $view_file $out
-  puts [format "views: %d clock-to-output tables take the early path at %s, lowered by up to %.1f ps" \
-    $lowered $corner $::view_worst]
-}
-set early_late_file $build/views/dda_tile_${corner}_early_late.lib
-lassign [view_early_late $walk clk] out doubled
-view_write $early_late_file $out
-puts [format "views: %d outputs carry a late and an early clock-to-output arc at %s in %s, early by up to %.1f ps (%s)" \
-  $doubled $corner $early_late_file $::view_worst $::view_worst_pin]
+lassign [view_early_late [view_walk $lines] clk] out doubled
+view_write $view_file $out
+puts [format "views: %d outputs carry a late and an early clock-to-output arc at %s, early by up to %.1f ps (%s)" \
+  $doubled $corner $::view_worst $::view_worst_pin]

@@ -2,7 +2,7 @@
 # tclsh
 #
 # The gaps that view_gaps takes from the timer are given by hand. Each case
-# runs view_one_arc or view_early_late on a small model and checks the
+# runs view_early_late on a small model and checks the
 # lines that come out, or that a model which the rewrite cannot read stops
 # it with an error.
 #
@@ -85,18 +85,6 @@ proc expect_error {name script pattern} {
 
 set lines [split $model \n]
 
-# One arc: the delay tables lowered by their gaps, nothing else touched
-gaps
-lassign [view_one_arc [view_walk $lines] clk] out lowered
-set text [join $out \n]
-expect "one arc: two delay tables lowered" {$lowered == 2}
-expect "one arc: rise lowered by 4 and 5 ps" {[string first {values("96.00000,105.00000");} $text] >= 0}
-expect "one arc: fall lowered by 3 and 2.5 ps" {[string first {values("87.00000,92.50000");} $text] >= 0}
-expect "one arc: transitions and constraints kept" {[string first {values("7.00000,8.00000");} $text] >= 0
-  && [string first {values("5.00000,6.00000");} $text] >= 0}
-expect "one arc: same number of lines" {[llength $out] == [llength $lines]}
-expect "one arc: worst gap 5 ps at q" {$::view_worst == 5.0 && $::view_worst_pin eq "q"}
-
 # Early and late: the output's group twice, marked, early tables lowered
 gaps
 lassign [view_early_late [view_walk $lines] clk] out doubled
@@ -105,6 +93,10 @@ expect "early and late: one group doubled" {$doubled == 1}
 expect "early and late: two groups at q" {[regexp -all {timing_type : rising_edge;} $text] == 2}
 expect "early and late: late group marked and kept" {[regexp {sdf_cond : "late";\n\s*cell_rise\(template_1\) \{\n[^\n]*\n\s*values\("100.00000,110.00000"\);} $text]}
 expect "early and late: early group marked and lowered" {[regexp {sdf_cond : "early";\n\s*cell_rise\(template_1\) \{\n[^\n]*\n\s*values\("96.00000,105.00000"\);} $text]}
+expect "early and late: early fall lowered by 3 and 2.5 ps" {[string first {values("87.00000,92.50000");} $text] >= 0}
+expect "early and late: transitions and constraints kept" {[string first {values("7.00000,8.00000");} $text] >= 0
+  && [string first {values("5.00000,6.00000");} $text] >= 0}
+expect "early and late: worst gap 5 ps at q" {$::view_worst == 5.0 && $::view_worst_pin eq "q"}
 expect "early and late: setup group kept once" {[regexp -all {setup_rising} $text] == 1}
 expect "early and late: 22 lines more (a 20-line group and two marks)" {[llength $out] == [llength $lines] + 22}
 expect "early and late: braces balance" {[regexp -all {\{} $text] == [regexp -all {\}} $text]}
@@ -126,10 +118,10 @@ dict unset ::view_gaps q,fall,2.00000
 expect_error "a load without a gap" {view_early_late [view_walk $lines] clk} "views: no early arrival at q (fall, 2.00000 fF)"
 gaps
 dict set ::view_gaps q,rise,1.00000 -1.0
-expect_error "an early arrival after the late one" {view_one_arc [view_walk $lines] clk} "views: q reads its early arrival after its late one*"
+expect_error "an early arrival after the late one" {view_early_late [view_walk $lines] clk} "views: q reads its early arrival after its late one*"
 gaps
 set short [split [string map {{values("100.00000,110.00000");} {values("100.00000");}} $model] \n]
-expect_error "a table with fewer values than loads" {view_one_arc [view_walk $short] clk} "views: q cell_rise has 1 values for 2 loads"
+expect_error "a table with fewer values than loads" {view_early_late [view_walk $short] clk} "views: q cell_rise has 1 values for 2 loads"
 gaps
 set untyped [split [string map {{timing_type : rising_edge;} {timing_type : combinational;}} $model] \n]
 expect_error "a clock group without an edge type" {view_early_late [view_walk $untyped] clk} "views: a clock-to-output group of q has 0 edge types*"
