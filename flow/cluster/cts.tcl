@@ -141,9 +141,13 @@ estimate_parasitics -placement
 # more than a few ps early gets delay buffers ahead of the gate's clock pin,
 # for up to four rounds. (In the trial of the per-unit resets no branch was
 # early at this point; the port registers are balanced once more at the
-# end of this step.)
+# end of this step.) A BUFx4 there adds 28 ps at the slow corner; with the
+# 14 ps that this step assumed up to run 6, every delayed gate got twice
+# its need, and in the routed cluster the gated branches clocked 16 to
+# 116 ps (median 43 ps) after the free registers, so that hold repair
+# buffered the paths between gated and free branches.
 set balance_cell BUFx4_ASAP7_75t_L
-set balance_step 14.0
+set balance_step 28.0
 set balance_early 6.0
 
 # Late arrival at the slow corner of every register clock pin, in ps, by
@@ -305,10 +309,19 @@ if {$count > 0} {
 update_timing
 set register [mean_clock_arrival clk slow]
 
-# Delay each tile branch at its end until its flops meet the register tree
+# Delay each tile branch at its end until its flops meet the register tree,
+# then by four more tree buffers. The top's registers that capture tile
+# outputs clock later than the tile's flops at FF, since the balance takes
+# the tile pin's late arrival against the registers' mean and the derates
+# widen the gap, and in run 6 hold repair spent about 1,050 buffers on the
+# tile outputs. Four buffers (89 ps at SS, 54 ps at FF) clear most of
+# them; a fifth would take the hold of scan_in into u_tile0's chain head in
+# shift mode below 5.2 ps at FF, and setup out of the tiles keeps 110 ps at
+# SS (scripts/tile_clock_offset.tcl on run 6's layout).
+set tile_offset_buffers 4
 foreach end $chain_ends {
   lassign $end iterm net x y
-  set count [expr {int(($register - [slow_arrival $iterm] - $tile_insertion) / $delay_step)}]
+  set count [expr {int(($register - [slow_arrival $iterm] - $tile_insertion) / $delay_step) + $tile_offset_buffers}]
   if {$count > 0} {
     delay_loads $net "clkbuf_[[$iterm getInst] getName]_delay" $count $x $y
   }
@@ -423,6 +436,136 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# Registers far from their leaf buffer. The tree builder can hang a register
+# on a leaf whose other loads lie far off: in run 5, u_mbist.fail stood
+# 137.6 um from its leaf buffer, whose seven other loads lay near x = 600 um,
+# so that the late slew repair put its buffer at their centre and the
+# register read 122.6 ps of clock slew at TT once routed, against 60. A
+# register on a leaf net (one that drives no tree buffer) more than 60 um
+# from the net's driver moves to another leaf buffer under the same clock
+# gate within that reach, the one whose output arrives nearest the register
+# mean and no further from it than its own leaf's. Only where none is in
+# reach does it get a tree buffer of its own
+# beside it, driven from the driver's input net. In run 6 every such
+# register got its own buffer, and the 129 um input wire of one
+# (u_dispatch.entry_skid[211]) made it the latest port register at
+# sign-off, 49.1 ps after the mean against 50. This runs ahead of the port
+# balance, which then sees the moved registers.
+proc leaf_drivers {} {
+  global tree_buffer
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $tree_buffer} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set trunk 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] eq $tree_buffer} {
+        set trunk 1
+        break
+      }
+    }
+    if {!$trunk} {
+      lappend leaves [list $inst [clock_gate_of $inst]]
+    }
+  }
+  return $leaves
+}
+
+proc repair_clock_reach {reach prefix} {
+  global srams tree_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $tree_buffer]
+  set leaves [leaf_drivers]
+  set mean [mean_clock_arrival clk slow]
+  set count 0
+  set moved 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set cell [[$inst getMaster] getName]
+    if {$cell in [concat dda_tile $srams] || [string match ICG* $cell]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set driver ""
+    set trunk 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[[[$term getInst] getMaster] getName] eq $tree_buffer} {
+        set trunk 1
+      }
+    }
+    if {$trunk || $driver eq "" || [[$driver getMaster] getName] ne $tree_buffer} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] dx dy
+    set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
+    if {$distance <= $reach} {
+      continue
+    }
+
+    # Find the leaf in reach under the same gate that arrives nearest the
+    # mean, and no further from it than the register's own leaf, whose depth
+    # a buffer of its own would keep
+    set gate [clock_gate_of $driver]
+    set own [get_property [get_pins [sta_name [$driver getName]]/Y] arrival_max_rise]
+    set best ""
+    set best_off [expr {abs($own - $mean)}]
+    foreach entry $leaves {
+      lassign $entry leaf leaf_gate
+      if {$leaf eq $driver || $leaf_gate ne $gate} {
+        continue
+      }
+      lassign [$leaf getLocation] lx ly
+      if {[um [expr {abs($x - $lx) + abs($y - $ly)}]] > $reach} {
+        continue
+      }
+      set arrival [get_property [get_pins [sta_name [$leaf getName]]/Y] arrival_max_rise]
+      set off [expr {abs($arrival - $mean)}]
+      if {$off <= $best_off} {
+        set best $leaf
+        set best_off $off
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      puts [format "clock reach: %s, %.1f um from %s, moves to %s (%.1f ps from the mean)" \
+        [$inst getName] $distance [$driver getName] [$best getName] $best_off]
+      incr moved
+      continue
+    }
+
+    # Give it a buffer of its own where no leaf is in reach
+    set name ${prefix}_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $leaf
+    $iterm disconnect
+    $iterm connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock reach: %s, %.1f um from %s, gets %s" [$inst getName] $distance \
+      [$driver getName] $name]
+    incr count
+  }
+  puts "clock reach: $moved registers moved to a nearer leaf, $count buffers"
+  return [expr {$moved + $count}]
+}
+estimate_parasitics -placement
+if {[repair_clock_reach 60.0 clock_reach] > 0} {
+  detailed_placement
+}
+
 # Port registers within 20 ps of the mean arrival here, which leaves 30 ps
 # of the 50 ps that the port budgets allow for the routed wires: in the
 # trial placement of the per-unit resets, the free tree spread over 85 ps
@@ -432,7 +575,7 @@ estimate_parasitics -placement
 # the late clock slew repair below buffers the slow registers of a trunk.
 # With the ECO's limit of 80 um, u_dispatch.ray_taken stayed 125 ps late.
 set port_move_span 250.0
-puts "port balance: [balance_port_registers 20.0 14.0 clock_port 1] edits"
+puts "port balance: [balance_port_registers 20.0 $balance_step clock_port 1] edits"
 set port_move_span 80.0
 detailed_placement
 read_sdc $::env(CLUSTER_SDC)
@@ -470,69 +613,6 @@ foreach share {0 0.05 0.5 0.95 1} {
 # with 40 ps in hand.
 repair_timing -setup -setup_margin 40
 detailed_placement
-
-# Registers far from their leaf buffer. The tree builder can hang a register
-# on a leaf whose other loads lie far off: in run 5, u_mbist.fail stood
-# 137.6 um from its leaf buffer, whose seven other loads lay near x = 600 um,
-# so that the late slew repair below put its buffer at their centre and the
-# register read 122.6 ps of clock slew at TT once routed, against 60. A
-# register on a leaf net (one that drives no tree buffer) more than 60 um
-# from the net's driver gets a tree buffer of its own beside it, driven from
-# the driver's input net, so that it stays at its leaf's depth. (Trunk nets
-# are left to the late slew repair, which buffers their slow registers by
-# group.) In a trial on run 5's routed layout this took u_mbist.fail to
-# 16.8 ps at SS.
-proc repair_clock_reach {reach prefix} {
-  global srams tree_buffer
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $tree_buffer]
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set cell [[$inst getMaster] getName]
-    if {$cell in [concat dda_tile $srams] || [string match ICG* $cell]} {
-      continue
-    }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
-    set driver ""
-    set trunk 0
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
-      } elseif {[[[$term getInst] getMaster] getName] eq $tree_buffer} {
-        set trunk 1
-      }
-    }
-    if {$trunk || $driver eq "" || [[$driver getMaster] getName] ne $tree_buffer} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    lassign [$driver getLocation] dx dy
-    set distance [um [expr {abs($x - $dx) + abs($y - $dy)}]]
-    if {$distance <= $reach} {
-      continue
-    }
-    set name ${prefix}_$count
-    set buffer [odb::dbInst_create $block $master $name]
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $leaf
-    $iterm disconnect
-    $iterm connect $leaf
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "clock reach: %s, %.1f um from %s, gets %s" [$inst getName] $distance \
-      [$driver getName] $name]
-    incr count
-  }
-  return $count
-}
-estimate_parasitics -placement
-if {[repair_clock_reach 60.0 clock_reach] > 0} {
-  detailed_placement
-}
 
 # Clock pins that repair and legalization left slow: in the routed cluster
 # of sign-off run 2, the synchronizer's and two other flip-flops were 150

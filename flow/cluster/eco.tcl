@@ -95,7 +95,7 @@ foreach inst $locked {
 # the gated port registers drifted from 20 ps early after the tree to 60 ps
 # early once routed, as the free tree's long wires slowed
 if {$pass == 1} {
-  puts "eco: [balance_port_registers 35.0 14.0 clock_port_eco 0] port clock edits"
+  puts "eco: [balance_port_registers 35.0 28.0 clock_port_eco 0] port clock edits"
 }
 
 # No clock slew repair here: in run 3 six BUFx12 put on routed leaf nets
@@ -325,7 +325,7 @@ read_spef -corner fast $build/$eco_out.spef
 puts "eco: after"
 # Report the port registers' clock arrivals on the new wires; the limit
 # is set out of reach, so nothing is edited
-balance_port_registers 1000.0 14.0 clock_port_check 0
+balance_port_registers 1000.0 28.0 clock_port_check 0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

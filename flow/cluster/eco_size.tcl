@@ -260,7 +260,7 @@ write_spef $build/$eco_out.spef
 read_spef -corner slow $build/$eco_out.spef
 read_spef -corner fast $build/$eco_out.spef
 puts "eco size: after"
-balance_port_registers 1000.0 14.0 clock_port_check 0
+balance_port_registers 1000.0 28.0 clock_port_check 0
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
