@@ -361,11 +361,21 @@ proc scan_restitch::place_at_port {inst port} {
 # clock branches; a scan hop inside one leaf sees neither, and at the
 # full margin about half of them took a buffer that toggles with
 # functional data. Scan hops are repaired to scan_margin, all else to
-# margin.
+# margin. The kit's hold cells (HB1xp67 to HB4xp67, L and R) are freed for
+# the repair alone: the platform bars every fractional drive, and with
+# only BUFx2 left hold repair strung one buffer for each 15 to 20 ps. In
+# a trial of the cluster's tree stage, the same
+# repair took 1,570 HB4xp67 in place of 3,140 BUFx2.
 proc scan_hold_repair {margin scan_margin args} {
+  set hold_cells [get_lib_cells -quiet {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
+  if {![llength $hold_cells]} {
+    error "scan_hold_repair: no HB*xp67 hold cell is loaded"
+  }
+  unset_dont_use $hold_cells
   set scan_pins [get_pins -hierarchical */SI]
   set_false_path -hold -to $scan_pins
   repair_timing -hold -hold_margin $margin {*}$args
   unset_path_exceptions -hold -to $scan_pins
   repair_timing -hold -hold_margin $scan_margin {*}$args
+  set_dont_use $hold_cells
 }
