@@ -124,3 +124,16 @@ script that covers the finding.
        An interval that closes before the ray ends goes out at once with
        ``last`` clear, and the ray ends with an empty record.
      - every bench run (per-ray record lists); model self-test
+   * - C1
+     - At FF the top's registers that capture tile outputs clocked 32 to
+       68 ps after the tile's flip-flops, since each tile was balanced on
+       its clock pin's late arrival at SS against the top's mean. Hold
+       repair put about 1,050 buffers on the tile outputs of the routed
+       cluster (release 1.1).
+     - minor
+     - Each tile branch gets four more tree buffers (89 ps at SS, 54 ps at
+       FF). The offset stays below the 103 ps at which the hold of
+       ``scan_in`` into ``u_tile0``'s chain heads would fall under its
+       release margin in shift mode at FF.
+     - ``scripts/tile_clock_offset.tcl`` (slacks by offset, each corner);
+       ``scripts/hold_buffers.tcl`` (tile-output chains); sign-off slack

@@ -495,6 +495,18 @@ registers on both sides of the spine and of the SRAM ports are clocked
 together. The constraints are read again after each tree, since the port
 budgets count from the mean arrival.
 
+The tiles are clocked later than that balance point by four BUFx12 tree
+buffers (89 ps at SS, 67 ps at TT and 54 ps at FF). Balanced exactly, the
+tile's flip-flops clocked before the top registers that capture the tile's
+outputs at FF, because the balance is taken at SS and the top's path and
+the tile's own tree scale differently between corners, and hold repair
+then delayed every tile output. The offset is set in SS units and limited
+by three slacks: setup from the tile outputs into the top at SS (at least
+203 ps before the offset), hold into the tile inputs at SS and FF, and the
+hold of ``scan_in`` into the first flip-flop of ``u_tile0``'s chains in
+shift mode at FF, which binds at 103 ps. Setup into the tiles gains the
+same amount.
+
 Throughput
 ----------
 
