@@ -3,7 +3,7 @@
 #
 #   HOLD_DB=build/dda_cluster/6_final.odb openroad -exit -no_init -threads 1 scripts/hold_buffers.tcl
 #
-# A chain is a run of hold buffers (cells named hold*, as repair_timing
+# A chain is a run of hold buffers (cells whose leaf name is hold*, as repair_timing
 # names them) whose head is driven by another cell or a port. Its head's
 # driver is a port, a tile output (dda_tile), an SRAM output, a register
 # (SDFH*, DFF*) or other logic; its sinks are the pins that its last buffers
@@ -21,9 +21,14 @@ proc short {master} {
   return $master
 }
 
+# Hold buffers inside a module carry its path (u_step/hold4827)
+proc hold_cell {inst} {
+  return [string match hold* [lindex [split [$inst getName] /] end]]
+}
+
 set holds {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [$inst getName]]} {
+  if {[hold_cell $inst]} {
     lappend holds $inst
   }
 }
@@ -45,7 +50,7 @@ foreach inst $holds {
       set driver [$term getInst]
     }
   }
-  if {$driver ne "" && [string match hold* [$driver getName]]} {
+  if {$driver ne "" && [hold_cell $driver]} {
     continue
   }
   incr chains
@@ -81,7 +86,7 @@ foreach inst $holds {
           continue
         }
         set load [$term getInst]
-        if {[string match hold* [$load getName]]} {
+        if {[hold_cell $load]} {
           lappend next $load
           continue
         }
