@@ -1,6 +1,6 @@
 # Cluster timing ECO on the routed database
 #
-# Two passes, each a stage of its own. The first (ECO_PASS 1, from the
+# Three passes, each a stage of its own. The first (ECO_PASS 1, from the
 # detailed route) balances the port registers and SRAM clocks and repairs
 # setup and hold; the second (ECO_PASS 2, from the first) repairs only the
 # hold misses that the first pass's rerouted wires left; the third (ECO_PASS
@@ -39,7 +39,16 @@ foreach net [$block getNets] {
 }
 set spef $build/$eco_in.spef
 
-# Parasitics of the routed wires, as the route stage extracted them
+# Parasitics of the routed wires, as the route stage extracted them. The
+# third pass reads them over estimates from the placement, which stay only
+# on the nets that its repairs make or change: with none, the resizer read
+# each new net as a wire of no length, and in run 6 a BUFx2 (wire34168) on
+# a long bus wire read setup met and took the path to -18.0 ps once routed.
+# The first pass moves clock pins between nets outside the resizer, and
+# its setup repair stops on such edits under estimates (EST-0104).
+if {$pass == 3} {
+  estimate_parasitics -placement
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 puts "eco: before"

@@ -2,15 +2,15 @@
 #
 # Slew and setup misses are repaired by sizing cells only.
 # The third pass repairs slew on the routed database after the incremental
-# route has started, where the timer reads every net that the repair makes
-# as a wire of no length. In run 6 it put a BUFx2 (wire34168) on the long
-# bus wire from u_update_writer.broadcast_valid to
-# u_dispatch.u_bus_east.data_out[16]; the repair read setup met, and the
-# routed wire took the path from +10.3 to -18.0 ps at SS (100.9 ps through
-# that buffer at 192 ps of slew). This stage repairs setup on the extracted
-# wires by sizing cells only, so that it makes no net whose wire the timer
-# cannot read, then hold with 10 ps of setup in hand, and routes again only
-# the nets whose pins changed and their neighbours.
+# route has started. Up to run 6 the timer read every net that it made as
+# a wire of no length, and a BUFx2 on a long bus wire took a path from
+# +10.3 to -18.0 ps at SS once routed. The pass now estimates its new nets
+# from the placement (on run 6's input: +12.1 ps once routed), but it left
+# the same four pins over the slew limit (net21378, 370 ps). This stage
+# repairs slew and setup on the extracted wires by sizing cells only, so
+# that it makes no net whose wire the timer cannot read, then hold with
+# 10 ps of setup in hand, and routes again only the nets whose pins
+# changed and their neighbours.
 
 source [file join [file dirname [info script]] common.tcl]
 set eco_in 5_4_eco
