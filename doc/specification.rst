@@ -427,9 +427,13 @@ Clock gating
 
 Clock gates are explicit ``dda_clock_gate`` instances (ICGx1, test enable on
 ``scan_en``) on payload flip-flops only: each context's state, the macrocell
-bitmap copy (one gate per byte of each word), queue entries and spine slice
-data. Valid, credit, pointer and reset-pipeline flip-flops stay on the free
-clock. Every gate's enable is ORed with its local reset, so a synchronous
+bitmap copy (one gate per byte of each word), queue entries, spine slice
+data, the step unit's stage payloads (each stage's gate opens on the valid
+of the stage before it, and the write-back and record registers on the
+third stage's step and record) and the level-switch controller's registers
+(each opens on the pass that uses it: a descent's alignment, a brick
+level's slot count, an issued request). Valid, credit, pointer and
+reset-pipeline flip-flops stay on the free clock, 78 of the tile's 7,063. Every gate's enable is ORed with its local reset, so a synchronous
 reset reaches the flip-flops behind it in the gate's next cycle.
 
 A gate sits ahead of its flip-flops in the clock tree, so its enable has a

@@ -8,6 +8,8 @@ module dda_level_switch
   input  logic scan_en,
 
   // stage registers of the step unit
+  input  logic stage1_valid,
+  input  logic [LEVEL_BITS-1:0] stage1_level,
   input  logic [2:0] stage1_sign,
   input  logic [2:0][CELL_BITS-1:0] stage1_cells,
   input  logic [2:0][TIME_BITS-1:0] stage1_plane,
@@ -21,6 +23,7 @@ module dda_level_switch
   input  logic [2:0][INV_BITS-1:0] stage2_inverse,
   input  logic [2:0][TIME_BITS-1:0] stage2_plane,
   input  logic [2:0][INV_BITS+1:0] stage2_triple,
+  input  logic stage2_descend,
 
   // child planes and cells, in the fourth stage
   output logic [2:0][TIME_BITS-1:0] align_plane,
@@ -54,6 +57,8 @@ module dda_level_switch
   logic [2:0][TIME_BITS-1:0] distance;
   logic [7:0][3:0] group_count;
   logic [SLOT_BITS-1:0] base;
+  logic distance_clk;
+  logic count_clk;
 
   // second stage: k times the child width, child index, address
   logic [2:0][INV_BITS+3:0] back_off;
@@ -63,6 +68,7 @@ module dda_level_switch
   logic [2:0] static_axis;
   logic [2:0][CELL_BITS-1:0] cells;
   logic [SLOT_BITS-1:0] address;
+  logic align_clk;
 
   logic [2:0][CELL_BITS-1:0] position1;
   logic [5:0] brick_index;
@@ -78,6 +84,7 @@ module dda_level_switch
   logic [2:0][TIME_BITS-1:0] distance_next;
   logic [2:0][INV_BITS+3:0] back_off_next;
   logic [2:0][1:0] child_next;
+  logic request_clk;
   logic return_clk;
 
   for (genvar a = 0; a < 3; a++) begin : g_axis
@@ -151,14 +158,35 @@ module dda_level_switch
     end
   end
 
-  // first stage registers
-  always_ff @(posedge clk) begin
+  // first stage registers, distances for a pass that can descend
+  dda_clock_gate u_distance_gate (
+    .clk(clk),
+    .enable((stage1_valid && (stage1_level != 2'd2)) || rst),
+    .scan_en(scan_en),
+    .gated_clk(distance_clk)
+  );
+
+  always_ff @(posedge distance_clk) begin
     if (rst) begin
       distance <= '0;
+    end else begin
+      distance <= distance_next;
+    end
+  end
+
+  // counts and base for a brick pass, the only one that needs a slot
+  dda_clock_gate u_count_gate (
+    .clk(clk),
+    .enable((stage1_valid && (stage1_level == 2'd1)) || rst),
+    .scan_en(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (rst) begin
       group_count <= '0;
       base <= '0;
     end else begin
-      distance <= distance_next;
       group_count <= group_next;
       base <= stage1_base;
     end
@@ -178,8 +206,15 @@ module dda_level_switch
   assign slot = base + SLOT_BITS'(rank);
   assign macro = {position2[2][6:4], position2[1][6:4], position2[0][6:4]};
 
-  // second stage registers
-  always_ff @(posedge clk) begin
+  // second stage registers, loaded only for a descent
+  dda_clock_gate u_align_gate (
+    .clk(clk),
+    .enable(stage2_descend || rst),
+    .scan_en(scan_en),
+    .gated_clk(align_clk)
+  );
+
+  always_ff @(posedge align_clk) begin
     if (rst) begin
       back_off <= '0;
       child_index <= '0;
@@ -203,11 +238,24 @@ module dda_level_switch
   always_ff @(posedge clk) begin
     if (rst) begin
       req_valid <= 1'b0;
+    end else begin
+      req_valid <= descend_now;
+    end
+  end
+
+  dda_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(descend_now || rst),
+    .scan_en(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
       req_kind <= 1'b0;
       req_context <= '0;
       req_addr <= '0;
     end else begin
-      req_valid <= descend_now;
       req_kind <= (descend_level == 2'd0) ? REQ_BRICK : REQ_POOL;
       req_context <= descend_context;
       req_addr <= address;

@@ -5,6 +5,7 @@ module dda_step_unit
 (
   input  logic clk,
   input  logic rst,
+  input  logic scan_en,
 
   // pick and read
   input  logic [CONTEXTS-1:0] ready,
@@ -18,6 +19,8 @@ module dda_step_unit
   input  logic macro_bit,
 
   // stage registers shared with the level switch
+  output logic stage1_valid,
+  output logic [LEVEL_BITS-1:0] stage1_level,
   output logic [2:0] stage1_sign,
   output logic [2:0][CELL_BITS-1:0] stage1_cells,
   output logic [2:0][TIME_BITS-1:0] stage1_plane,
@@ -31,6 +34,7 @@ module dda_step_unit
   output logic [2:0][INV_BITS-1:0] stage2_inverse,
   output logic [2:0][TIME_BITS-1:0] stage2_plane,
   output logic [2:0][INV_BITS+1:0] stage2_triple,
+  output logic stage2_descend,
 
   // re-aligned child planes and cells, valid in the fourth stage
   input  logic [2:0][TIME_BITS-1:0] align_plane,
@@ -73,6 +77,7 @@ module dda_step_unit
   logic [CONTEXT_BITS-1:0] grant_index;
 
   // stage 1 registers
+  logic stage1_clk;
   logic s1_valid;
   logic [CONTEXT_BITS-1:0] s1_context;
   context_view_t s1;
@@ -82,6 +87,7 @@ module dda_step_unit
   logic [5:0] s1_brick_index;
   logic [5:0] s1_voxel_index;
   logic [BITMAP_BITS-1:0] s1_voxel_bitmap;
+  logic stage2_clk;
   logic s2_valid;
   logic [CONTEXT_BITS-1:0] s2_context;
   logic [RAY_TIME_BITS-1:0] s2_t_cur;
@@ -110,6 +116,7 @@ module dda_step_unit
   logic [LEVEL_BITS-1:0] s2_level_next;
   logic [TIME_BITS-1:0] s2_advance_plane;
   logic [2:0][TIME_BITS-1:0] s2_parent_plane;
+  logic stage3_clk;
   logic s3_valid;
   logic [CONTEXT_BITS-1:0] s3_context;
   logic [LEVEL_BITS-1:0] s3_level;
@@ -142,6 +149,9 @@ module dda_step_unit
   fixed_record_t s3_record;
   logic [2:0][TIME_BITS-1:0] s3_wb_plane;
   logic [2:0][CELL_BITS-1:0] s3_wb_cell;
+  logic pass_clk;
+  logic advance_clk;
+  logic record_clk;
 
   // stage 1: pick a ready context by round robin and read it
   assign eligible = ready & {CONTEXTS{pick_allow}};
@@ -171,15 +181,31 @@ module dda_step_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
+    end else begin
+      s1_valid <= pick_taken;
+    end
+  end
+
+  // load the context only with a pick
+  dda_clock_gate u_stage1_gate (
+    .clk(clk),
+    .enable(pick_taken || rst),
+    .scan_en(scan_en),
+    .gated_clk(stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    if (rst) begin
       s1_context <= '0;
       s1 <= '0;
     end else begin
-      s1_valid <= pick_taken;
       s1_context <= grant_index;
       s1 <= read_view;
     end
   end
 
+  assign stage1_valid = s1_valid;
+  assign stage1_level = s1.level;
   assign stage1_sign = s1.sign;
   assign stage1_cells = s1.cells;
   assign stage1_plane = s1.plane;
@@ -203,6 +229,20 @@ module dda_step_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  dda_clock_gate u_stage2_gate (
+    .clk(clk),
+    .enable(s1_valid || rst),
+    .scan_en(scan_en),
+    .gated_clk(stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    if (rst) begin
       s2_context <= '0;
       stage2_level <= '0;
       stage2_sign <= '0;
@@ -224,7 +264,6 @@ module dda_step_unit
       s2_voxel_bit <= 1'b0;
       stage2_triple <= '0;
     end else begin
-      s2_valid <= s1_valid;
       s2_context <= s1_context;
       stage2_level <= s1.level;
       stage2_sign <= s1.sign;
@@ -287,6 +326,9 @@ module dda_step_unit
     endcase
   end
 
+  // tell the level switch of a descent one stage early
+  assign stage2_descend = s2_valid && s2_nonzero && s2_occupied && (stage2_level != 2'd2);
+
   // find the level after the step
   assign s2_cross_brick = s2_cell_next[1:0] == 2'b00;
   assign s2_cross_macro = s2_cell_next[3:0] == 4'b0000;
@@ -345,6 +387,20 @@ module dda_step_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
+    end else begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  dda_clock_gate u_stage3_gate (
+    .clk(clk),
+    .enable(s2_valid || rst),
+    .scan_en(scan_en),
+    .gated_clk(stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    if (rst) begin
       s3_context <= '0;
       s3_level <= '0;
       s3_axis <= '0;
@@ -365,7 +421,6 @@ module dda_step_unit
       s3_count <= '0;
       s3_ray_id <= '0;
     end else begin
-      s3_valid <= s2_valid;
       s3_context <= s2_context;
       s3_level <= stage2_level;
       s3_axis <= s2_axis;
@@ -449,23 +504,33 @@ module dda_step_unit
       wb_advance <= 1'b0;
       wb_descend <= 1'b0;
       wb_finish <= 1'b0;
-      wb_context <= '0;
-      wb_plane_mask <= '0;
-      wb_plane <= '0;
-      wb_cell_mask <= '0;
-      wb_cell <= '0;
-      wb_level <= '0;
-      wb_t_cur <= '0;
-      wb_open <= 1'b0;
-      wb_t_open <= '0;
-      wb_count <= '0;
       record_valid <= 1'b0;
-      record <= '0;
       step_pulse <= 1'b0;
     end else begin
       wb_advance <= s3_step && !s3_done;
       wb_descend <= descend_now;
       wb_finish <= s3_step && s3_done;
+      record_valid <= s3_record_valid;
+      step_pulse <= s3_step;
+    end
+  end
+
+  // context, planes and cells of every pass
+  dda_clock_gate u_pass_gate (
+    .clk(clk),
+    .enable(s3_valid || rst),
+    .scan_en(scan_en),
+    .gated_clk(pass_clk)
+  );
+
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      wb_context <= '0;
+      wb_plane_mask <= '0;
+      wb_plane <= '0;
+      wb_cell_mask <= '0;
+      wb_cell <= '0;
+    end else begin
       wb_context <= s3_context[CONTEXT_INDEX_BITS-1:0];
       wb_plane <= s3_wb_plane;
       wb_cell <= s3_wb_cell;
@@ -473,14 +538,46 @@ module dda_step_unit
       // an ascent rewrites every moving axis, a plain step only the crossing one
       wb_plane_mask <= (descend_now || s3_ascend) ? ~s3_static : s3_axis;
       wb_cell_mask <= descend_now ? 3'b111 : s3_axis;
+    end
+  end
+
+  // level, time and interval of an advance
+  dda_clock_gate u_advance_gate (
+    .clk(clk),
+    .enable((s3_step && !s3_done) || rst),
+    .scan_en(scan_en),
+    .gated_clk(advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
+    if (rst) begin
+      wb_level <= '0;
+      wb_t_cur <= '0;
+      wb_open <= 1'b0;
+      wb_t_open <= '0;
+      wb_count <= '0;
+    end else begin
       wb_level <= s3_level_next;
       wb_t_cur <= s3_crossing;
       wb_open <= s3_open_next;
       wb_t_open <= s3_t_open_next;
       wb_count <= s3_count_next;
-      record_valid <= s3_record_valid;
+    end
+  end
+
+  // record of the pass
+  dda_clock_gate u_record_gate (
+    .clk(clk),
+    .enable(s3_record_valid || rst),
+    .scan_en(scan_en),
+    .gated_clk(record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    if (rst) begin
+      record <= '0;
+    end else begin
       record <= s3_record;
-      step_pulse <= s3_step;
     end
   end
 

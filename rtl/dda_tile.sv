@@ -68,6 +68,8 @@ module dda_tile
   logic pick_taken;
   logic [8:0] macro_index;
   logic macro_bit;
+  logic stage1_valid;
+  logic [LEVEL_BITS-1:0] stage1_level;
   logic [2:0] stage1_sign;
   logic [2:0][CELL_BITS-1:0] stage1_cells;
   logic [2:0][TIME_BITS-1:0] stage1_plane;
@@ -81,6 +83,7 @@ module dda_tile
   logic [2:0][INV_BITS-1:0] stage2_inverse;
   logic [2:0][TIME_BITS-1:0] stage2_plane;
   logic [2:0][INV_BITS+1:0] stage2_triple;
+  logic stage2_descend;
   logic [2:0][TIME_BITS-1:0] align_plane;
   logic [2:0][CELL_BITS-1:0] align_cell;
   logic descend_now;
@@ -243,6 +246,7 @@ module dda_tile
   dda_step_unit u_step (
     .clk(clk),
     .rst(rst_local),
+    .scan_en(scan_en),
     .ready(ready),
     .pick_allow(pick_allow),
     .grant(grant),
@@ -250,6 +254,8 @@ module dda_tile
     .read_view(read_view),
     .macro_index(macro_index),
     .macro_bit(macro_bit),
+    .stage1_valid(stage1_valid),
+    .stage1_level(stage1_level),
     .stage1_sign(stage1_sign),
     .stage1_cells(stage1_cells),
     .stage1_plane(stage1_plane),
@@ -263,6 +269,7 @@ module dda_tile
     .stage2_inverse(stage2_inverse),
     .stage2_plane(stage2_plane),
     .stage2_triple(stage2_triple),
+    .stage2_descend(stage2_descend),
     .align_plane(align_plane),
     .align_cell(align_cell),
     .descend_now(descend_now),
@@ -291,6 +298,8 @@ module dda_tile
     .clk(clk),
     .rst(rst_local),
     .scan_en(scan_en),
+    .stage1_valid(stage1_valid),
+    .stage1_level(stage1_level),
     .stage1_sign(stage1_sign),
     .stage1_cells(stage1_cells),
     .stage1_plane(stage1_plane),
@@ -304,6 +313,7 @@ module dda_tile
     .stage2_inverse(stage2_inverse),
     .stage2_plane(stage2_plane),
     .stage2_triple(stage2_triple),
+    .stage2_descend(stage2_descend),
     .align_plane(align_plane),
     .align_cell(align_cell),
     .descend_now(descend_now),

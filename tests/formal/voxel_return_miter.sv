@@ -34,6 +34,8 @@ module voxel_return_miter
     logic [CONTEXTS-1:0] grant;
     logic pick_taken;
     logic [8:0] macro_index;
+    logic stage1_valid;
+    logic [LEVEL_BITS-1:0] stage1_level;
     logic [2:0] stage1_sign;
     logic [2:0][CELL_BITS-1:0] stage1_cells;
     logic [2:0][TIME_BITS-1:0] stage1_plane;
@@ -47,6 +49,7 @@ module voxel_return_miter
     logic [2:0][INV_BITS-1:0] stage2_inverse;
     logic [2:0][TIME_BITS-1:0] stage2_plane;
     logic [2:0][INV_BITS+1:0] stage2_triple;
+    logic stage2_descend;
     logic descend_now;
     logic [CONTEXT_BITS-1:0] descend_context;
     logic [LEVEL_BITS-1:0] descend_level;
@@ -94,16 +97,18 @@ module voxel_return_miter
   );
 
   dda_step_unit u_original_step (
-    .clk(clk), .rst(rst), .ready(original_ready), .pick_allow(pick_allow),
+    .clk(clk), .rst(rst), .scan_en(scan_en), .ready(original_ready), .pick_allow(pick_allow),
     .grant(original.grant), .pick_taken(original.pick_taken), .read_view(original_view),
     .macro_index(original.macro_index), .macro_bit(macro_bit),
+    .stage1_valid(original.stage1_valid), .stage1_level(original.stage1_level),
     .stage1_sign(original.stage1_sign), .stage1_cells(original.stage1_cells),
     .stage1_plane(original.stage1_plane), .stage1_t_cur(original.stage1_t_cur),
     .stage1_brick_bitmap(original.stage1_brick_bitmap), .stage1_base(original.stage1_base),
     .stage2_level(original.stage2_level), .stage2_sign(original.stage2_sign),
     .stage2_static(original.stage2_static), .stage2_cell(original.stage2_cell),
     .stage2_inverse(original.stage2_inverse), .stage2_plane(original.stage2_plane),
-    .stage2_triple(original.stage2_triple), .align_plane(align_plane), .align_cell(align_cell),
+    .stage2_triple(original.stage2_triple), .stage2_descend(original.stage2_descend),
+    .align_plane(align_plane), .align_cell(align_cell),
     .descend_now(original.descend_now), .descend_context(original.descend_context),
     .descend_level(original.descend_level),
     .wb_advance(original.wb_advance), .wb_descend(original.wb_descend),
@@ -134,16 +139,18 @@ module voxel_return_miter
   );
 
   dda_step_unit u_mutant_step (
-    .clk(clk), .rst(rst), .ready(mutant_ready), .pick_allow(pick_allow),
+    .clk(clk), .rst(rst), .scan_en(scan_en), .ready(mutant_ready), .pick_allow(pick_allow),
     .grant(mutant.grant), .pick_taken(mutant.pick_taken), .read_view(mutant_view),
     .macro_index(mutant.macro_index), .macro_bit(macro_bit),
+    .stage1_valid(mutant.stage1_valid), .stage1_level(mutant.stage1_level),
     .stage1_sign(mutant.stage1_sign), .stage1_cells(mutant.stage1_cells),
     .stage1_plane(mutant.stage1_plane), .stage1_t_cur(mutant.stage1_t_cur),
     .stage1_brick_bitmap(mutant.stage1_brick_bitmap), .stage1_base(mutant.stage1_base),
     .stage2_level(mutant.stage2_level), .stage2_sign(mutant.stage2_sign),
     .stage2_static(mutant.stage2_static), .stage2_cell(mutant.stage2_cell),
     .stage2_inverse(mutant.stage2_inverse), .stage2_plane(mutant.stage2_plane),
-    .stage2_triple(mutant.stage2_triple), .align_plane(align_plane), .align_cell(align_cell),
+    .stage2_triple(mutant.stage2_triple), .stage2_descend(mutant.stage2_descend),
+    .align_plane(align_plane), .align_cell(align_cell),
     .descend_now(mutant.descend_now), .descend_context(mutant.descend_context),
     .descend_level(mutant.descend_level),
     .wb_advance(mutant.wb_advance), .wb_descend(mutant.wb_descend),
@@ -275,6 +282,64 @@ module voxel_return_miter
       if (u_original_contexts.g_context[2].level >= 2'd2) begin
         assert (voxel_equal);
       end
+    end
+  end
+
+  // Stage registers keep their contents while the stage is empty, so the
+  // two step units must also agree there. Only the voxel bitmap that a pass
+  // below level 2 carried, and the bit read from it, may differ.
+  context_view_t original_stage1;
+  context_view_t mutant_stage1;
+
+  always_comb begin
+    original_stage1 = u_original_step.s1;
+    mutant_stage1 = u_mutant_step.s1;
+    if (original_stage1.level < 2'd2) begin
+      mutant_stage1.voxel_bitmap = original_stage1.voxel_bitmap;
+    end
+  end
+
+  always_comb begin
+    if (started) begin
+      assert (mutant_stage1 == original_stage1);
+      assert (u_mutant_step.s1_valid == u_original_step.s1_valid);
+      assert (u_mutant_step.s1_context == u_original_step.s1_context);
+      assert (u_mutant_step.s2_valid == u_original_step.s2_valid);
+      assert (u_mutant_step.s2_context == u_original_step.s2_context);
+      assert (u_mutant_step.s2_t_cur == u_original_step.s2_t_cur);
+      assert (u_mutant_step.s2_t_exit == u_original_step.s2_t_exit);
+      assert (u_mutant_step.s2_open == u_original_step.s2_open);
+      assert (u_mutant_step.s2_t_open == u_original_step.s2_t_open);
+      assert (u_mutant_step.s2_count == u_original_step.s2_count);
+      assert (u_mutant_step.s2_ray_id == u_original_step.s2_ray_id);
+      assert (u_mutant_step.s2_x_first == u_original_step.s2_x_first);
+      assert (u_mutant_step.s2_y_before_z == u_original_step.s2_y_before_z);
+      assert (u_mutant_step.s2_nonzero == u_original_step.s2_nonzero);
+      assert (u_mutant_step.s2_done == u_original_step.s2_done);
+      assert (u_mutant_step.s2_brick_bit == u_original_step.s2_brick_bit);
+      if (original.stage2_level >= 2'd2) begin
+        assert (u_mutant_step.s2_voxel_bit == u_original_step.s2_voxel_bit);
+      end
+      assert (u_mutant_step.s3_valid == u_original_step.s3_valid);
+      assert (u_mutant_step.s3_context == u_original_step.s3_context);
+      assert (u_mutant_step.s3_level == u_original_step.s3_level);
+      assert (u_mutant_step.s3_axis == u_original_step.s3_axis);
+      assert (u_mutant_step.s3_static == u_original_step.s3_static);
+      assert (u_mutant_step.s3_crossing == u_original_step.s3_crossing);
+      assert (u_mutant_step.s3_advance_plane == u_original_step.s3_advance_plane);
+      assert (u_mutant_step.s3_parent_plane == u_original_step.s3_parent_plane);
+      assert (u_mutant_step.s3_ascend == u_original_step.s3_ascend);
+      assert (u_mutant_step.s3_level_next == u_original_step.s3_level_next);
+      assert (u_mutant_step.s3_cell_next == u_original_step.s3_cell_next);
+      assert (u_mutant_step.s3_occupied == u_original_step.s3_occupied);
+      assert (u_mutant_step.s3_nonzero == u_original_step.s3_nonzero);
+      assert (u_mutant_step.s3_done == u_original_step.s3_done);
+      assert (u_mutant_step.s3_t_cur == u_original_step.s3_t_cur);
+      assert (u_mutant_step.s3_t_exit == u_original_step.s3_t_exit);
+      assert (u_mutant_step.s3_open == u_original_step.s3_open);
+      assert (u_mutant_step.s3_t_open == u_original_step.s3_t_open);
+      assert (u_mutant_step.s3_count == u_original_step.s3_count);
+      assert (u_mutant_step.s3_ray_id == u_original_step.s3_ray_id);
     end
   end
 
