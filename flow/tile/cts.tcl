@@ -152,8 +152,80 @@ for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
 }
 
-# Stitch the chains again by clock leaf
+# Stitch the chains again by clock leaf, one clock gate at a time
+# A scan hop between two gates' branches, or between a gate's branch and the
+# free tree, sees the skew between them and the derates of both branches
+# below their common buffer. In run 7's tree stage 346 of the 631 hops that
+# crossed branches took a hold buffer, and 1 of the 179 between two leaves
+# of one branch. Each chain therefore takes its registers behind one gate in
+# a single run, leaf by leaf; the runs and the free leaves follow the leaf
+# loop's order.
 source flow/scan_restitch.tcl
+proc gate_runs {ordered} {
+  set members [dict create]
+  foreach inst $ordered {
+    set gate [clock_gate_of $inst]
+    if {$gate eq ""} {
+      dict lappend members "leaf [[[$inst findITerm CLK] getNet] getName]" $inst
+    } else {
+      dict lappend members "gate [$gate getName]" $inst
+    }
+  }
+  set units {}
+  dict for {key flops} $members {
+    set sx 0.0
+    set sy 0.0
+    set placed {}
+    foreach inst $flops {
+      lassign [scan_restitch::place_of $inst] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend placed [list $inst $x $y]
+    }
+    lappend units [list [expr {$sx / [llength $flops]}] [expr {$sy / [llength $flops]}] $placed]
+  }
+
+  # Order the units as a loop from the first register, which is next to the port
+  lassign [scan_restitch::place_of [lindex $ordered 0]] x y
+  set looped [scan_restitch::loop $units $x $y]
+
+  # Walk each unit leaf by leaf, nearest leaf first
+  set unit_of [dict create]
+  dict for {key flops} $members {
+    foreach inst $flops {
+      dict set unit_of $inst $key
+    }
+  }
+  set result {}
+  set crossings 0
+  set index 0
+  while {$index < [llength $looped]} {
+    set key [dict get $unit_of [lindex $looped $index]]
+    set leaves [scan_restitch::groups [dict get $members $key]]
+    incr index [llength [dict get $members $key]]
+    if {[llength $result]} {
+      incr crossings
+    }
+    while {[llength $leaves]} {
+      set best 0
+      set best_distance 1e30
+      set position 0
+      foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $position
+        }
+        incr position
+      }
+      lassign [scan_restitch::walk [lindex $leaves $best 2] $x $y] flops x y
+      set leaves [lreplace $leaves $best $best]
+      lappend result {*}$flops
+    }
+  }
+  puts "scan_restitch: [llength $ordered] flops in [dict size $members] gate runs and free leaves, $crossings hops between them"
+  return $result
+}
 set chains [dict create]
 set traced 0
 foreach index {0 1} {
@@ -164,7 +236,7 @@ set scan_flops [llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]
 if {$traced != $scan_flops} {
   error "cts: chains hold $traced of $scan_flops scan flops"
 }
-scan_restitch::restitch $chains
+scan_restitch::restitch $chains gate_runs
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -173,10 +245,10 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
-# Repair setup, then hold at both corners with margin for flat timing
+# Repair setup, then hold
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-scan_hold_repair 15 5 -max_buffer_percent 30
+tile_hold_repair
 detailed_placement
 check_placement -verbose
 

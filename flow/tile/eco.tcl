@@ -144,14 +144,16 @@ check_placement -verbose
 # Setup by threshold swaps alone, which keep every cell's footprint, so the
 # routed wires stay as they are. In run 3 one register-to-register path in
 # the ray setup missed setup at sign-off by 0.9 ps after routing. Each round
-# takes every path under the margin and moves each gate on its data path
-# one threshold faster (R to L, L to SL); flops and the clock tree keep
-# theirs. repair_timing's own threshold swap crashed here (in the global
-# router's callback of swapMaster, with no global route loaded).
+# takes every path under 15 ps and moves each gate on its data path one
+# threshold faster (R to L, L to SL); flops and the clock tree keep theirs.
+# The tile signed off with 13.0 ps in run 7, and the route stage repairs
+# setup to 0 ps only. repair_timing's own threshold swap crashed here (in
+# the global router's callback of swapMaster, with no global route loaded).
+# The session's time unit is the picosecond, as in every slack limit here.
 set faster {_R _L _L _SL}
 set swapped 0
 for {set round 0} {$round < 6} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max 5e-12]
+  set ends [find_timing_paths -path_delay max -group_path_count 100 -slack_max 15]
   if {[llength $ends] == 0} {
     break
   }
@@ -182,7 +184,7 @@ for {set round 0} {$round < 6} {incr round} {
       incr round_swaps
     }
   }
-  puts [format "eco: setup round %d, %d paths under 5 ps, %d threshold swaps" $round [llength $ends] $round_swaps]
+  puts [format "eco: setup round %d, %d paths under 15 ps, %d threshold swaps" $round [llength $ends] $round_swaps]
   incr swapped $round_swaps
   if {$round_swaps == 0} {
     break
@@ -190,15 +192,20 @@ for {set round 0} {$round < 6} {incr round} {
 }
 puts "eco: $swapped threshold swaps for setup"
 
+# Time afresh after swaps
+# After the swaps the timer's incremental update read setup at -834.3 ps in
+# a trial, where a new session on the written database read +21.5 ps.
+sta::delays_invalid
+
 # Hold by threshold swaps on the driving cell
 # The route stage repairs scan hops to 5 ps of hold on global-route
 # parasitics, and in run 4 one hop read -0.3 ps at FF once routed. The
-# cell that drives each endpoint under the margin moves one threshold
-# slower (SL to L, L to R) where its own setup slack keeps 15 ps.
+# cell that drives each endpoint under 5 ps moves one threshold slower
+# (SL to L, L to R) where its own setup slack keeps 15 ps.
 set slower {_SL _L _L _R}
 set hold_swaps 0
 for {set round 0} {$round < 4} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 200 -slack_max 3e-12]
+  set ends [find_timing_paths -path_delay min -group_path_count 200 -slack_max 5]
   if {[llength $ends] == 0} {
     break
   }
@@ -236,13 +243,14 @@ for {set round 0} {$round < 4} {incr round} {
     puts [format "eco: %s %s to %s for hold, setup slack %.1f ps" [$inst getName] $name [$candidate getName] $setup_slack]
     incr round_swaps
   }
-  puts [format "eco: hold round %d, %d paths under 3 ps, %d threshold swaps" $round [llength $ends] $round_swaps]
+  puts [format "eco: hold round %d, %d paths under 5 ps, %d threshold swaps" $round [llength $ends] $round_swaps]
   incr hold_swaps $round_swaps
   if {$round_swaps == 0} {
     break
   }
 }
 puts "eco: $hold_swaps threshold swaps for hold"
+sta::delays_invalid
 
 # Fill the empty sites with the platform's fill and decap cells
 set fill_cells {}

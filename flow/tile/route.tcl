@@ -53,8 +53,7 @@ global_route -congestion_report_file $build/reports/5_congestion.rpt -allow_cong
 estimate_parasitics -global_routing
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0
-source flow/scan_restitch.tcl
-scan_hold_repair 15 5 -max_buffer_percent 30
+tile_hold_repair
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion
