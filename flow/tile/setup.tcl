@@ -46,12 +46,11 @@ proc tile_wire_rc {} {
 # Hold repair at both corners
 # Paths between registers keep 10 ps. In a trial with 5 ps throughout, one
 # read 5.7 ps at the tree stage and 2.4 ps on the routed extraction
-# (u_step/record[30] to u_merger/g_entry[3].value[30]). The inputs and the
-# scan hops take 5 ps. At 15 ps, the margin for flat timing, the inputs
-# took 1,139 of the 1,729 hold buffers of run 7's tree stage, while the
-# cluster's paths into the tile's inputs kept 104 ps of hold slack at FF in
-# run 8's sign-off. The kit's hold cells are freed for the repair alone, as
-# in scan_hold_repair (flow/scan_restitch.tcl).
+# (u_step/record[30] to u_merger/g_entry[3].value[30]). Scan hops take
+# 5 ps. The inputs keep 15 ps: with 5 ps, disp_data[66] to disp_data_q[66]
+# read -9.6 ps once routed on the gated step unit's layout, and the ECO's
+# threshold swaps took it to -6.5 ps only. The kit's hold cells are freed
+# for the repair alone, as in scan_hold_repair (flow/scan_restitch.tcl).
 proc tile_hold_repair {} {
   set hold_cells [get_lib_cells -quiet {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
   if {![llength $hold_cells]} {
@@ -60,7 +59,11 @@ proc tile_hold_repair {} {
   unset_dont_use $hold_cells
   set scan_pins [get_pins -hierarchical */SI]
   set inputs [all_inputs -no_clocks]
+  set registers [all_registers]
   set_false_path -hold -to $scan_pins
+  set_false_path -hold -from $registers
+  repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+  unset_path_exceptions -hold -from $registers
   set_false_path -hold -from $inputs
   repair_timing -hold -hold_margin 10 -max_buffer_percent 30
   unset_path_exceptions -hold -to $scan_pins
