@@ -10,9 +10,26 @@ load_routed_stage $build/4_cts.odb
 # trial of the per-unit resets, long nets along the crowded spine went on
 # M2 and M3 (a 90 um hop with 350 um of guides, 555 ps) and the worst
 # setup fell from -22 ps at placement to -409 ps here.
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -resistance_aware -critical_nets_percentage 10 \
-  -congestion_report_file $build/reports/5_1_congestion.rpt
+# The router's 3D maze pass can stop on a placement that it routed a
+# moment before (GRT-0187 in the second route of a trial on the two-arc
+# views). The route is then tried once more with every layer's capacity
+# cut by 30% in place of 25%, which changes the paths that the maze pass
+# tries. Perturbed
+# capacities (set_global_routing_random) abort the router in this build.
+proc cluster_global_route {report} {
+  set options [list -congestion_iterations 30 -allow_congestion -verbose \
+    -resistance_aware -critical_nets_percentage 10 -congestion_report_file $report]
+  if {![catch {global_route {*}$options} message]} {
+    return
+  }
+  if {![regexp {GRT-01(83|87)} $message]} {
+    error $message
+  }
+  puts "grt: global_route stopped ($message); routed again with a layer adjustment of 0.3"
+  set_global_routing_layer_adjustment M2-M7 0.3
+  global_route {*}$options
+}
+cluster_global_route $build/reports/5_1_congestion.rpt
 
 # Slew, capacitance and hold on global-route parasitics. In run 4 the tree
 # stage's repair, on placement estimates with 20% in hand, left 27 pins
@@ -29,18 +46,39 @@ puts "grt: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
-repair_design -slew_margin 25 -cap_margin 10
+
+# The router's incremental maze pass can stop repair_design with GRT-0183
+# (heap underflow) on a net that the first route placed: in a trial on the
+# two-arc views it stopped on a 200 um net across the SRAM columns, with
+# or without the critical-net ordering. Without the resistance-aware layer
+# assignment it passed, but the first route then read -241.7 ps of setup
+# against -32.6 ps. The repair therefore goes on with
+# placement estimates, whose updates need no router, and the full second
+# route below takes every net up again. Hold repair falls back the same way.
+if {[catch {repair_design -slew_margin 25 -cap_margin 10} message]} {
+  if {![string match *GRT-0183* $message]} {
+    error $message
+  }
+  puts "grt: repair_design stopped ($message); slew and hold are repaired on placement estimates"
+  estimate_parasitics -placement
+  repair_design -slew_margin 25 -cap_margin 10
+}
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
-scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20
+if {[catch {scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20} message]} {
+  if {![string match *GRT-0183* $message]} {
+    error $message
+  }
+  puts "grt: hold repair stopped ($message); it goes on with placement estimates"
+  estimate_parasitics -placement
+  scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20
+}
 # Legalize the new cells and route every net again, with the first route's
 # options. In run 5 an incremental route of the nets that the repair and
 # the legalizer changed took setup from -20.9 to -88.9 ps and hold from
 # +4.7 to -15.0 ps (GRT-0115 congestion at the detours); a full second
 # route of the same database, in a trial, read -35.2 and +3.7 ps.
 detailed_placement
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -resistance_aware -critical_nets_percentage 10 \
-  -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+cluster_global_route $build/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 set open [unrouted_nets guides]
 if {[llength $open]} {
