@@ -10,26 +10,9 @@ load_routed_stage $build/4_cts.odb
 # trial of the per-unit resets, long nets along the crowded spine went on
 # M2 and M3 (a 90 um hop with 350 um of guides, 555 ps) and the worst
 # setup fell from -22 ps at placement to -409 ps here.
-# The router's 3D maze pass can stop on a placement that it routed a
-# moment before (GRT-0187 in the second route of a trial on the two-arc
-# views). The route is then tried once more with every layer's capacity
-# cut by 30% in place of 25%, which changes the paths that the maze pass
-# tries. Perturbed
-# capacities (set_global_routing_random) abort the router in this build.
-proc cluster_global_route {report} {
-  set options [list -congestion_iterations 30 -allow_congestion -verbose \
-    -resistance_aware -critical_nets_percentage 10 -congestion_report_file $report]
-  if {![catch {global_route {*}$options} message]} {
-    return
-  }
-  if {![regexp {GRT-01(83|87)} $message]} {
-    error $message
-  }
-  puts "grt: global_route stopped ($message); routed again with a layer adjustment of 0.3"
-  set_global_routing_layer_adjustment M2-M7 0.3
-  global_route {*}$options
-}
-cluster_global_route $build/reports/5_1_congestion.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file $build/reports/5_1_congestion.rpt
 
 # Slew, capacitance and hold on global-route parasitics. In run 4 the tree
 # stage's repair, on placement estimates with 20% in hand, left 27 pins
@@ -77,8 +60,14 @@ if {[catch {scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20} messa
 # the legalizer changed took setup from -20.9 to -88.9 ps and hold from
 # +4.7 to -15.0 ps (GRT-0115 congestion at the detours); a full second
 # route of the same database, in a trial, read -35.2 and +3.7 ps.
+# In a trial on the two-arc views this route stopped in the 3D maze pass
+# (GRT-0187). Routed again with a 30% layer adjustment it stopped with
+# GRT-0171, and perturbed capacities abort the router in this build, so
+# the stage makes no second try (runs/run9.rst).
 detailed_placement
-cluster_global_route $build/reports/5_1_congestion_repair.rpt
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -resistance_aware -critical_nets_percentage 10 \
+  -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 set open [unrouted_nets guides]
 if {[llength $open]} {
