@@ -103,10 +103,10 @@ two groups between the same pins would lose one of the two checks: read
 the models with OpenSTA, or split them into a max and a min library by
 the ``sdf_cond`` marks.
 
-The cluster's own layout flow reads the tile's layout views
-(``views/dda_tile_CORNER.lib``), which carry one arc for each output: the
-late path at SS, where the flow repairs setup, and the early path at FF
-and TT, where it repairs hold. They are not handed off.
+The cluster's own layout flow reads the same tile views as its sign-off
+and the hand-off (``views/dda_tile_CORNER.lib``, two arcs for each
+output). Up to release 1.1 it read one-arc views (the late path at SS, the
+early path at FF and TT); those are no longer written.
 
 The per-mode SDC files are written by the timer from the project's
 constraints (``flow/constraints/dda_cluster.sdc``), so that the port
@@ -371,8 +371,9 @@ These figures rest on models that are not final:
 Open items
 ----------
 
-``signoff/pending`` is empty after run 8, and the project's own checks
-pass. These items are margins, estimates or still open:
+The figures of these notes are release 1.1's (run 8), whose pending list
+was empty and whose own checks passed. These items are margins, estimates
+or still open:
 
 * The cluster's margins are small: port-register skew 49.1 ps against 50
   at SS, hold +5.2 ps at FF, setup +12.2 ps at SS.
@@ -383,8 +384,12 @@ pass. These items are margins, estimates or still open:
   ``sdf_cond``, which Liberty means to stand beside a ``when``. OpenSTA
   reads both and takes the later for setup and the earlier for hold; no
   other timer has read these models here.
-* The cluster's layout was repaired against the tile's one-arc layout
-  views, and only its sign-off reads the two-arc views. On the two-arc
-  views the clock tree stage places 762 of its 55,983 cells elsewhere
-  (``runs/run8.rst``), so laying the cluster out against them gives a new
-  layout to close and sign off; not done.
+* Release 1.1's cluster layout was repaired against the tile's one-arc
+  layout views, and only its sign-off read the two-arc views. The flow now
+  reads the two-arc views throughout; a cluster laid out on them has not
+  been signed off yet.
+* The SRAMs' power is counted twice at the peak workload: the kit's
+  Liberty charges every SRAM 2.82 mW whatever its access, and the
+  sign-off adds the full-access estimates on top (37.58 mW in all against
+  15 mW, ``runs/power_baseline.rst``). The grid is sized for the larger
+  figure.

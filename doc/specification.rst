@@ -21,27 +21,27 @@ voxels. A voxel at integer coordinates ``(x, y, z)``, each 0 to 127, lies in
 
 Occupancy is held at three levels.
 
-=====================  ===============================  ==========================================
-Data                   Where                            Addressing
-=====================  ===============================  ==========================================
-macrocell bitmap       512 flip-flops in every tile     bit ``m``
-brick bitmap of ``m``  ``u_brick_bm0``, ``u_brick_bm1``  bank ``m[0]``, word ``m[8:1]``, bit ``b``
-slot base of ``m``     ``u_base0``, ``u_base1``          bank ``m[0]``, word ``m[8:2]``, bits ``32*m[1]+10`` to ``32*m[1]``
-voxel bitmap of slot   ``u_pool0`` to ``u_pool3``        bank ``s[1:0]``, word ``s[10:3]``, bits ``64*s[2]+63`` to ``64*s[2]``
-=====================  ===============================  ==========================================
+=====================  =================================  ==========================================
+Data                   Where                              Addressing
+=====================  =================================  ==========================================
+macrocell bitmap       512 flip-flops in every tile       bit ``m``
+brick bitmap of ``m``  ``u_brick_bm0``, ``u_brick_bm1``   bank ``m[0]``, word ``m[8:1]``, bit ``b``
+slot base of ``m``     ``u_base0``, ``u_base1``           bank ``m[0]``, word ``m[8:2]``, bits ``32*m[1]+10`` to ``32*m[1]``
+voxel bitmap of slot   ``u_pool0`` to ``u_pool3``         bank ``s[1:0]``, word ``s[10:3]``, bits ``64*s[2]+63`` to ``64*s[2]``
+=====================  =================================  ==========================================
 
 The slot of brick ``b`` of macrocell ``m`` is
 ``s = (base(m) + popcount(brick(m) & ((1 << b) - 1))) mod 2048``, so the
 occupied bricks of a macrocell take consecutive slots from its base. The
 pool holds 2,048 slots, which bounds every scene.
 
-=====================  ==================  ==========  ===========================
-Instance               Macro               Words       Use
-=====================  ==================  ==========  ===========================
-``u_brick_bm0``, 1     ``fakeram_256x64``  256 x 64    brick bitmaps
-``u_base0``, 1         ``fakeram7_128x64`` 128 x 64    slot bases
-``u_pool0`` to 3       ``fakeram_256x128`` 256 x 128   voxel bitmaps
-=====================  ==================  ==========  ===========================
+=====================  ===================  ==========  ===========================
+Instance               Macro                Words       Use
+=====================  ===================  ==========  ===========================
+``u_brick_bm0``, 1     ``fakeram_256x64``   256 x 64    brick bitmaps
+``u_base0``, 1         ``fakeram7_128x64``  128 x 64    slot bases
+``u_pool0`` to 3       ``fakeram_256x128``  256 x 128   voxel bitmaps
+=====================  ===================  ==========  ===========================
 
 The SRAMs are single-ported, with no write mask. Each stands behind a
 wrapper (``dda_sram_256x64``, ``dda_sram_128x64``, ``dda_sram_256x128``)

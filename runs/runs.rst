@@ -52,6 +52,12 @@ run4, 2f0f212                 detail route  +13.0     0         +1.7            
 run4, 2f0f212                 sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
 run7, ac99b3c (13)            sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
 run8, 68228f4 (14)            sign-off      +13.0     0         +3.3 (3)             0      6,436 (60%)
+run9, 0214716 (15)            synthesis                                                     5,753
+run9, 0214716 (15)            placement     +8.3      0         not run
+run9, 0214716 (15)            clock tree    +1.4      0         +5.0
+run9, 0214716 (15)            detail route  +24.3     0         -9.6                 0
+run9, 0214716 (15)            ECO           +24.3     0         -6.5
+run9, 0214716 (15)            sign-off      +24.3     0         -7.4 (3)             0      6,421 (60%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
@@ -66,6 +72,11 @@ ECO stage made and on 40 slew pins of one constant net (``runs/run3.rst``).
 
 (7) setup -0.9 ps at SS on one endpoint, the only miss of the checks that
 had run when it was stopped for the ECO fix.
+
+(15) the gated step unit and level switch (1f838d2), the tile flow of
+0214716 (chains by clock gate, hold cells freed, 5 ps on inputs), six
+threads (``runs/run9.rst``). The hold miss is one input,
+``disp_data[66]``; 4894177 repairs inputs to 15 ps again.
 
 Cluster
 -------
@@ -124,6 +135,9 @@ run6, 2451ed7                  sign-off      +12.2 (3)             +5.2 (3)     
 run7, ac99b3c (13)             ECO sizing    +12.2       0         +5.2                 0
 run7, ac99b3c (13)             sign-off      +12.2 (3)             +5.2 (3)             0    6,864
 run8, 68228f4 (14)             sign-off      +12.2 (3)             +5.2 (3)             0    6,864
+run9, 8d58975 (16)             clock tree    +16.8       0         +5.0
+run9, f5e9d2c (16)             clock tree    +16.9       0         +5.0
+run9, f5e9d2c (16)             global route  see (17)
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -157,3 +171,10 @@ tile timing views carry a late and an early clock-to-output arc for each
 output (``runs/run8.rst``); only the tile's views stage ran again among the
 layout stages, so the layouts are run 7's. The cluster's sign-off read the
 two-arc views.
+
+(16) on release 1.1's tile views, read as two-arc views (6c9ac44), from
+a placement made on them; 8d58975 clocks the tiles four buffers later,
+f5e9d2c adds the kit's hold cells (``runs/run9.rst``).
+
+(17) GRT-0183 in repair_design's incremental route, then GRT-0187 in the
+full second route (``runs/run9.rst``).

@@ -12,39 +12,42 @@ writer, BIST, APB registers and eight SRAMs.
 
 The routed cluster, 936.9 x 187.4 um, with the eight tiles and the SRAM
 columns drawn as their abstracts (`runs/cluster_routed.png`, run run7).
-The routed tile is in `runs/dda_tile_routed.png`.
+The routed tile of release 1.1 (run7), with its cells, power straps and
+pins, is in `runs/dda_tile_routed.png`.
 
-**Status: both levels signed off, from a clean checkout.** One `make
-signoff` from an empty `build/` (run run7, a clean clone of ac99b3c; record
-`runs/run7.rst`) built both levels from synthesis and signed them off. The
-cluster's whole sign-off in both modes ends `SIGNOFF PASS` (29 checks):
-setup +12.2 ps at SS, hold +5.2 ps at FF, port-register skew 49.1 ps
-against 50, clock slew 33.9 ps against 60 at TT, no pin over the slew
-limit, DRC 0, static drop 1.335% (VDD) and 1.411% (VSS) against 1.8%,
-142.94 mW at the peak workload. The tile's ends `SIGNOFF PASS` as well (28
-checks; its run inside `make signoff` found no specification lock beside
-the clone and passed the other 27). `signoff/pending` is empty. The run rebuilt the layouts of run4
-(tile) and run6 (cluster) bit for bit, so its figures are theirs. Run8
-(`runs/run8.rst`) took that clone on to 68228f4, whose tile timing views
-carry a late and an early clock-to-output arc for each output, and ran
-`make signoff` again: the layouts' stamps held, both sign-offs ended
-`SIGNOFF PASS` with the same figures, and the project's own checks all
-passed, flat timing among them (every compared path within 9.7 ps of the
-hierarchical slack); `make signoff` exited 0.
+**Status: release 1.1 (ddd8983) is signed off at both levels; the work
+for release 1.2 since then is not.** Release 1.1's layouts came from one
+`make signoff` from an empty `build/` (run7, record `runs/run7.rst`) and
+were signed off again on two-arc tile views in run8 (`runs/run8.rst`):
+cluster `SIGNOFF PASS` (setup +12.2 ps at SS, hold +5.2 ps at FF,
+port-register skew 49.1 ps against 50, 142.94 mW at the peak workload),
+tile `SIGNOFF PASS`. Since then the RTL and both flows have changed for
+power and hold (`runs/power_baseline.rst`, `runs/run9.rst`): the step unit
+and level switch are clock gated, the tiles are clocked four buffers later
+at the top, hold repair uses the kit's hold cells, the cluster is laid out
+on the two-arc views, and the ECO's third pass estimates its new nets. A
+tile laid out on the gated RTL (run9) reads 610 hold cells against 1,874
+and misses hold by 7.4 ps at FF on one input, which the last tile commit
+(4894177) addresses and no layout has tested yet. The cluster has been
+tried to its global route only. No layout of the current commit is signed
+off.
 
-**RTL freeze: 546f497**, with two changes since: 2f0f212 narrows the step
+**RTL freeze: 546f497**, with three changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
-run3's electrical report, an inverter on the tied bit with 39 loads), and
+run3's electrical report, an inverter on the tied bit with 39 loads),
 5337dcd arms the ray setup's queue-credit assertion after the first reset
 (reason: run4's gate-level runs of the final netlist, which stopped on it
-2 ns in; the tile's netlist is unchanged).
+2 ns in; the tile's netlist is unchanged), and 1f838d2 puts the step
+unit's stage payloads and the level switch's registers behind clock gates
+(reason: `runs/power_baseline.rst`, 1,832 of the tile's 7,063 flip-flops
+clocked at idle).
 Later RTL changes need a reason from a report, a review or a failing
 test, named in the commit message.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; `runs/` holds their
-records. "run7" is one `make signoff` from an empty `build/` in a clean
+The table holds release 1.1's signed-off figures. Figures come from the
+runs named in the last column; `runs/` holds their records. "run7" is one `make signoff` from an empty `build/` in a clean
 clone of ac99b3c (RTL of 5337dcd, cluster flow of 2451ed7): both levels
 from synthesis to GDS, both whole sign-offs, and the project's own checks.
 It rebuilt bit for bit the layouts that earlier passes had made step by
@@ -92,9 +95,31 @@ steps (`make ci`) on 68228f4.
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`), cluster 100% / 100% | run7, ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run7, ci |
 
+## Release 1.2 (in progress)
+
+Release 1.2 recovers power and hold cells that release 1.1's closure
+spent. It is not made yet: no layout of the current commit is signed off,
+and its release run has not been started. The baseline and the trials so
+far are in `runs/power_baseline.rst` and `runs/run9.rst`.
+
+| Figure | Release 1.1 | Now | Run |
+|---|---|---|---|
+| Tile power, peak workload (TT) | 11.69 mW | 9.86 mW (clock network 2.98, registers 2.76, logic 4.03) | run9, tile sign-off |
+| Tile power, idle | 5.38 mW | 1.30 mW | run9, `make power-idle` |
+| Tile flip-flops on the free clock | 1,832 of 7,063 | 78 | run9, synthesis |
+| Tile hold cells | 1,874 | 610 | run9 |
+| Tile setup at SS, hold at FF | +13.0 ps, +3.3 ps | +24.3 ps, -7.4 ps (one input; margin raised since) | run9 |
+| Tile cells (synthesized) | 44,717 | 44,981 | run9 |
+| Top hold cells, tree stage | 3,820 (4,212 final) | 1,621 | run9, cluster trial |
+| Top hold chains from tile outputs, tree stage | about 400 (413 final) | 0 | run9, cluster trial |
+| Worst port register off the mean, tree stage | 58.1 ps | 19.8 ps | run9, cluster trial |
+| Cluster power, peak workload | 142.94 mW | about 128.3 mW with release 1.1's top (estimate) | run9 |
+| Cluster power, idle | 71.66 mW | about 38.98 mW with release 1.1's top (estimate) | run9 |
+
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1` on `main`: RTL of 5337dcd, the
+Release 1.1 is commit ddd8983 on `main` (the repository keeps no tags):
+RTL of 5337dcd, the
 cluster flow of 2451ed7, the layouts of run7 (one `make signoff` from an
 empty `build/` in a clean clone of ac99b3c, which rebuilt run4's tile and
 run6's cluster bit for bit), and the timing views of 68228f4, with a late
@@ -109,7 +134,7 @@ clone at 68228f4.
 | `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable, record 22 of 22 | run8 (run4's layout) |
 | `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable, record 24 of 24 | run8 (run6's layout) |
 
-Release 1.0 (tag `v1.0`, 8e3d2fd) had the same layouts and release
+Release 1.0 (8e3d2fd) had the same layouts and release
 verdicts, with one-arc tile timing views, and flat timing failed its 10 ps
 comparison in three of its four runs (`runs/run7.rst`).
 
@@ -128,6 +153,7 @@ Verilog, KLayout and Python 3.
 | `make final` | both levels to GDS |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF with a late and an early clock-to-output arc for each output, netlist, SPEF, the SDC of each mode; `doc/integration.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run 7 used `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`: 5 h 23 min here (tile 32 min, cluster layout 3 h 46 min, cluster sign-off 46 min, checks 19 min); run8, the same command in run7's build after a change to the tile's views script, took 95 min (views 4 min, the two sign-offs, checks) |
+| `make power-breakdown`, `make power-idle`, `make power-peak` | power by group of both levels' final databases: the sign-off's peak tables, an idle cluster (`tests/power/idle_tb.sv`), and the peak run again by the project's own method, in `build/power/` (`POWER_OUT`) |
 | `make formal` | the proof that the tile's surviving mutant 92 cannot change the tile's ports while returns follow their requests (about 6 minutes) |
 | `make image` | the tile's pictures, placed and routed; `make cluster-image` the cluster's |
 
@@ -146,36 +172,32 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 ## Known weaknesses
 
-- The cluster's margins are thin: port-register skew 49.1 ps against 50
-  at SS (`u_dispatch.entry_skid[211]`), hold +5.2 ps at FF and setup
-  +12.2 ps at SS. The late register is one that the tree stage gave a
-  clock buffer of its own, 129 um from its leaf; its buffer's input wire
-  makes it the latest port register, and no flow step moves a register
-  behind a clock gate (`runs/run6.rst`).
-- The ECO's third pass repairs slew after the incremental route has
-  started, where the timer reads each new net as a wire of no length: in
-  run6 it left setup -18.0 ps and four pins at 370 ps once routed. The
-  sizing stage after it repaired both without making a net; the pass
-  itself is unchanged.
-- Hold buffers at the top stand at 4,210 in the final layout (3,820 from
-  the tree stage). Traced at FF (`scripts/hold_skew.tcl`, run7): 1,305 of
-  the 2,164 timed register pins behind them capture a tile output, and
-  those registers clock 215.8 ps (median) after the tile's `clk` pin while
-  the tile's own tree reaches its registers 148 to 184 ps after it, so the
-  top's registers clock 32 to 68 ps after the tile's. The rest are scan
-  hops (52 ps from launch to capture), gated branches (67 ps) and port
-  inputs with a zero minimum budget. Clocking the tiles later would take
-  hold need off the paths out of the tiles and spend setup on the paths
-  into them; not tried (`runs/run7.rst`).
-- The cluster's layout flow repairs against the tile's one-arc layout
-  views (late clock-to-output at SS, early at FF and TT); only the
-  cluster's sign-off and the hand-off read the two-arc views. Hold at SS
-  from a tile output was thus repaired 10 to 19 ps kinder than it is; the
-  sign-off found it met on the two-arc views (run8). On the two-arc views
-  the clock tree stage already places 762 of its 55,983 cells elsewhere
-  (a trial with a bit-for-bit control, `runs/run8.rst`), so moving the
-  layout flow to them makes a new layout to close and sign off (about four
-  hours); not done.
+- No layout of the current commit is signed off. The cluster flow of
+  release 1.2 stopped twice in the global router's 3D maze pass on a
+  placement made on the two-arc views: GRT-0183 in repair_design's
+  incremental route, after which the stage now repairs on placement
+  estimates, and GRT-0187 in the full second route, which no retry cured
+  (a 30% layer adjustment stopped with GRT-0171, and perturbed capacities
+  abort the router in this build). The cause was not found
+  (`runs/run9.rst`).
+- Release 1.1's cluster margins are thin: port-register skew 49.1 ps
+  against 50 at SS (`u_dispatch.entry_skid[211]`, on a clock buffer of
+  its own 129 um from its leaf), hold +5.2 ps at FF and setup +12.2 ps at
+  SS. The tree stage now moves such a register to a leaf in reach before
+  the port balance (worst port register 19.8 ps off the mean at the tree
+  stage, placement estimates); its routed figure is not known yet.
+- The top's remaining hold cells at the tree stage (1,621) are mostly scan
+  hops whose clock paths part in the trunk's delay buffers, and port
+  inputs whose minimum budget carries the derates of both clock paths with
+  no common-path credit (40 ps at FF). Neither was changed
+  (`runs/run9.rst`).
+- The tile's first layout on the gated RTL missed hold by 7.4 ps at FF on
+  `disp_data[66]` with a 5 ps input margin; the margin is 15 ps again and
+  untried in a layout.
+- The SRAMs' power is counted twice at the peak workload: the kit's
+  Liberty charges 2.82 mW a macro whatever its access, and the sign-off
+  adds the full-access estimates (37.58 mW against 15 mW,
+  `runs/power_baseline.rst`).
 - The two clock-to-output groups of each output in the timing models of
   both levels are told apart only by `sdf_cond`, which Liberty means to
   stand beside a `when`. OpenSTA reads both (the later for setup, the
@@ -187,10 +209,12 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 - The tile's VSS drop peaks at its east core edge (0.493% against 0.6%),
   3.5 um from the last VSS strap.
 - The cluster's top has 31,555 own cells against the plan's 15,000, and
-  the tile 44,717 against 26,000.
+  the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 20.7 minutes in a clean clone of 68228f4 with an empty
-  HOME (`.ci/run`, exit 0), while the machine also ran run8's sign-off;
-  most of it is the mutant runs and the tile flow through global
-  placement.
+- `make ci` took 23.5 minutes in a clean clone of 0214716 with an empty
+  HOME (`.ci/run`), while the machine also ran a tile layout, a cluster
+  global route and a tile sign-off; most of it is the mutant runs and the
+  tile flow through global placement.
+- `make` takes `BUILD` relative to the checkout: an absolute path is
+  prefixed with the project's root in the synthesis targets.
