@@ -221,14 +221,14 @@ must follow before rays are traced on a scene.
 Resets
 ~~~~~~
 
-=========  ===============  =================================================================
-Reset      Minimum length   What it does
-=========  ===============  =================================================================
-``rst_n``  32 ``clk``       resets every core-domain flip-flop: contexts, queues, counters,
-                            frame state, BIST, macrocell bitmaps (all empty), the core side of
-                            the APB handshake. SRAM contents are kept.
-``presetn`` 4 ``pclk``      resets the APB block and the ``pclk`` side of the handshake.
-=========  ===============  =================================================================
+===========  ===============  =================================================================
+Reset        Minimum length   What it does
+===========  ===============  =================================================================
+``rst_n``    32 ``clk``       resets every core-domain flip-flop: contexts, queues, counters,
+                              frame state, BIST, macrocell bitmaps (all empty), the core side of
+                              the APB handshake. SRAM contents are kept.
+``presetn``  4 ``pclk``       resets the APB block and the ``pclk`` side of the handshake.
+===========  ===============  =================================================================
 
 Both clocks must run during a reset. The lengths are derived in the
 specification. Each reset passes a two-flop synchronizer first, so it acts
