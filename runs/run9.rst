@@ -209,7 +209,11 @@ Not done
   (GRT-0187, then GRT-0171 on the retry), and its cause was not found.
   The next cluster layout starts from the gated tile's views, so its
   placement and tree differ from the trial's.
-- The tile's input margin of 15 ps (4894177) has not been laid out.
+- The tile with the input margin of 15 ps (4894177) was laid out once
+  more from its floorplan, in a clean clone of 1ecf368 that took the
+  first layout's synthesis, at eight threads: detailed route setup +20.1 ps and hold -2.0 ps in the
+  flow's view, after the ECO's 16 hold swaps +20.1 ps and +4.9 ps, with
+  622 hold cells. Its sign-off was not run.
 
 - The scan hops of the top (374 chains at the tree stage) part in the
   trunk's delay buffers or the root's delay chain; ordering the top's

@@ -58,6 +58,8 @@ run9, 0214716 (15)            clock tree    +1.4      0         +5.0
 run9, 0214716 (15)            detail route  +24.3     0         -9.6                 0
 run9, 0214716 (15)            ECO           +24.3     0         -6.5
 run9, 0214716 (15)            sign-off      +24.3     0         -7.4 (3)             0      6,421 (60%)
+run9, 4894177 (15)            detail route  +20.1     0         -2.0                 0
+run9, 4894177 (15)            ECO           +20.1     0         +4.9
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.

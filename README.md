@@ -27,8 +27,9 @@ and level switch are clock gated, the tiles are clocked four buffers later
 at the top, hold repair uses the kit's hold cells, the cluster is laid out
 on the two-arc views, and the ECO's third pass estimates its new nets. A
 tile laid out on the gated RTL (run9) reads 610 hold cells against 1,874
-and misses hold by 7.4 ps at FF on one input, which the last tile commit
-(4894177) addresses and no layout has tested yet. The cluster has been
+and misses hold by 7.4 ps at FF on one input; with the input margin
+raised again (4894177) a second tile layout ends its ECO with +4.9 ps of
+hold in the flow's view, not yet signed off. The cluster has been
 tried to its global route only. No layout of the current commit is signed
 off.
 
@@ -192,8 +193,9 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   no common-path credit (40 ps at FF). Neither was changed
   (`runs/run9.rst`).
 - The tile's first layout on the gated RTL missed hold by 7.4 ps at FF on
-  `disp_data[66]` with a 5 ps input margin; the margin is 15 ps again and
-  untried in a layout.
+  `disp_data[66]` with a 5 ps input margin. With 15 ps again, a second
+  layout ended its ECO at +20.1 ps setup and +4.9 ps hold in the flow's
+  view, with 622 hold cells; it was not signed off.
 - The SRAMs' power is counted twice at the peak workload: the kit's
   Liberty charges 2.82 mW a macro whatever its access, and the sign-off
   adds the full-access estimates (37.58 mW against 15 mW,
