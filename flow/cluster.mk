@@ -91,11 +91,16 @@ $(CLUSTER)/4_cts.odb: $(CLUSTER)/stamps/cts
 cluster-cts: $(CLUSTER)/4_cts.odb
 
 # Global route and repair on its parasitics
+# (first route and repair, then every net routed again in a new session)
 $(CLUSTER)/stamps/grt: $(CLUSTER)/4_cts.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/4_cts.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/grt.tcl
+	@$(STAMP) $@ $(CLUSTER)/4_cts.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib \
+	  flow/cluster/grt.tcl flow/cluster/grt_route.tcl
 
 $(CLUSTER)/5_1_grt.odb: $(CLUSTER)/stamps/grt
+	rm -f $(CLUSTER)/5_1_repair.odb
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/grt.tcl 2>&1 | tee $(CLUSTER)/logs/5_1_grt.log
+	test -f $(CLUSTER)/5_1_repair.odb -a $(CLUSTER)/5_1_repair.odb -nt $<
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/grt_route.tcl 2>&1 | tee $(CLUSTER)/logs/5_1_grt_route.log
 	test -f $@ -a $@ -nt $<
 
 cluster-grt: $(CLUSTER)/5_1_grt.odb

@@ -29,15 +29,15 @@ dda_tile,bench_peak_start_ns,8648.9
 dda_tile,bench_peak_steps_per_cycle,5.078
 dda_tile,bench_sustained_rays_per_cycle,0.16
 dda_tile,bench_sustained_steps_per_cycle,5.409
-dda_tile,cell_area_um2,6436.17
+dda_tile,cell_area_um2,6422.32
 dda_tile,core_area_um2,10743.3
 dda_tile,die_area_um2,11261.7
 dda_tile,excepted_endpoints,4
 dda_tile,exceptions,6
-dda_tile,hold_slack_ns,0.003264
+dda_tile,hold_slack_ns,0.005282
 dda_tile,period_ns,1
-dda_tile,power_mw,11.693
-dda_tile,setup_slack_ns,0.01303
-dda_tile,synth_cells,44717
-dda_tile,timed_endpoints,28738
-dda_tile,wire_length_um,234768
+dda_tile,power_mw,9.8562
+dda_tile,setup_slack_ns,0.020066
+dda_tile,synth_cells,44981
+dda_tile,timed_endpoints,28758
+dda_tile,wire_length_um,234071

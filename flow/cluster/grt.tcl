@@ -1,4 +1,4 @@
-# Cluster global route after the clock tree
+# Cluster global route after the clock tree: first route and repair
 
 source [file join [file dirname [info script]] common.tcl]
 load_routed_stage $build/4_cts.odb
@@ -37,7 +37,8 @@ report_check_types -max_slew -max_capacitance -violators
 # assignment it passed, but the first route then read -241.7 ps of setup
 # against -32.6 ps. The repair therefore goes on with
 # placement estimates, whose updates need no router, and the full second
-# route below takes every net up again. Hold repair falls back the same way.
+# route (flow/cluster/grt_route.tcl) takes every net up again. Hold repair
+# falls back the same way.
 if {[catch {repair_design -slew_margin 25 -cap_margin 10} message]} {
   if {![string match *GRT-0183* $message]} {
     error $message
@@ -55,37 +56,13 @@ if {[catch {scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20} messa
   estimate_parasitics -placement
   scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20
 }
-# Legalize the new cells and route every net again, with the first route's
-# options. In run 5 an incremental route of the nets that the repair and
-# the legalizer changed took setup from -20.9 to -88.9 ps and hold from
-# +4.7 to -15.0 ps (GRT-0115 congestion at the detours); a full second
-# route of the same database, in a trial, read -35.2 and +3.7 ps.
-# In a trial on the two-arc views this route stopped in the 3D maze pass
-# (GRT-0187). Routed again with a 30% layer adjustment it stopped with
-# GRT-0171, and perturbed capacities abort the router in this build, so
-# the stage makes no second try (runs/run9.rst).
+# Legalize the new cells and keep the repaired database. Every net is
+# routed again in a session of its own (flow/cluster/grt_route.tcl): in a
+# trial on the two-arc views, the router's incremental pass stopped above
+# with GRT-0183, and a full route of the repaired database in the same
+# session then stopped in its 3D maze pass (GRT-0187, extra iteration 12;
+# with a 30% layer adjustment, GRT-0171). The same database routed in a
+# new session passed (runs/run10.rst).
 detailed_placement
-global_route -congestion_iterations 30 -allow_congestion -verbose \
-  -resistance_aware -critical_nets_percentage 10 \
-  -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 check_placement -verbose
-set open [unrouted_nets guides]
-if {[llength $open]} {
-  error "grt: [llength $open] nets have no guides after the repair: [lrange $open 0 9]"
-}
-
-# Keep the global route for restarts
-global_connect
-write_db $build/5_1_grt.odb
-
-# Timing on global-route parasitics, both corners
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew
-report_checks -path_delay max -group_path_count 20 -format end -digits 1
-report_checks -path_delay min -group_path_count 10 -format end -digits 1
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/reports/5_1_setup.txt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $build/reports/5_1_hold.txt
+write_db $build/5_1_repair.odb
