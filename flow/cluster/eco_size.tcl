@@ -151,9 +151,11 @@ set_max_transition 320.0 [current_design]
 puts "eco size: $sized cells sized for slew"
 report_check_types -max_slew -violators
 
-# Setup by sizing only, with 10 ps in hand for the changed pins' wires,
-# then hold (buffers on short hops) with 10 ps of setup in hand
-repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning -skip_pin_swap
+# Setup by sizing only, with 20 ps in hand for the changed pins' wires,
+# then hold (buffers on short hops) with 10 ps of setup in hand. In run 10
+# the first pass repaired setup to +10.9 ps with 10 in hand and its routed
+# wires took it to +6.4 ps, below release 1.1's +12.2 ps at SS.
+repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_pin_swap
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
 scan_hold_repair 10 5 -max_buffer_percent 5 -setup_margin 10
 puts "eco size: repaired"
