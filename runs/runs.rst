@@ -60,6 +60,7 @@ run9, 0214716 (15)            ECO           +24.3     0         -6.5
 run9, 0214716 (15)            sign-off      +24.3     0         -7.4 (3)             0      6,421 (60%)
 run9, 4894177 (15)            detail route  +20.1     0         -2.0                 0
 run9, 4894177 (15)            ECO           +20.1     0         +4.9
+run10, 4894177 (18)           sign-off      +20.1     0         +5.3 (3)             0      6,422 (60%)
 ============================  ============  ========  ========  =========  ========  =====  ==========
 
 (1) stopped in hold repair with RSZ-0060.
@@ -140,6 +141,14 @@ run8, 68228f4 (14)             sign-off      +12.2 (3)             +5.2 (3)     
 run9, 8d58975 (16)             clock tree    +16.8       0         +5.0
 run9, f5e9d2c (16)             clock tree    +16.9       0         +5.0
 run9, f5e9d2c (16)             global route  see (17)
+run10, 4c630cd (18)            placement     -25.7
+run10, 4c630cd (18)            clock tree    +6.7        0         +4.9
+run10, 4c630cd (18)            global route  -11.7 (19)            -5.6       0
+run10, 4c630cd (18)            detail route  -80.0       -995      -3.7                 0
+run10, 4c630cd (18)            ECO pass 1    +6.4        0         +4.7                 0
+run10, 4c630cd (18)            ECO pass 3    +6.3        0         +5.0                 0
+run10, c9a8acd (18)            ECO sizing    +17.2       0         +5.1                 0
+run10, c9a8acd (18)            sign-off      +18.1 (3)             +5.1 (3)             0    6,664
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -180,3 +189,13 @@ f5e9d2c adds the kit's hold cells (``runs/run9.rst``).
 
 (17) GRT-0183 in repair_design's incremental route, then GRT-0187 in the
 full second route (``runs/run9.rst``).
+
+(18) both levels laid out stage by stage in one build folder at eight
+threads (the tile in a clean clone of 1ecf368, whose tile inputs are the
+same), on the tile's views of that layout; the cluster's global route in
+two sessions (4c630cd) and its sizing stage with 20 ps in hand (c9a8acd).
+Both sign-offs pass; the project's flat timing fails in shift mode at FF
+(``runs/run10.rst``).
+
+(19) the first route, before its repair; the second route's own figures
+were not reported, since its slew repair stopped in the router.

@@ -11,27 +11,25 @@ writer, BIST, APB registers and eight SRAMs.
 ![routed cluster](runs/cluster_routed.png)
 
 The routed cluster, 936.9 x 187.4 um, with the eight tiles and the SRAM
-columns drawn as their abstracts (`runs/cluster_routed.png`, run run7).
-The routed tile of release 1.1 (run7), with its cells, power straps and
-pins, is in `runs/dda_tile_routed.png`.
+columns drawn as their abstracts (`runs/cluster_routed.png`, run run10).
+The routed tile of run10, with its cells, power straps and pins, is in
+`runs/dda_tile_routed.png`.
 
-**Status: release 1.1 (ddd8983) is signed off at both levels; the work
-for release 1.2 since then is not.** Release 1.1's layouts came from one
-`make signoff` from an empty `build/` (run7, record `runs/run7.rst`) and
-were signed off again on two-arc tile views in run8 (`runs/run8.rst`):
-cluster `SIGNOFF PASS` (setup +12.2 ps at SS, hold +5.2 ps at FF,
-port-register skew 49.1 ps against 50, 142.94 mW at the peak workload),
-tile `SIGNOFF PASS`. Since then the RTL and both flows have changed for
-power and hold (`runs/power_baseline.rst`, `runs/run9.rst`): the step unit
-and level switch are clock gated, the tiles are clocked four buffers later
-at the top, hold repair uses the kit's hold cells, the cluster is laid out
-on the two-arc views, and the ECO's third pass estimates its new nets. A
-tile laid out on the gated RTL (run9) reads 610 hold cells against 1,874
-and misses hold by 7.4 ps at FF on one input; with the input margin
-raised again (4894177) a second tile layout ends its ECO with +4.9 ps of
-hold in the flow's view, not yet signed off. The cluster has been
-tried to its global route only. No layout of the current commit is signed
-off.
+**Status: release 1.1 (ddd8983) is signed off at both levels; release
+1.2 is laid out and signed off at both levels (run10) but not released.**
+Release 1.1's layouts came from one `make signoff` from an empty `build/`
+(run7, record `runs/run7.rst`) and were signed off again on two-arc tile
+views in run8 (`runs/run8.rst`). Run10 (`runs/run10.rst`) laid out the
+current RTL and flows at both levels, stage by stage in one build folder:
+tile `SIGNOFF PASS` (9.856 mW at the peak workload, 622 hold buffers),
+cluster `SIGNOFF PASS` (127.87 mW against 142.94, setup +18.1 ps at SS,
+hold +5.1 ps at FF, port-register skew 32.7 ps, 1,398 top hold buffers
+against 4,212). The project's flat timing fails on that layout in shift
+mode at FF: `scan_in[0]`, `scan_in[1]` and `scan_in[3]` into the chain heads
+of `u_tile0` and `u_tile1` read -8.5 to -1.3 ps flat against +14.4 to
++21.4 ps hierarchical, since the tile's timing views give their inputs hold
+constraints without the derates and at the largest input slew. Release
+1.2's release run has not been started.
 
 **RTL freeze: 546f497**, with three changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -99,23 +97,37 @@ steps (`make ci`) on 68228f4.
 ## Release 1.2 (in progress)
 
 Release 1.2 recovers power and hold cells that release 1.1's closure
-spent. It is not made yet: no layout of the current commit is signed off,
-and its release run has not been started. The baseline and the trials so
-far are in `runs/power_baseline.rst` and `runs/run9.rst`.
+spent. Its layouts are run10's (`runs/run10.rst`), made stage by stage in
+one build folder from the RTL and flows of c9a8acd and signed off there at
+both levels; their figures are in `runs/signoff.csv`. It is not released:
+the project's flat timing fails on those layouts (shift mode, FF, three
+`scan_in` paths into `u_tile0` and `u_tile1`), and its release run (one
+`make signoff` from an empty `build/`, then `signoff run --release` at
+both levels) has not been started. The baseline is
+`runs/power_baseline.rst`.
 
-| Figure | Release 1.1 | Now | Run |
+| Figure | Release 1.1 | Run10 | Source |
 |---|---|---|---|
-| Tile power, peak workload (TT) | 11.69 mW | 9.86 mW (clock network 2.98, registers 2.76, logic 4.03) | run9, tile sign-off |
-| Tile power, idle | 5.38 mW | 1.30 mW | run9, `make power-idle` |
-| Tile flip-flops on the free clock | 1,832 of 7,063 | 78 | run9, synthesis |
-| Tile hold cells | 1,874 | 610 | run9 |
-| Tile setup at SS, hold at FF | +13.0 ps, +3.3 ps | +24.3 ps, -7.4 ps (one input; margin raised since) | run9 |
-| Tile cells (synthesized) | 44,717 | 44,981 | run9 |
-| Top hold cells, tree stage | 3,820 (4,212 final) | 1,621 | run9, cluster trial |
-| Top hold chains from tile outputs, tree stage | about 400 (413 final) | 0 | run9, cluster trial |
-| Worst port register off the mean, tree stage | 58.1 ps | 19.8 ps | run9, cluster trial |
-| Cluster power, peak workload | 142.94 mW | about 128.3 mW with release 1.1's top (estimate) | run9 |
-| Cluster power, idle | 71.66 mW | about 38.98 mW with release 1.1's top (estimate) | run9 |
+| Cluster power, peak workload (TT) | 142.94 mW | 127.87 mW | cluster sign-off |
+| Tile power, peak workload | 11.69 mW (clock network 3.13, registers 3.86, logic 4.60) | 9.86 mW (2.98, 2.76, 4.02) | tile sign-off, `make power-breakdown` |
+| Top power, peak workload, own cells and SRAMs | 34.40 mW | 34.02 mW | `make power-breakdown` |
+| Cluster power, idle | 71.66 mW | 39.05 mW | `make power-idle` |
+| Tile power, idle | 5.38 mW | 1.30 mW | `make power-idle` |
+| Tile flip-flops on the free clock | 1,832 of 7,063 | 78 | synthesis |
+| Tile hold buffers | 1,874 | 622 (359 behind inputs, 263 behind registers) | `scripts/hold_buffers.tcl` |
+| Top hold buffers | 4,212 | 1,398 | `scripts/hold_buffers.tcl` |
+| Top hold chains from tile outputs | 413 | 0 | `scripts/hold_buffers.tcl` |
+| Tile setup at SS, hold at FF | +13.0 ps, +3.3 ps | +20.1 ps, +5.3 ps | tile sign-off |
+| Cluster setup at SS | +12.2 ps | +18.1 ps | cluster sign-off |
+| Cluster hold at SS, FF | +11.4 ps, +5.2 ps | +12.6 ps, +5.1 ps (a scan hop, repaired to 5 ps) | cluster sign-off |
+| Port-register skew at SS | 49.1 ps of 50 | 32.7 ps | cluster sign-off |
+| Clock gap, tile flops to top registers, FF | +24.9 to +43.2 ps | -18.9 to +2.8 ps | `scripts/tile_clock_offset.tcl` |
+| Cluster static IR drop, own | 1.335%, 1.411% | 1.692%, 1.606% (at `clkbuf_3_6_1_clk_regs`) | cluster sign-off |
+| IR drop at each tile, top plus tile | 1.046% | 0.885% | `scripts/ir_instances.py` |
+| SLVT share | tile 24.4%, top 0% | tile 25.3%, top 0% | `scripts/slvt_share.py` |
+| Tile cells, top cells (synthesized) | 44,717, 31,555 | 44,981, 31,555 | synthesis |
+| Cell area, tile and top | 6,436 um2, 6,864 um2 | 6,422 um2, 6,664 um2 | sign-off |
+| Flat timing, both levels, func and shift | passes | fails in shift: hold -8.5 ps at FF | `scripts/flat_timing.py` |
 
 ## Release 1.1
 
@@ -173,29 +185,37 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 ## Known weaknesses
 
-- No layout of the current commit is signed off. The cluster flow of
-  release 1.2 stopped twice in the global router's 3D maze pass on a
-  placement made on the two-arc views: GRT-0183 in repair_design's
-  incremental route, after which the stage now repairs on placement
-  estimates, and GRT-0187 in the full second route, which no retry cured
-  (a 30% layer adjustment stopped with GRT-0171, and perturbed capacities
-  abort the router in this build). The cause was not found
-  (`runs/run9.rst`).
-- Release 1.1's cluster margins are thin: port-register skew 49.1 ps
-  against 50 at SS (`u_dispatch.entry_skid[211]`, on a clock buffer of
-  its own 129 um from its leaf), hold +5.2 ps at FF and setup +12.2 ps at
-  SS. The tree stage now moves such a register to a leaf in reach before
-  the port balance (worst port register 19.8 ps off the mean at the tree
-  stage, placement estimates); its routed figure is not known yet.
-- The top's remaining hold cells at the tree stage (1,621) are mostly scan
-  hops whose clock paths part in the trunk's delay buffers, and port
-  inputs whose minimum budget carries the derates of both clock paths with
-  no common-path credit (40 ps at FF). Neither was changed
-  (`runs/run9.rst`).
-- The tile's first layout on the gated RTL missed hold by 7.4 ps at FF on
-  `disp_data[66]` with a 5 ps input margin. With 15 ps again, a second
-  layout ended its ECO at +20.1 ps setup and +4.9 ps hold in the flow's
-  view, with 622 hold cells; it was not signed off.
+- The tile's timing views give each input a hold constraint without the
+  derates (`write_timing_model` leaves them out: the FF view came out the
+  same with and without them) and at the largest input slew (45 ps at FF,
+  where the top drives `scan_in[1]` at about 10 ps). The sign-off and the
+  cluster's flow both read the views, so run10's cluster keeps +14.4 ps of
+  hold on `scan_in[1]` into `u_tile0` by them and reads -8.5 ps flat in
+  shift mode at FF (`scan_in[0]` -6.8 ps, `scan_in[3]` into `u_tile1`
+  -1.3 ps). The project's flat timing fails on it; the sign-off passes.
+  Before the tile offset those paths kept 70.6 ps and the gap was hidden
+  (`runs/run10.rst`). Not fixed yet.
+- The global router's incremental pass stops with GRT-0183 (heap underflow)
+  on some nets: in run10 in the slew repair after the second global route
+  (`net30990`), in run9's trial in the first session's repair. The repair
+  then falls back (placement estimates in the first session; the route
+  kept unrepaired in the second, 17 pins over the slew limit, repaired in
+  the ECO's third pass). The second full route runs in a session of its
+  own, which cured the GRT-0187 stop of run9 (`runs/run10.rst`). The
+  router's cause was not found.
+- Cluster hold at FF is +5.1 ps against release 1.1's +5.2 ps: the worst
+  path is a scan hop, which the flow repairs to 5 ps in its own view.
+- The cluster's worst static IR drop moved to `clkbuf_3_6_1_clk_regs`, a
+  register-tree buffer with 14 loads beside an SRAM column: 1.692% against
+  1.8% (release 1.1: 1.335% at `u_base0`).
+- The top's remaining hold buffers (1,398) are mostly scan hops (883
+  chains behind a register, 410 into a scan input) and port inputs (378),
+  whose minimum budget carries the derates of both clock paths with no
+  common-path credit. The offset sweep finds 197 of them unneeded with
+  10 ps in hand at every corner; the flow leaves them (`runs/run10.rst`).
+- The tile's 622 hold buffers: 359 behind an input port, repaired to
+  15 ps since the top's arrival is not known to the tile, and 263 behind a
+  register (95 of them into a scan input).
 - The SRAMs' power is counted twice at the peak workload: the kit's
   Liberty charges 2.82 mW a macro whatever its access, and the sign-off
   adds the full-access estimates (37.58 mW against 15 mW,
@@ -208,8 +228,8 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   that a return follows its context's request (`tests/formal/README.rst`);
   with free inputs it is not equivalent, so the sign-off's draw still
   lists it.
-- The tile's VSS drop peaks at its east core edge (0.493% against 0.6%),
-  3.5 um from the last VSS strap.
+- Release 1.1's tile VSS drop peaked at its east core edge (0.493% against
+  0.6%), 3.5 um from the last VSS strap; run10's tile reads 0.316%.
 - The cluster's top has 31,555 own cells against the plan's 15,000, and
   the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
@@ -217,6 +237,6 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 - `make ci` took 23.5 minutes in a clean clone of 0214716 with an empty
   HOME (`.ci/run`), while the machine also ran a tile layout, a cluster
   global route and a tile sign-off; most of it is the mutant runs and the
-  tile flow through global placement.
+  tile flow through global placement. It was not run again since.
 - `make` takes `BUILD` relative to the checkout: an absolute path is
   prefixed with the project's root in the synthesis targets.
