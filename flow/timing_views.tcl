@@ -216,3 +216,110 @@ proc view_write {path lines} {
   puts -nonewline $handle [join $lines \n]
   close $handle
 }
+
+# Setup and hold constraints of each data input, timed with the session's
+# derates. write_timing_model leaves the derates out: the tile's FF view
+# came out the same with the 0.95 / 1.05 derates as without them, so its
+# hold constraints took the capture clock inside the block 5% early and
+# the data 5% late, and a top read 23 ps more hold at three scan inputs than
+# the flat netlist gave (runs/run10.rst). It also takes each constraint at
+# one input slew, the limit's; a faster edge at the pin reaches the
+# register sooner, so hold is timed here at HOLD_SLEW and setup at
+# SETUP_SLEW. Each input is launched at the clock's edge with no delay, and
+# the clock's uncertainty is set to zero, so that each slack is the
+# constraint: hold = -slack, setup = period - slack. Paths to outputs are
+# not register checks and are left out. Returns a dict of
+# pin,setup|hold,rise|fall to the constraint in ps.
+proc view_input_checks {clock hold_slew setup_slew} {
+  set period [get_property [get_clocks $clock] period]
+  set inputs [all_inputs -no_clocks]
+  set_input_delay 0 -clock $clock $inputs
+  set_clock_uncertainty -setup 0 [get_clocks $clock]
+  set_clock_uncertainty -hold 0 [get_clocks $clock]
+  set checks {}
+  foreach {check delay slew} [list hold min $hold_slew setup max $setup_slew] {
+    set_input_transition $slew $inputs
+    foreach port $inputs {
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set worst ""
+        foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay \
+                            -group_path_count 1 -endpoint_path_count 1] {
+          if {[$path_end is_unconstrained] || [$path_end is_output_delay]} {
+            continue
+          }
+          set slack [$path_end slack]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        if {$worst eq ""} {
+          continue
+        }
+        # The timer's slack is in seconds
+        set slack [expr {$worst * 1e12}]
+        if {$check eq "hold"} {
+          dict set checks $name,hold,$edge [expr {-$slack}]
+        } else {
+          dict set checks $name,setup,$edge [expr {$period - $slack}]
+        }
+      }
+    }
+  }
+  return $checks
+}
+
+# The model's scalar setup and hold constraints of each input raised to the
+# timed ones where those are larger. Stops on a constraint that is not a
+# scalar, on a check of the model that was not timed, and on a timed input
+# that the model has no check for. Returns the lines, the number raised and
+# the largest rise in ps with its pin.
+proc view_raise_checks {lines checks} {
+  set out {}
+  set pin ""
+  set type ""
+  set table ""
+  set raised 0
+  set worst 0.0
+  set worst_pin ""
+  set seen {}
+  foreach line $lines {
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+      set type ""
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;} $line -> kind]} {
+      set type $kind
+    } elseif {[regexp {^\s*timing_type : } $line]} {
+      set type ""
+    } elseif {$type ne "" && [regexp {^\s*(rise|fall)_constraint\(([^)]*)\)} $line -> edge template]} {
+      if {$template ne "scalar"} {
+        error "views: $pin has a $type constraint on a table ($template), not a scalar"
+      }
+      set table $edge
+    } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\);} $line -> indent value]} {
+      set key $pin,$type,$table
+      if {![dict exists $checks $key]} {
+        error "views: no timed $type constraint for $pin ($table)"
+      }
+      dict set seen $key 1
+      set timed [dict get $checks $key]
+      if {$timed > $value} {
+        set rise [expr {$timed - $value}]
+        if {$rise > $worst} {
+          set worst $rise
+          set worst_pin "$pin $type $table"
+        }
+        set line [format {%svalues("%.5f");} $indent $timed]
+        incr raised
+      }
+      set table ""
+    }
+    lappend out $line
+  }
+  foreach key [dict keys $checks] {
+    if {![dict exists $seen $key]} {
+      error "views: $key was timed but the model has no such check"
+    }
+  }
+  return [list $out $raised $worst $worst_pin]
+}

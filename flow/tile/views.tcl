@@ -31,6 +31,19 @@ if {[regexp {/[56]_[a-z]+\.odb$} $::env(VIEW_SOURCE)]} {
 
 write_timing_model -library_name dda_tile_$corner $build/views/dda_tile_$corner.lib
 
+# Each input's setup and hold constraint timed again with the derates, hold
+# at a 5 ps edge and setup at the limit's slew, and the model's raised to
+# it where it is smaller (flow/timing_views.tcl). The session's constraints
+# change here (inputs at the clock's edge, no uncertainty), which the steps
+# below do not read.
+source flow/timing_views.tcl
+set view_file $build/views/dda_tile_$corner.lib
+set checks [view_input_checks clk 5 $pin_slew]
+lassign [view_raise_checks [view_read $view_file] $checks] lines raised rise rise_pin
+view_write $view_file $lines
+puts [format "views: %d input constraints timed, %d raised, by up to %.1f ps (%s) at %s" \
+  [dict size $checks] $raised $rise $rise_pin $corner]
+
 # Give each data input the slew that its constraints were taken at as its
 # limit, so that the cluster's repair and sign-off hold the top to it
 set view_file $build/views/dda_tile_$corner.lib
@@ -59,7 +72,6 @@ if {$corner eq "slow"} {
 # Give each output a late and an early clock-to-output arc
 # (flow/timing_views.tcl). The cluster's layout flow, its sign-off and the
 # hand-off all read this one view.
-source flow/timing_views.tcl
 set lines [view_read $view_file]
 view_gaps $lines
 lassign [view_early_late [view_walk $lines] clk] out doubled

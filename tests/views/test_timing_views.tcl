@@ -128,6 +128,74 @@ expect_error "a clock group without an edge type" {view_early_late [view_walk $u
 gaps
 expect_error "a model that ends inside a group" {view_early_late [view_walk [lrange $lines 0 end-5]] clk} "views: the model ends inside a timing group"
 
+# Input constraints raised to the timed ones (view_raise_checks). The first
+# model's setup check is a table, which the rewrite refuses; this model's
+# are scalars, as write_timing_model gives them at one input slew.
+set scalar_model {library("m") {
+  cell("m") {
+    pin("clk") {
+      direction : input;
+      clock : true;
+    }
+    pin("d") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(scalar) {
+          values("5.00000");
+        }
+        fall_constraint(scalar) {
+          values("4.00000");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(scalar) {
+          values("20.00000");
+        }
+        fall_constraint(scalar) {
+          values("21.00000");
+        }
+      }
+    }
+    pin("q") {
+      direction : output;
+      timing() {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        cell_rise(template_1) {
+          index_1("1.00000,  2.00000");
+          values("100.00000,110.00000");
+        }
+      }
+    }
+  }
+}}
+set scalar_lines [split $scalar_model \n]
+set timed [dict create d,setup,rise 7.5 d,setup,fall 3.0 d,hold,rise 44.0 d,hold,fall 21.0]
+lassign [view_raise_checks $scalar_lines $timed] out raised rise rise_pin
+set text [join $out \n]
+expect "input checks: two of four raised" {$raised == 2}
+expect "input checks: setup rise raised to 7.5 ps" {[string first {values("7.50000");} $text] >= 0}
+expect "input checks: setup fall kept at 4 ps, not lowered to 3" {[string first {values("4.00000");} $text] >= 0
+  && [string first {values("3.00000");} $text] < 0}
+expect "input checks: hold rise raised to 44 ps" {[string first {values("44.00000");} $text] >= 0
+  && [string first {values("20.00000");} $text] < 0}
+expect "input checks: hold fall kept at 21 ps" {[string first {values("21.00000");} $text] >= 0}
+expect "input checks: largest rise 24 ps at d hold rise" {abs($rise - 24.0) < 1e-9 && $rise_pin eq "d hold rise"}
+expect "input checks: clock-to-output tables kept" {[string first {values("100.00000,110.00000");} $text] >= 0}
+expect "input checks: same number of lines" {[llength $out] == [llength $scalar_lines]}
+expect_error "input checks: a constraint on a table" {view_raise_checks $lines [dict create d,setup,rise 7.5]} \
+  "views: d has a setup constraint on a table (template_1), not a scalar"
+expect_error "input checks: a check of the model not timed" {
+  view_raise_checks $scalar_lines [dict remove $timed d,hold,fall]
+} "views: no timed hold constraint for d (fall)"
+expect_error "input checks: a timed check the model lacks" {
+  view_raise_checks $scalar_lines [dict set timed e,hold,rise 10.0]
+} "views: e,hold,rise was timed but the model has no such check"
+
 if {$failures} {
   puts "timing views self-test: $failures failed"
   exit 1
