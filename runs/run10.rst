@@ -315,3 +315,28 @@ be in hand there. The fix belongs in the view (each input's constraints
 with the derates, hold at the smallest slew and setup at the largest), and
 then in a new cluster layout that repairs against it; neither is made in
 this run.
+
+The views fixed, the layout timed again
+---------------------------------------
+
+b24baa9 times each input's setup and hold constraint again in the view's
+session, with the derates, hold at a 5 ps edge and setup at the limit's
+slew, and raises the model's constraint where it is smaller. Written for
+this run's tile (``make tile-views``), every one of the 1,440 input
+constraints rose: hold by 16 to 29 ps (median 25 ps at FF), setup by 7 to
+83 ps at FF (median 13 ps; the most at ``scan_en``, whose fan-out reaches
+every flop). ``scan_in[1]``'s hold at FF went from 115.0 to 138.0 ps.
+
+The cluster's sign-off timing on this run's layout, with the new views
+(``signoff run signoff/dda_cluster.toml --only slack`` in a folder of its
+own):
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 103 s
+           fail hold/shift/FF: -0.008601 ns (at least 0), scan_in[1] to u_tile0/scan_in[1]; 3 of 21013 endpoints miss, by 0.01614 ns in all
+
+Hierarchical and flat timing now agree on that path (-8.6 and -8.5 ps).
+This run's cluster was laid out and signed off on the views before the
+fix, so it does not pass against the new ones; the cluster is laid out
+again on them from synthesis (run 11).

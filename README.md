@@ -27,9 +27,12 @@ hold +5.1 ps at FF, port-register skew 32.7 ps, 1,398 top hold buffers
 against 4,212). The project's flat timing fails on that layout in shift
 mode at FF: `scan_in[0]`, `scan_in[1]` and `scan_in[3]` into the chain heads
 of `u_tile0` and `u_tile1` read -8.5 to -1.3 ps flat against +14.4 to
-+21.4 ps hierarchical, since the tile's timing views give their inputs hold
-constraints without the derates and at the largest input slew. Release
-1.2's release run has not been started.
++21.4 ps hierarchical, since the tile's timing views gave their inputs
+hold constraints without the derates and at the largest input slew.
+b24baa9 fixes the views; on them the sign-off reads the same miss
+(-8.6 ps), so run10's cluster does not pass against the current views and
+is being laid out again on them. Release 1.2's release run has not been
+started.
 
 **RTL freeze: 546f497**, with three changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -192,9 +195,14 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   cluster's flow both read the views, so run10's cluster keeps +14.4 ps of
   hold on `scan_in[1]` into `u_tile0` by them and reads -8.5 ps flat in
   shift mode at FF (`scan_in[0]` -6.8 ps, `scan_in[3]` into `u_tile1`
-  -1.3 ps). The project's flat timing fails on it; the sign-off passes.
+  -1.3 ps). The project's flat timing fails on it; the sign-off passed.
   Before the tile offset those paths kept 70.6 ps and the gap was hidden
-  (`runs/run10.rst`). Not fixed yet.
+  (`runs/run10.rst`). b24baa9 times each input's constraints again with
+  the derates (hold at a 5 ps edge, setup at the limit's slew); the
+  sign-off then reads -8.6 ps there, as flat timing does. No cluster laid
+  out on the new views is signed off yet. The cluster's own hand-off views
+  are written by `write_timing_model` alone and keep the same optimism at
+  its inputs.
 - The global router's incremental pass stops with GRT-0183 (heap underflow)
   on some nets: in run10 in the slew repair after the second global route
   (`net30990`), in run9's trial in the first session's repair. The repair
