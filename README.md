@@ -242,9 +242,9 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 23.5 minutes in a clean clone of 0214716 with an empty
-  HOME (`.ci/run`), while the machine also ran a tile layout, a cluster
-  global route and a tile sign-off; most of it is the mutant runs and the
-  tile flow through global placement. It was not run again since.
+- `make ci` took 16 minutes in a clean clone of b24baa9 with an empty
+  HOME (`.ci/run`, exit 0), while the machine also ran the cluster's
+  synthesis, placement and tree stage; most of it is the mutant runs and
+  the tile flow through global placement.
 - `make` takes `BUILD` relative to the checkout: an absolute path is
   prefixed with the project's root in the synthesis targets.
