@@ -344,15 +344,15 @@ again on them from synthesis (run 11).
 Run 11's first stages, in this build folder at b24baa9 (not finished when
 this record was written; no figure below is routed or signed off):
 
-==========================  ========  ========  ==========================================
-Stage                       Setup     Hold      Note
-==========================  ========  ========  ==========================================
-tree (placement est.)       -4.4 ps   +5.0 ps   1,439 hold buffers, 1 chain from a tile
-                                                output; worst port register 47.4 ps off
-                                                the mean (a gated register, which the
-                                                port balance does not move)
-first global route          -20.2 ps  -7.3 ps   repair stopped in the router (GRT-0183 on
-                                                ``_23610_``), done on placement estimates
-second route, own session   -108.2 ps -12.3 ps  0 overflow; its slew repair passed (174
-                                                misses, 268 buffers, routed again)
-==========================  ========  ========  ==========================================
+==========================  =========  ========  ==========================================
+Stage                       Setup      Hold      Note
+==========================  =========  ========  ==========================================
+tree (placement est.)       -4.4 ps    +5.0 ps   1,439 hold buffers, 1 chain from a tile
+                                                 output; worst port register 47.4 ps off
+                                                 the mean (a gated register, which the
+                                                 port balance does not move)
+first global route          -20.2 ps   -7.3 ps   repair stopped in the router (GRT-0183 on
+                                                 ``_23610_``), done on placement estimates
+second route, own session   -108.2 ps  -12.3 ps  0 overflow; its slew repair passed (174
+                                                 misses, 268 buffers, routed again)
+==========================  =========  ========  ==========================================
