@@ -134,6 +134,21 @@ script that covers the finding.
      - Each tile branch gets four more tree buffers (89 ps at SS, 54 ps at
        FF). The offset stays below the 103 ps at which the hold of
        ``scan_in`` into ``u_tile0``'s chain heads would fall under its
-       release margin in shift mode at FF.
+       release margin in shift mode at FF. That limit was read on the views
+       before C2, which were 23 ps optimistic there; on C2's views those
+       few ``scan_in`` paths take hold repair at the top.
      - ``scripts/tile_clock_offset.tcl`` (slacks by offset, each corner);
        ``scripts/hold_buffers.tcl`` (tile-output chains); sign-off slack
+   * - C2
+     - The tile's timing views gave each input's setup and hold constraint
+       without the derates, which ``write_timing_model`` leaves out, and at
+       the limit's input slew. With the tiles clocked later (C1), the top's
+       hold of ``scan_in`` into ``u_tile0``'s chain heads read +14.4 ps at FF
+       in shift mode by the views and -8.5 ps flat.
+     - minor
+     - The views' session times each input again with the derates, hold at
+       a 5 ps edge and setup at the limit's slew, and raises the model's
+       constraint where it is smaller. The cluster is laid out against the
+       raised constraints.
+     - ``scripts/flat_timing.py`` (hierarchical against flat slack);
+       ``tests/views/test_timing_views.tcl`` (the rewrite and its stops)

@@ -508,8 +508,12 @@ then delayed every tile output. The offset is set in SS units and limited
 by three slacks: setup from the tile outputs into the top at SS (at least
 203 ps before the offset), hold into the tile inputs at SS and FF, and the
 hold of ``scan_in`` into the first flip-flop of ``u_tile0``'s chains in
-shift mode at FF, which binds at 103 ps. Setup into the tiles gains the
-same amount.
+shift mode at FF, which bound at 103 ps on the tile views of release 1.1.
+Those views gave the tile's inputs hold constraints without the derates;
+timed with them, the same hold binds about 23 ps sooner, so the few
+``scan_in`` paths into ``u_tile0`` and ``u_tile1`` take hold repair at the
+top rather than a smaller offset for every tile. Setup into the tiles
+gains the same amount.
 
 Throughput
 ----------
