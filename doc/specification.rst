@@ -190,12 +190,12 @@ Descent
 A descent from level ``L`` sends one memory request and parks the context
 until the return.
 
-========  ============  =================================================================
-Level     Request       Return
-========  ============  =================================================================
+========  =============  =================================================================
+Level     Request        Return
+========  =============  =================================================================
 0         kind 0, ``m``  brick bitmap of ``m`` into the context, and its slot base
 1         kind 1, ``s``  voxel bitmap of slot ``s``, with ``s`` from the base and brick bitmap
-========  ============  =================================================================
+========  =============  =================================================================
 
 While the request is out, the level-switch controller re-aligns every axis
 that is not static to level ``L+1``. The axis that stepped last is already at
