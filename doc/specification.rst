@@ -456,12 +456,12 @@ scan outputs are driven low.
 Clocks and modes
 ----------------
 
-=======  =======  ========  =========  =====================================
-Clock    Port     func      shift      Note
-=======  =======  ========  =========  =====================================
-``clk``  ``clk``  1.0 ns    10.0 ns    setup uncertainty 30 ps, hold 10 ps
-``pclk`` ``pclk`` 10.0 ns   10.0 ns    asynchronous to ``clk``, setup 0.3 ns
-=======  =======  ========  =========  =====================================
+========  ========  ========  =========  =====================================
+Clock     Port      func      shift      Note
+========  ========  ========  =========  =====================================
+``clk``   ``clk``   1.0 ns    10.0 ns    setup uncertainty 30 ps, hold 10 ps
+``pclk``  ``pclk``  10.0 ns   10.0 ns    asynchronous to ``clk``, setup 0.3 ns
+========  ========  ========  =========  =====================================
 
 In ``func`` mode ``scan_en`` and ``test_mode`` are held at 0, and in
 ``shift`` mode at 1. Port budgets count from the mean clock arrival at the
