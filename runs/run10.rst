@@ -342,7 +342,7 @@ fix, so it does not pass against the new ones; the cluster is laid out
 again on them from synthesis (run 11).
 
 Run 11's first stages, in this build folder at b24baa9 (not finished when
-this record was written; no figure below is routed or signed off):
+this record was written; no figure below is signed off):
 
 ==========================  =========  ========  ==========================================
 Stage                       Setup      Hold      Note
@@ -355,4 +355,8 @@ first global route          -20.2 ps   -7.3 ps   repair stopped in the router (G
                                                  ``_23610_``), done on placement estimates
 second route, own session   -108.2 ps  -12.3 ps  0 overflow; its slew repair passed (174
                                                  misses, 268 buffers, routed again)
+detailed route              -70.6 ps   -30.2 ps  0 DRC; TNS -1,501 ps; hold worst at
+                                                 ``u_update_writer.hold[1]`` (an input
+                                                 port's path), then ``u_tile0/scan_in[0]``
+                                                 (-29.2 ps), left to the ECO
 ==========================  =========  ========  ==========================================

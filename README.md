@@ -31,8 +31,9 @@ of `u_tile0` and `u_tile1` read -8.5 to -1.3 ps flat against +14.4 to
 hold constraints without the derates and at the largest input slew.
 b24baa9 fixes the views; on them the sign-off reads the same miss
 (-8.6 ps), so run10's cluster does not pass against the current views.
-A cluster layout on them (run11) had reached detailed routing when this
-was written; it is not signed off. Release 1.2's release run has not been
+A cluster layout on them (run11) was routed (0 DRC, setup -70.6 ps, hold
+-30.2 ps before its ECO) and in its ECO when this was written; it is not
+signed off. Release 1.2's release run has not been
 started.
 
 **RTL freeze: 546f497**, with three changes since: 2f0f212 narrows the step
