@@ -103,6 +103,24 @@ two groups between the same pins would lose one of the two checks: read
 the models with OpenSTA, or split them into a max and a min library by
 the ``sdf_cond`` marks.
 
+Each input's setup and hold constraint in the models of both levels is
+timed again in the model's session with the derates of the constraints,
+since ``write_timing_model`` leaves them out, and the model's value is
+raised to it where it is smaller (``flow/timing_views.tcl``). Hold is
+timed at a 5 ps input edge. Setup is timed at the tile's input slew limit
+(80, 60 and 45 ps at SS, TT and FF), and at the cluster's inputs at 115,
+70 and 50 ps: the slowest edge that the ``BUFx4_ASAP7_75t_R`` driver of
+the constraints gave at a cluster input (``upd_data[95]``) in run 10,
+rounded up. Most cluster inputs are driven much faster (median 18 ps at
+SS), so their setup constraints are pessimistic by up to 38 ps at SS.
+Each cluster input is timed against its own clock: the ``apb_`` inputs,
+``presetn`` and ``scan_in[19]`` against ``pclk``, the rest against
+``clk``. The models hold no check for an input that reaches no register
+in their mode (in ``func`` the scan ports; in ``shift`` the data ports).
+In run 10's cluster every input constraint rose: hold at FF by 23 ps
+(median; 2.7 to 4.8 ps at the ``apb_`` inputs), setup at SS by 85 ps
+(median, at the slew above).
+
 The cluster's own layout flow reads the same tile views as its sign-off
 and the hand-off (``views/dda_tile_CORNER.lib``, two arcs for each
 output). Up to release 1.1 it read one-arc views (the late path at SS, the

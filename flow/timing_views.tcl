@@ -217,6 +217,59 @@ proc view_write {path lines} {
   close $handle
 }
 
+# The one clock of an input's checks: its input delay's clock (LAUNCH),
+# else the clock of the registers that it reaches (CAPTURE); empty where it
+# reaches no register. A model keeps one constraint a pin and check, so an
+# input on two clocks, or one that crosses to the other clock, stops here.
+proc view_pick_clock {name launch capture} {
+  set launch [lsort -unique $launch]
+  set capture [lsort -unique $capture]
+  if {[llength $capture] == 0} {
+    return ""
+  }
+  if {[llength $capture] > 1 || [llength $launch] > 1} {
+    error "views: $name reaches registers on [join [lsort -unique [concat $launch $capture]] {, }], not on one clock"
+  }
+  if {[llength $launch] == 1 && $launch ne $capture} {
+    error "views: $name is launched on $launch and reaches registers on $capture"
+  }
+  return $capture
+}
+
+# Each data input that reaches a register, with its clock, under the
+# session's constraints. Every path end a group is read, since a path delay
+# group holds register ends and plain pins together.
+proc view_input_clocks {} {
+  set clocks {}
+  foreach port [all_inputs -no_clocks] {
+    set launch {}
+    set capture {}
+    foreach delay {min max} {
+      foreach path_end [find_timing_paths -from $port -path_delay $delay \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$path_end is_unconstrained] || [$path_end is_output_delay]} {
+          continue
+        }
+        set end_clock [get_property $path_end endpoint_clock]
+        if {$end_clock eq "NULL" || $end_clock eq ""} {
+          continue
+        }
+        lappend capture [get_name $end_clock]
+        set start_clock [get_property $path_end startpoint_clock]
+        if {$start_clock ne "NULL" && $start_clock ne ""} {
+          lappend launch [get_name $start_clock]
+        }
+      }
+    }
+    set name [get_full_name $port]
+    set clock [view_pick_clock $name $launch $capture]
+    if {$clock ne ""} {
+      dict set clocks $name $clock
+    }
+  }
+  return $clocks
+}
+
 # Setup and hold constraints of each data input, timed with the session's
 # derates. write_timing_model leaves the derates out: the tile's FF view
 # came out the same with the 0.95 / 1.05 derates as without them, so its
@@ -228,25 +281,56 @@ proc view_write {path lines} {
 # SETUP_SLEW. Each input is launched at the clock's edge with no delay, and
 # the clock's uncertainty is set to zero, so that each slack is the
 # constraint: hold = -slack, setup = period - slack. Paths to outputs are
-# not register checks and are left out. Returns a dict of
+# not register checks and are left out. CLOCKS is one clock for every
+# input, or a dict of input to clock (view_input_clocks), which times only
+# the inputs named. A path to a register of another clock stops the
+# timing, as does one under a max or min delay. Returns a dict of
 # pin,setup|hold,rise|fall to the constraint in ps.
-proc view_input_checks {clock hold_slew setup_slew} {
-  set period [get_property [get_clocks $clock] period]
-  set inputs [all_inputs -no_clocks]
-  set_input_delay 0 -clock $clock $inputs
-  set_clock_uncertainty -setup 0 [get_clocks $clock]
-  set_clock_uncertainty -hold 0 [get_clocks $clock]
+proc view_input_checks {clocks hold_slew setup_slew} {
+  if {[llength $clocks] == 1} {
+    set inputs [all_inputs -no_clocks]
+    set_input_delay 0 -clock $clocks $inputs
+    set port_clocks {}
+    foreach port $inputs {
+      dict set port_clocks [get_full_name $port] $clocks
+    }
+  } else {
+    set port_clocks $clocks
+    set inputs {}
+    set by_clock {}
+    dict for {name clock} $port_clocks {
+      set port [get_ports $name]
+      lappend inputs $port
+      dict lappend by_clock $clock $port
+    }
+    dict for {clock ports} $by_clock {
+      set_input_delay 0 -clock $clock $ports
+    }
+  }
+  foreach clock [lsort -unique [dict values $port_clocks]] {
+    set_clock_uncertainty -setup 0 [get_clocks $clock]
+    set_clock_uncertainty -hold 0 [get_clocks $clock]
+    dict set periods $clock [get_property [get_clocks $clock] period]
+  }
   set checks {}
   foreach {check delay slew} [list hold min $hold_slew setup max $setup_slew] {
     set_input_transition $slew $inputs
     foreach port $inputs {
       set name [get_full_name $port]
+      set clock [dict get $port_clocks $name]
       foreach edge {rise fall} {
         set worst ""
         foreach path_end [find_timing_paths -${edge}_from $port -path_delay $delay \
                             -group_path_count 1 -endpoint_path_count 1] {
           if {[$path_end is_unconstrained] || [$path_end is_output_delay]} {
             continue
+          }
+          set end_clock [get_property $path_end endpoint_clock]
+          if {$end_clock ne "NULL" && [get_name $end_clock] ne $clock} {
+            error "views: $name on $clock reaches [get_full_name [get_property $path_end endpoint]] on [get_name $end_clock]"
+          }
+          if {[$path_end is_path_delay]} {
+            error "views: $name reaches [get_full_name [get_property $path_end endpoint]] under a max or min delay, which the model does not hold"
           }
           set slack [$path_end slack]
           if {$worst eq "" || $slack < $worst} {
@@ -261,7 +345,7 @@ proc view_input_checks {clock hold_slew setup_slew} {
         if {$check eq "hold"} {
           dict set checks $name,hold,$edge [expr {-$slack}]
         } else {
-          dict set checks $name,setup,$edge [expr {$period - $slack}]
+          dict set checks $name,setup,$edge [expr {[dict get $periods $clock] - $slack}]
         }
       }
     }
@@ -271,8 +355,9 @@ proc view_input_checks {clock hold_slew setup_slew} {
 
 # The model's scalar setup and hold constraints of each input raised to the
 # timed ones where those are larger. Stops on a constraint that is not a
-# scalar, on a check of the model that was not timed, and on a timed input
-# that the model has no check for. Returns the lines, the number raised and
+# scalar, on a check of the model that was not timed, on a check that the
+# model holds twice (against two clocks), and on a timed input that the
+# model has no check for. Returns the lines, the number raised and
 # the largest rise in ps with its pin.
 proc view_raise_checks {lines checks} {
   set out {}
@@ -300,6 +385,9 @@ proc view_raise_checks {lines checks} {
       set key $pin,$type,$table
       if {![dict exists $checks $key]} {
         error "views: no timed $type constraint for $pin ($table)"
+      }
+      if {[dict exists $seen $key]} {
+        error "views: $pin has two $type constraints ($table), which one timed value can't raise"
       }
       dict set seen $key 1
       set timed [dict get $checks $key]

@@ -50,11 +50,32 @@ if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $build/views/dda_cluster.lef
 }
 
+# Each input's setup and hold constraint timed again with the derates, as
+# in the tile's views (flow/timing_views.tcl), against the clock that the
+# constraints give the input. The session's constraints change here, which
+# the steps below do not read.
+source flow/timing_views.tcl
+set input_clocks [view_input_clocks]
+
+# Take the 1.0 ns bound off the resets. write_timing_model reads no max
+# delay and holds each synchronizer's own setup check, which the timer then
+# times in its place.
+unset_path_exceptions -setup -from [get_ports {rst_n presetn}]
+
+# Time hold at a 5 ps edge and setup at the slowest edge that the
+# specified BUFx4_ASAP7_75t_R input driver gives at a cluster input, rounded
+# up (110, 69 and 45 ps at upd_data[95] in run 10)
+set setup_slew [dict get {slow 115 typical 70 fast 50} $corner]
+set checks [view_input_checks $input_clocks 5 $setup_slew]
+lassign [view_raise_checks [view_read $view_file] $checks] lines raised rise rise_pin
+view_write $view_file $lines
+puts [format "views: %d input constraints timed, %d raised, by up to %.1f ps (%s) at %s, mode %s" \
+  [dict size $checks] $raised $rise $rise_pin $corner $mode]
+
 # Early and late clock-to-output, as in the tile's views
 # (flow/timing_views.tcl): each output's arc from clk or pclk is given twice,
 # with the late path and the early one, so that a top reads setup on the
 # first and hold on the second at every corner.
-source flow/timing_views.tcl
 set lines [view_read $view_file]
 view_gaps $lines
 lassign [view_early_late [view_walk $lines] {clk pclk}] out doubled

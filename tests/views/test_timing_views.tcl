@@ -196,6 +196,23 @@ expect_error "input checks: a timed check the model lacks" {
   view_raise_checks $scalar_lines [dict set timed e,hold,rise 10.0]
 } "views: e,hold,rise was timed but the model has no such check"
 
+# A check that the model holds twice, as against two clocks, stops the raise
+set twice [split [string map {{timing_type : hold_rising;} {timing_type : setup_rising;}} $scalar_model] \n]
+expect_error "input checks: a check held twice" {view_raise_checks $twice [dict create d,setup,rise 7.5 d,setup,fall 3.0]} \
+  "views: d has two setup constraints (rise), which one timed value can't raise"
+
+# Each input's clock (view_pick_clock), from its input delay's clock and the
+# clocks of the registers that it reaches
+expect "input clocks: launched and captured on clk" {[view_pick_clock d {clk clk} {clk clk}] eq "clk"}
+expect "input clocks: a reset without an input delay takes its registers' clock" {[view_pick_clock presetn {} pclk] eq "pclk"}
+expect "input clocks: an input that reaches no register has none" {[view_pick_clock scan_en clk {}] eq ""}
+expect_error "input clocks: registers on two clocks" {view_pick_clock d clk {clk pclk}} \
+  "views: d reaches registers on clk, pclk, not on one clock"
+expect_error "input clocks: input delays on two clocks" {view_pick_clock d {clk pclk} clk} \
+  "views: d reaches registers on clk, pclk, not on one clock"
+expect_error "input clocks: launched on one clock, captured on the other" {view_pick_clock d clk pclk} \
+  "views: d is launched on clk and reaches registers on pclk"
+
 if {$failures} {
   puts "timing views self-test: $failures failed"
   exit 1
