@@ -40,17 +40,24 @@ foreach net [$block getNets] {
 set spef $build/$eco_in.spef
 
 # Parasitics of the routed wires, as the route stage extracted them. The
-# third pass reads them over estimates from the placement, which stay only
-# on the nets that its repairs make or change: with none, the resizer read
-# each new net as a wire of no length, and in run 6 a BUFx2 (wire34168) on
-# a long bus wire read setup met and took the path to -18.0 ps once routed.
-# The first pass moves clock pins between nets outside the resizer, and
-# its setup repair stops on such edits under estimates (EST-0104).
-if {$pass == 3} {
+# second and third passes read them over estimates from the placement,
+# which stay only on the nets that their repairs make or change: with none,
+# the resizer read each new net as a wire of no length, and in run 6 a
+# BUFx2 (wire34168) on a long bus wire read setup met and took the path to
+# -18.0 ps once routed. The first pass moves clock pins between nets
+# outside the resizer, and its setup repair stops on such edits under
+# estimates (EST-0104), so it takes the estimates after its setup repair.
+proc read_routed_parasitics {spef} {
   estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
 }
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+if {$pass == 1} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+} else {
+  read_routed_parasitics $spef
+}
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -103,7 +110,65 @@ foreach inst $locked {
 # wires, against the 50 ps that the port budgets allow: in sign-off run 2
 # the gated port registers drifted from 20 ps early after the tree to 60 ps
 # early once routed, as the free tree's long wires slowed
+#
+# A late port register whose clock buffer is the only load of the buffer
+# above it is a stage late: the tree stage's clock-slew repair put that
+# buffer below a leaf and moved the leaf's registers onto it. The stage
+# above is taken out, and the buffer is driven from its input net. In run 11
+# the 13 ivl_data registers behind clock_slew_728707, the one load of
+# clkbuf_3_3_0 of the collector's output gate, read 53.7 ps late at SS
+# against 50 ps, and the gate's other leaves 22 to 28 ps.
+proc lift_late_stages {limit} {
+  set block [ord::get_db_block]
+  set all [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set sum 0.0
+  set arrivals {}
+  dict for {pin corners} $all {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    set sum [expr {$sum + $time}]
+    dict set arrivals [get_full_name $pin] $time
+  }
+  set mean [expr {$sum / [dict size $all]}]
+  set stages {}
+  dict for {name inst} [port_register_pins] {
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name] - $mean <= $limit} {
+      continue
+    }
+    set leaf [clock_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set above_net [[$leaf findITerm A] getNet]
+    set above [clock_driver $above_net]
+    if {$above eq "" || ![string match BUF* [[$above getMaster] getName]]
+        || [llength [$above_net getITerms]] != 2 || [llength [$above_net getBTerms]]} {
+      continue
+    }
+    dict set stages [$leaf getName] [list $leaf $above $above_net]
+  }
+  dict for {name entry} $stages {
+    lassign $entry leaf above above_net
+    set input [[$above findITerm A] getNet]
+    puts [format "eco: %s a stage earlier, %s taken out (%s)" $name [$above getName] [$input getName]]
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $input
+    odb::dbInst_destroy $above
+    odb::dbNet_destroy $above_net
+  }
+  return [dict size $stages]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 if {$pass == 1} {
+  puts "eco: [lift_late_stages 35.0] late clock stages taken out"
   puts "eco: [balance_port_registers 35.0 28.0 clock_port_eco 0] port clock edits"
 }
 
@@ -209,6 +274,17 @@ if {$pass == 3} {
   puts "eco: [repair_clock_pin_slew 70.0 clock_slew_eco] clock slew buffers"
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5
+}
+
+# New nets of the first pass's hold repair read estimates. In run 11 a
+# hold buffer (hold31195) on ivl_ready's fan-out read as a wire of no
+# length, 53 um from its load, and took setup from +9.8 ps to -98.2 ps once
+# routed.
+if {$pass == 1} {
+  read_routed_parasitics $spef
+  puts "eco: estimates on the new nets"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
 }
 
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
