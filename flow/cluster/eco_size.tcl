@@ -121,12 +121,27 @@ for {set round 0} {$round < 4} {incr round} {
   set drivers {}
   foreach name [slew_violators 290.0] {
     # Brackets in a reported name are the name's own, not a pattern
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-    if {[get_property $pin direction] ne "input"} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin ne ""} {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        dict set drivers [get_full_name [$driver instance]] [$driver instance]
+      }
       continue
     }
-    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      dict set drivers [get_full_name [$driver instance]] [$driver instance]
+    # An output port's own slew: its driver is sized. In run 11 the port
+    # buffer of scan_out[1] (BUFx2) sat 118 um from its pin, at 387 ps.
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} {
+      error "eco size: slew miss at $name, which is neither a pin nor an output port"
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [get_cells [string map {[ \\[ ] \\]} [sta_name [[$iterm getInst] getName]]]]
+        dict set drivers [get_full_name $inst] $inst
+      }
     }
   }
   set changed 0
