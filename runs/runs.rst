@@ -149,6 +149,13 @@ run10, 4c630cd (18)            ECO pass 1    +6.4        0         +4.7         
 run10, 4c630cd (18)            ECO pass 3    +6.3        0         +5.0                 0
 run10, c9a8acd (18)            ECO sizing    +17.2       0         +5.1                 0
 run10, c9a8acd (18)            sign-off      +18.1 (3)             +5.1 (3)             0    6,664
+run11, b24baa9 (20)            clock tree    -4.4        0         +5.0
+run11, b24baa9 (20)            global route  -20.2                 -7.3       0
+run11, b24baa9 (20)            detail route  -70.6       -1,501    -30.2                0
+run11, 4da4f3a (20)            ECO pass 1    -13.2       -33       +4.0                 0
+run11, 4da4f3a (20)            ECO pass 3    -10.2                 +5.0                 0
+run11, 454749a (20)            ECO sizing    +17.4       0         +5.0                 0
+run11, 454749a (20)            sign-off      +6.1 (3)              +5.0 (3)             0    6,702
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -199,3 +206,11 @@ Both sign-offs pass; the project's flat timing fails in shift mode at FF
 
 (19) the first route, before its repair; the second route's own figures
 were not reported, since its slew repair stopped in the router.
+
+(20) the cluster from synthesis on run 10's tile views as b24baa9 writes
+them, stage by stage in one build folder at eight threads; the ECO's
+first pass with estimates on its hold buffers' nets and a late port
+register's extra clock stage taken out (4da4f3a), the sizing stage with
+output ports' slew (47ca50c) and hold cells made smaller (454749a).
+Setup at sign-off is 11.3 ps below the flow's: the port budgets' reference
+register differs (``runs/run11.rst``).

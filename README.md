@@ -11,30 +11,26 @@ writer, BIST, APB registers and eight SRAMs.
 ![routed cluster](runs/cluster_routed.png)
 
 The routed cluster, 936.9 x 187.4 um, with the eight tiles and the SRAM
-columns drawn as their abstracts (`runs/cluster_routed.png`, run run10).
+columns drawn as their abstracts (`runs/cluster_routed.png`, run run11).
 The routed tile of run10, with its cells, power straps and pins, is in
 `runs/dda_tile_routed.png`.
 
 **Status: release 1.1 (ddd8983) is signed off at both levels; release
-1.2 is laid out and signed off at both levels (run10) but not released.**
-Release 1.1's layouts came from one `make signoff` from an empty `build/`
-(run7, record `runs/run7.rst`) and were signed off again on two-arc tile
-views in run8 (`runs/run8.rst`). Run10 (`runs/run10.rst`) laid out the
-current RTL and flows at both levels, stage by stage in one build folder:
-tile `SIGNOFF PASS` (9.856 mW at the peak workload, 622 hold buffers),
-cluster `SIGNOFF PASS` (127.87 mW against 142.94, setup +18.1 ps at SS,
-hold +5.1 ps at FF, port-register skew 32.7 ps, 1,398 top hold buffers
-against 4,212). The project's flat timing fails on that layout in shift
-mode at FF: `scan_in[0]`, `scan_in[1]` and `scan_in[3]` into the chain heads
-of `u_tile0` and `u_tile1` read -8.5 to -1.3 ps flat against +14.4 to
-+21.4 ps hierarchical, since the tile's timing views gave their inputs
-hold constraints without the derates and at the largest input slew.
-b24baa9 fixes the views; on them the sign-off reads the same miss
-(-8.6 ps), so run10's cluster does not pass against the current views.
-A cluster layout on them (run11) was routed (0 DRC, setup -70.6 ps, hold
--30.2 ps before its ECO) and in its ECO when this was written; it is not
-signed off. Release 1.2's release run has not been
-started.
+1.2 is laid out and signed off at both levels (tile run10, cluster run11)
+but not released.** Release 1.1's layouts came from one `make signoff`
+from an empty `build/` (run7, record `runs/run7.rst`) and were signed off
+again on two-arc tile views in run8 (`runs/run8.rst`). Run10
+(`runs/run10.rst`) laid out the current RTL and tile flow: tile
+`SIGNOFF PASS` (9.856 mW at the peak workload, 622 hold buffers). Its
+cluster was laid out on tile views whose input constraints left out the
+derates, and flat timing failed on it; b24baa9 fixed the views. Run11
+(`runs/run11.rst`) laid the cluster out again on them, stage by stage in
+one build folder: `SIGNOFF PASS` (128.04 mW against 142.94, setup +6.1 ps
+at SS, hold +5.0 ps at FF, port-register skew 32.9 ps, 1,558 top hold
+buffers against 4,212). Setup and hold at SS come out below release 1.1's
+margins (listed below). Release 1.2's release run (one `make signoff` from
+an empty `build/`, then `signoff run --release` at both levels) has not
+been started.
 
 **RTL freeze: 546f497**, with three changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -102,37 +98,35 @@ steps (`make ci`) on 68228f4.
 ## Release 1.2 (in progress)
 
 Release 1.2 recovers power and hold cells that release 1.1's closure
-spent. Its layouts are run10's (`runs/run10.rst`), made stage by stage in
-one build folder from the RTL and flows of c9a8acd and signed off there at
-both levels; their figures are in `runs/signoff.csv`. It is not released:
-the project's flat timing fails on those layouts (shift mode, FF, three
-`scan_in` paths into `u_tile0` and `u_tile1`), and its release run (one
-`make signoff` from an empty `build/`, then `signoff run --release` at
-both levels) has not been started. The baseline is
-`runs/power_baseline.rst`.
+spent. Its layouts are run10's tile and run11's cluster, each made stage by
+stage in one build folder and signed off there; their figures are in
+`runs/signoff.csv`. It is not released: its release run (one `make
+signoff` from an empty `build/`, then `signoff run --release` at both
+levels) has not been started. The baseline is `runs/power_baseline.rst`.
 
-| Figure | Release 1.1 | Run10 | Source |
+| Figure | Release 1.1 | Release 1.2 layouts | Source |
 |---|---|---|---|
-| Cluster power, peak workload (TT) | 142.94 mW | 127.87 mW | cluster sign-off |
-| Tile power, peak workload | 11.69 mW (clock network 3.13, registers 3.86, logic 4.60) | 9.86 mW (2.98, 2.76, 4.02) | tile sign-off, `make power-breakdown` |
-| Top power, peak workload, own cells and SRAMs | 34.40 mW | 34.02 mW | `make power-breakdown` |
-| Cluster power, idle | 71.66 mW | 39.05 mW | `make power-idle` |
-| Tile power, idle | 5.38 mW | 1.30 mW | `make power-idle` |
+| Cluster power, peak workload (TT) | 142.94 mW | 128.04 mW | cluster sign-off, run11 |
+| Tile power, peak workload | 11.69 mW (clock network 3.13, registers 3.86, logic 4.60) | 9.86 mW (2.98, 2.76, 4.02) | tile sign-off, `make power-breakdown`, run10 |
+| Top power, peak workload, own cells and SRAMs | 34.40 mW | 34.19 mW (clock network 5.31, registers 3.01, logic 3.20) | `make power-breakdown`, run11 |
+| Cluster power, idle | 71.66 mW | 39.20 mW | `make power-idle`, run11 |
+| Tile power, idle | 5.38 mW | 1.30 mW | `make power-idle`, run10 |
 | Tile flip-flops on the free clock | 1,832 of 7,063 | 78 | synthesis |
-| Tile hold buffers | 1,874 | 622 (359 behind inputs, 263 behind registers) | `scripts/hold_buffers.tcl` |
-| Top hold buffers | 4,212 | 1,398 | `scripts/hold_buffers.tcl` |
-| Top hold chains from tile outputs | 413 | 0 | `scripts/hold_buffers.tcl` |
-| Tile setup at SS, hold at FF | +13.0 ps, +3.3 ps | +20.1 ps, +5.3 ps | tile sign-off |
-| Cluster setup at SS | +12.2 ps | +18.1 ps | cluster sign-off |
-| Cluster hold at SS, FF | +11.4 ps, +5.2 ps | +12.6 ps, +5.1 ps (a scan hop, repaired to 5 ps) | cluster sign-off |
-| Port-register skew at SS | 49.1 ps of 50 | 32.7 ps | cluster sign-off |
-| Clock gap, tile flops to top registers, FF | +24.9 to +43.2 ps | -18.9 to +2.8 ps | `scripts/tile_clock_offset.tcl` |
-| Cluster static IR drop, own | 1.335%, 1.411% | 1.692%, 1.606% (at `clkbuf_3_6_1_clk_regs`) | cluster sign-off |
-| IR drop at each tile, top plus tile | 1.046% | 0.885% | `scripts/ir_instances.py` |
-| SLVT share | tile 24.4%, top 0% | tile 25.3%, top 0% | `scripts/slvt_share.py` |
+| Tile hold buffers | 1,874 | 622 (359 behind inputs, 263 behind registers) | `scripts/hold_buffers.tcl`, run10 |
+| Top hold buffers | 4,212 | 1,558 | `scripts/hold_buffers.tcl`, run11 |
+| Top hold chains from tile outputs | 413 | 1 | `scripts/hold_buffers.tcl`, run11 |
+| Tile setup at SS, hold at FF | +13.0 ps, +3.3 ps | +20.1 ps, +5.3 ps | tile sign-off, run10 |
+| Cluster setup at SS | +12.2 ps | +6.1 ps (from `upd_data`; below release 1.1, listed) | cluster sign-off, run11 |
+| Cluster hold at SS, TT, FF | +11.4 ps, +9.9 ps, +5.2 ps | +6.1 ps, +10.3 ps, +5.0 ps (scan hops, repaired to 5 ps; SS and FF below release 1.1, listed) | cluster sign-off, run11 |
+| Port-register skew at SS | 49.1 ps of 50 | 32.9 ps | cluster sign-off, run11 |
+| Clock slew at TT | 33.9 ps of 60 | 38.9 ps | cluster sign-off, run11 |
+| Clock gap, tile flops to top registers, FF | +24.9 to +43.2 ps | -23.7 to -5.3 ps | `scripts/tile_clock_offset.tcl`, run11 |
+| Cluster static IR drop, own | 1.335%, 1.411% | 1.346% (VDD, `clkbuf_leaf_14_clk`), 1.324% (VSS) | cluster sign-off, run11 |
+| IR drop at each tile, top plus tile | 1.046% | 0.884% | `scripts/ir_instances.py`, run11 |
+| SLVT share | tile 24.4%, top 0% | tile 25.3%, top 0% | `scripts/slvt_share.py`, run11 |
 | Tile cells, top cells (synthesized) | 44,717, 31,555 | 44,981, 31,555 | synthesis |
-| Cell area, tile and top | 6,436 um2, 6,864 um2 | 6,422 um2, 6,664 um2 | sign-off |
-| Flat timing, both levels, func and shift | passes | fails in shift: hold -8.5 ps at FF | `scripts/flat_timing.py` |
+| Cell area, tile and top | 6,436 um2, 6,864 um2 | 6,422 um2, 6,702 um2 | sign-off |
+| Flat timing, both levels, func and shift | passes | every check met flat (setup +6.1 ps, hold +5.0 ps); 3 of 4 runs fail the 10 ps comparison: setup into tile inputs up to 24.6 ps more pessimistic in the views (listed) | `scripts/flat_timing.py`, run11 |
 
 ## Release 1.1
 
@@ -190,39 +184,54 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 ## Known weaknesses
 
-- The tile's timing views give each input a hold constraint without the
-  derates (`write_timing_model` leaves them out: the FF view came out the
-  same with and without them) and at the largest input slew (45 ps at FF,
-  where the top drives `scan_in[1]` at about 10 ps). The sign-off and the
-  cluster's flow both read the views, so run10's cluster keeps +14.4 ps of
-  hold on `scan_in[1]` into `u_tile0` by them and reads -8.5 ps flat in
-  shift mode at FF (`scan_in[0]` -6.8 ps, `scan_in[3]` into `u_tile1`
-  -1.3 ps). The project's flat timing fails on it; the sign-off passed.
-  Before the tile offset those paths kept 70.6 ps and the gap was hidden
-  (`runs/run10.rst`). b24baa9 times each input's constraints again with
-  the derates (hold at a 5 ps edge, setup at the limit's slew); the
-  sign-off then reads -8.6 ps there, as flat timing does. No cluster laid
-  out on the new views is signed off yet. The cluster's own hand-off views
-  are written by `write_timing_model` alone and keep the same optimism at
-  its inputs.
+- The tile's timing views gave each input a hold constraint without the
+  derates and at the largest input slew; run10's cluster, laid out on
+  them, read hold -8.5 ps flat in shift mode at FF where the sign-off read
+  +14.4 ps (`runs/run10.rst`). b24baa9 times each input's constraints
+  again with the derates, and run11's cluster is laid out on those views.
+  6a09721 does the same for the cluster's own hand-off models, with a
+  setup slew of 115 ps at SS for every input, the slowest that the
+  constraints' driver gave in run 10: pessimistic by up to 38 ps for most
+  inputs (`doc/integration.rst`).
+- The project's flat timing fails its 10 ps comparison on run11's layout
+  in three of its four runs, with every flat slack met: setup into tile
+  inputs reads 11 to 25 ps better flat than by the tile views, which take
+  each input's setup at the limit's slew (80 ps at SS), and
+  `u_tile5/scan_out[0]` to `scan_out[10]` reads 12.6 ps worse flat, as in
+  run10 (`runs/run11.rst`).
+- The flow's port budgets refer to the register nearest the mean clock
+  arrival over SS and FF together, the sign-off's to the one nearest it at
+  each corner alone. In run11 the flow's register sat 13.5 ps below the SS
+  mean, so the flow read every path from an input 13.5 ps shorter than the
+  sign-off (-2.8 ps at sign-off on `upd_valid` where the flow read
+  +12.5 ps). The sizing stage now makes hold cells smaller on paths under
+  20 ps of setup; the extra margin that it means to give paths from inputs
+  is not applied, since it reads the path's endpoint for its start
+  (`runs/run11.rst`).
+- The tree stage's clock-slew repair moves all loads of a slow leaf onto
+  one new buffer below it, which adds a stage. The ECO takes such a stage
+  out only for port registers more than 35 ps late (13 `ivl_data`
+  registers in run11); other registers behind such stages stay a stage
+  late.
 - The global router's incremental pass stops with GRT-0183 (heap underflow)
   on some nets: in run10 in the slew repair after the second global route
   (`net30990`), in run9's trial in the first session's repair. The repair
   then falls back (placement estimates in the first session; the route
   kept unrepaired in the second, 17 pins over the slew limit, repaired in
   the ECO's third pass). The second full route runs in a session of its
-  own, which cured the GRT-0187 stop of run9 (`runs/run10.rst`). The
+  own, which cured the GRT-0187 stop of run9 (`runs/run10.rst`). In
+  run11 it stopped the first session's repair again (`_23610_`). The
   router's cause was not found.
-- Cluster hold at FF is +5.1 ps against release 1.1's +5.2 ps: the worst
-  path is a scan hop, which the flow repairs to 5 ps in its own view.
-- The cluster's worst static IR drop moved to `clkbuf_3_6_1_clk_regs`, a
-  register-tree buffer with 14 loads beside an SRAM column: 1.692% against
-  1.8% (release 1.1: 1.335% at `u_base0`).
-- The top's remaining hold buffers (1,398) are mostly scan hops (883
-  chains behind a register, 410 into a scan input) and port inputs (378),
+- Run11's cluster keeps less margin than release 1.1 in three figures:
+  setup at SS +6.1 ps (+12.2), on paths from `upd_data` that the flow
+  reads 13.5 ps longer (the reference register above); hold at SS
+  +6.1 ps (+11.4) and at FF +5.0 ps (+5.2), on scan hops, which the flow
+  repairs to 5 ps in its own view.
+- The top's remaining hold buffers (1,558) are mostly scan hops (954
+  chains behind a register, 414 into a scan input) and port inputs (381),
   whose minimum budget carries the derates of both clock paths with no
-  common-path credit. The offset sweep finds 197 of them unneeded with
-  10 ps in hand at every corner; the flow leaves them (`runs/run10.rst`).
+  common-path credit. The offset sweep finds 300 of them unneeded with
+  10 ps in hand at every corner; the flow leaves them (`runs/run11.rst`).
 - The tile's 622 hold buffers: 359 behind an input port, repaired to
   15 ps since the top's arrival is not known to the tile, and 263 behind a
   register (95 of them into a scan input).
