@@ -253,9 +253,9 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 16 minutes in a clean clone of b24baa9 with an empty
-  HOME (`.ci/run`, exit 0), while the machine also ran the cluster's
-  synthesis, placement and tree stage; most of it is the mutant runs and
-  the tile flow through global placement.
+- `make ci` took 22 minutes in a clean clone of 50c7736 with an empty
+  HOME (`.ci/run`, exit 0, 1,291 s); most of it is the mutant runs and the
+  tile flow through global placement. Its `lock` check reads N/A in a
+  clone without the specification's lock beside it.
 - `make` takes `BUILD` relative to the checkout: an absolute path is
   prefixed with the project's root in the synthesis targets.
