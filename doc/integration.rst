@@ -8,27 +8,26 @@ accelerator places four of them, each as a strip between the shader array
 defined in the interface document, and the sizes and budgets are derived
 in the specification.
 
-Both levels are signed off. One ``make signoff`` from an empty build
-folder (run 7, ``runs/run7.rst``) built both levels from synthesis and
-rebuilt the layouts of run 4 (tile) and run 6 (cluster) bit for bit; the
-cluster's whole sign-off ended ``SIGNOFF PASS`` with 29 checks and the
-tile's with 28. Run 8 (``runs/run8.rst``) signed the same layouts off
-again against the tile's timing models with a late and an early
-clock-to-output arc for each output, which the hand-off now carries; flat
-timing then agreed with the hierarchical slack within 10 ps. The figures
-below name run 6 or run 4, whose layouts these are; runs 7 and 8 read the
-same. What is estimated or still open is listed at the end.
+Both levels are signed off. The layouts of these notes are run 10's tile
+(``runs/run10.rst``) and run 11's cluster (``runs/run11.rst``), the first
+cluster laid out on the same tile timing views (a late and an early
+clock-to-output arc for each output) that its sign-off and the hand-off
+read. Run 10's tile sign-off and run 11's cluster sign-off each ended
+``SIGNOFF PASS``. The figures below name the run that gave them; where a
+figure names run 4 or run 6 (release 1.1's layouts), it was not taken
+again on run 11's layout. What is estimated or still open is listed at the
+end.
 
 Outline and pins
 ----------------
 
-The macro is 936.9 x 187.38 um (175,556 um2, run 4). Positions below are
-taken from its lower left corner. The tiles stand in two rows of four on
-either side of a 36.2 um spine, and the SRAMs stand in columns at the
-center, between x = 369.3 and 567.6 um.
+The macro is 936.9 x 187.38 um (175,556 um2, runs 4 and 11). Positions
+below are taken from its lower left corner. The tiles stand in two rows
+of four on either side of a 36.2 um spine, and the SRAMs stand in columns
+at the center, between x = 369.3 and 567.6 um.
 
 =====================  =====  =====  =============================================
-Ports                  Edge   Layer  Position in run 4
+Ports                  Edge   Layer  Position in runs 4 and 11
 =====================  =====  =====  =============================================
 ``ray_*`` (274 pins)   north  M5     x = 369.7 to 567.3 um, 0.72 um apart
 ``ivl_*`` (98 pins)    south  M5     x = 369.8 to 465.9 um, 0.99 um apart
@@ -50,10 +49,10 @@ carried by the LEF abstract that ``make views`` writes
 (``build/dda_cluster/6_final.def``), which gave the figures above.
 
 Inside the macro the tiles route signals on M1 to M6 and the top on M1 to
-M7. M8 and M9 carry only the power mesh, and in run 4 no signal wire was
-routed on them. The abstract is written with every occupied layer blocked
-over the whole macro (``write_abstract_lef -bloat_occupied_layers``).
-Plan none of your routing over it.
+M7. M8 and M9 carry only the power mesh, and in runs 4 and 11 no signal
+wire was routed on them. The abstract is written with every occupied
+layer blocked over the whole macro (``write_abstract_lef
+-bloat_occupied_layers``). Plan none of your routing over it.
 
 Hand-off views
 --------------
@@ -83,8 +82,9 @@ The tile's folder (``build/handoff/dda_tile/``) holds ``dda_tile.gds``,
 that the cluster is laid out and signed off against (the tile build's
 ``views/dda_tile_CORNER.lib``). They are written in a mode of
 their own that times ``func`` with the scan ports as well, so that one
-model serves the cluster in both modes. The table of hierarchical against
-flat slacks of the same paths is in ``runs/run8.rst``.
+model serves the cluster in both modes. The tables of hierarchical against
+flat slacks of the same paths are in ``runs/run8.rst`` (release 1.1's
+layouts) and ``runs/run11.rst``.
 
 Every model of both levels carries two clock-to-output arcs for each
 output: one timing group with the late path and one with the early path,
@@ -191,19 +191,21 @@ registers (the SDC takes the port register nearest that mean as its
 reference pin). Balance your tree so that the registers on your side of
 the ports see each clock at the same time as those port registers, with the
 insertion delays below inside the macro. The figures are the mean arrival
-at the port registers (758 on ``clk``, 44 on ``pclk``) in run 6's cluster
+at the port registers (758 on ``clk``, 44 on ``pclk``) in run 11's cluster
 sign-off, and are the same in both modes:
 
 =========  ========  ========  ========
 Clock      SS        TT        FF
 =========  ========  ========  ========
-``clk``    675.6 ps  506.9 ps  411.6 ps
-``pclk``   58.3 ps   43.0 ps   34.5 ps
+``clk``    696.9 ps  521.8 ps  422.8 ps
+``pclk``   59.0 ps   43.5 ps   34.9 ps
 =========  ========  ========  ========
 
-At SS the latest ``clk`` port register (``u_dispatch.entry_skid[211]``)
-is clocked at 724.7 ps, 49.1 ps from the mean, within the 50 ps that the
-port budgets allow but with only 0.9 ps to spare.
+The ``clk`` port register furthest from the mean is
+``u_update_writer.state[1]``, 32.9 ps late at FF (455.7 ps); at SS it is
+``u_collector.ivl_data[21]``, 31.3 ps late (728.1 ps). The port budgets
+allow 50 ps. Release 1.1's cluster (run 6) had 675.6, 506.9 and 411.6 ps
+on ``clk`` and its latest port register 49.1 ps from the mean at SS.
 
 Start-up and reset
 ------------------
@@ -227,8 +229,9 @@ and after each reset and what a reset of one domain alone does.
 The testbench run ``test=resets`` applies the resets at these minimum
 lengths, alone and together, in mid-traffic, in mid-frame and in each cycle
 of a core-side APB access, with an access in the first cycle after each
-reset. In run 6 it passed on the RTL, on the synthesized netlist and on the
-final netlist, each from three random start states and an all-ones start.
+reset. In run 11's cluster sign-off (as in run 6) it passed on the RTL,
+on the synthesized netlist and on the final netlist, each from three
+random start states and an all-ones start.
 
 Loading a scene
 ---------------
@@ -252,13 +255,16 @@ your side a frame goes as follows:
 A beat with a bad target, index or parity is dropped and counted in
 ``ERRORS`` (0x020). A dropped end-of-frame beat does not close the frame.
 ``FRAMES`` (0x024) counts the frames closed. The run ``test=frames``
-passed in run 4 on the RTL and on the synthesized netlist.
+passed in run 11's cluster sign-off on the RTL and on the synthesized and
+final netlists.
 
 Power and bumps
 ---------------
 
-Peak power is 142.94 mW at TT on ``test=peak`` in run 6, with each tile at
-11.69 mW from the tile's own sign-off. Power at SS and FF is not
+Peak power is 128.04 mW at TT on ``test=peak`` in run 11's cluster
+sign-off, with each tile at 9.86 mW from run 10's tile sign-off (release
+1.1: 142.94 mW and 11.69 mW). An idle cluster (clock running, no ray in
+flight) takes 39.20 mW (``make power-idle``, run 11). Power at SS and FF is not
 recorded. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
@@ -284,26 +290,27 @@ every crossing.
 
 Static drop is taken at the measured power with a 0.7 V supply at TT. The
 limit at this power is 2.4% per rail, which is the specification's 3% at
-1.25 times peak power (section Power and IR drop). In run 6 the cluster's
-own drop, from the bumps to the tile pins and the top's cells, was 1.335%
-on VDD (9.34 mV at ``u_base0``) and 1.411% on VSS (9.88 mV at the clock
-buffer of ``u_base0``), against 1.8%. ``make ir-instances`` adds the tile's
-own drop (2.63 mV on VDD, 3.45 mV on VSS) to the top's drop at each tile
-instance. In run 6 it scaled the top's memory path to one read per bank per
-cycle (4.613 mW added against 1.369 mW measured at 1.83 reads per cycle),
-and these sums are estimates. All sixteen passed against 2.4%:
+1.25 times peak power (section Power and IR drop). In run 11 the
+cluster's own drop, from the bumps to the tile pins and the top's cells,
+was 1.346% on VDD (9.42 mV at the clock buffer ``clkbuf_leaf_14_clk``) and
+1.324% on VSS (9.27 mV at the clock buffer of ``u_base0``), against 1.8%.
+``make ir-instances`` adds the tile's own drop (2.21 mV on VDD, 2.20 mV on
+VSS, run 10) to the top's drop at each tile instance. In run 11 it scaled
+the top's memory path to one read per bank per cycle (4.501 mW added
+against 1.336 mW measured at 1.83 reads per cycle), and these sums are
+estimates. All sixteen passed against 2.4%:
 
 ===========  ================  ======  ========  ========
 Instance     Origin (um)       Orient  VDD drop  VSS drop
 ===========  ================  ======  ========  ========
-``u_tile0``  0, 0              R0      0.896%    0.956%
-``u_tile1``  0, 111.799        MX      1.046%    1.041%
-``u_tile2``  160.992, 0        R0      0.993%    0.849%
-``u_tile3``  160.992, 111.799  MX      1.027%    1.020%
-``u_tile4``  626.894, 0        MY      0.933%    0.868%
-``u_tile5``  626.894, 111.799  R180    1.016%    1.025%
-``u_tile6``  787.886, 0        MY      0.902%    0.963%
-``u_tile7``  787.886, 111.799  R180    1.026%    1.036%
+``u_tile0``  0, 0              R0      0.758%    0.707%
+``u_tile1``  0, 111.799        MX      0.884%    0.779%
+``u_tile2``  160.992, 0        R0      0.841%    0.618%
+``u_tile3``  160.992, 111.799  MX      0.871%    0.762%
+``u_tile4``  626.894, 0        MY      0.791%    0.634%
+``u_tile5``  626.894, 111.799  R180    0.861%    0.766%
+``u_tile6``  787.886, 0        MY      0.761%    0.712%
+``u_tile7``  787.886, 111.799  R180    0.867%    0.774%
 ===========  ================  ======  ========  ========
 
 Test
@@ -318,21 +325,22 @@ so a capture cycle (``test_mode`` high, ``scan_en`` low) is timed by
 neither ``func`` nor ``shift``.
 
 Chain ``2i`` and ``2i+1`` are the two chains of tile ``u_tile<i>``
-(i = 0 to 7). Lengths are those of run 4's final netlist:
+(i = 0 to 7). Lengths are those of run 11's final netlist, as the scan
+shift simulation traced them:
 
 ==============  ======================  ======  ======  =========
 Chain           Flops of                Clock   Flops   Inverting
 ==============  ======================  ======  ======  =========
 ``2i``          ``u_tile<i>``, chain 0  clk     3,531   yes
 ``2i+1``        ``u_tile<i>``, chain 1  clk     3,532   no
-16              top                     clk     2,841   yes
-17              top                     clk     2,851   yes
-18              top                     clk     2,854   no
+16              top                     clk     2,848   no
+17              top                     clk     2,838   no
+18              top                     clk     2,860   no
 19              top                     pclk    51      yes
 ==============  ======================  ======  ======  =========
 
 An inverting chain returns the complement of the bits shifted in. The 20
-chains hold 65,101 flops. In run 4 the scan shift simulation
+chains hold 65,101 flops. In run 11 the scan shift simulation
 (``make scan-cluster``) shifted through all 20 chains of the final netlist
 and passed, with both clocks at 10 ns, ``pclk`` 2.5 ns behind ``clk``, both
 resets high and the functional inputs idle. It writes the order of the
@@ -349,7 +357,8 @@ The memory BIST runs March C- on all eight SRAMs. To run it:
 4. Write a full frame before you trace rays, because the test leaves every
    SRAM word zero and the macrocell bitmaps empty.
 
-The run ``test=bist`` gave these results in run 4 on the RTL. The time is
+The run ``test=bist`` gave these results on the RTL in run 11's cluster
+sign-off, the same as in run 4. The time is
 counted by the testbench from its request, or from the end-of-frame beat
 for the request made inside a frame.
 
@@ -362,9 +371,9 @@ requested on an idle cluster   2,590.0 ns  0x00000005  done, frame open
 =============================  ==========  ==========  ================
 
 Bit 3 stayed clear in every case. The run also passed on the synthesized
-netlist from three random start states and an all-ones start. The SRAMs
-are the project's own simulation models, and no run injects a memory
-fault. The fail flag has not been seen set in a recorded run.
+and final netlists from three random start states and an all-ones start.
+The SRAMs are the project's own simulation models, and no run injects a
+memory fault. The fail flag has not been seen set in a recorded run.
 
 Estimates
 ---------
@@ -378,23 +387,29 @@ These figures rest on models that are not final:
   full-access figures (2.5 mW per 256x128, 1.5 mW per 256x64 and 1.0 mW
   per 128x64), so peak power and every IR figure above are estimates.
 * Inside the cluster each tile is timed by its Liberty view.
-* Flat timing across both levels (``make flat-timing``, run 8) meets every
-  slack flat (setup +12.2 ps at SS, hold +3.3 ps at FF) and agrees with the
-  hierarchical slack of the same paths within 10 ps in both modes at SS and
-  FF. The closest are the tile scan-out paths at SS, which read 9.7 ps
-  worse flat than through the tile's slow model (4.55 ns of setup), and
-  the hold paths from the tiles' ``req_addr`` at SS, which read up to
-  6.0 ps better flat (``runs/run8.rst``).
+* Flat timing across both levels (``make flat-timing``, run 11) meets every
+  slack flat (setup +6.1 ps at SS, hold +5.0 ps at FF), but agrees with the
+  hierarchical slack of the same paths within 10 ps only in ``func`` mode
+  at FF. Setup into tile inputs reads 11 to 25 ps better flat than through
+  the tile views, which take each input's setup at the limit's slew (80 ps
+  at SS); ``u_tile5/scan_out[0]`` to ``scan_out[10]`` in ``shift`` mode
+  reads 12.6 ps worse flat (``runs/run11.rst``). Release 1.1's layouts
+  agreed within 10 ps in all four runs (``runs/run8.rst``).
 
 Open items
 ----------
 
-The figures of these notes are release 1.1's (run 8), whose pending list
-was empty and whose own checks passed. These items are margins, estimates
-or still open:
+The figures of these notes are run 10's (tile) and run 11's (cluster),
+whose pending lists were empty. These items are margins, estimates or
+still open:
 
-* The cluster's margins are small: port-register skew 49.1 ps against 50
-  at SS, hold +5.2 ps at FF, setup +12.2 ps at SS.
+* The cluster's timing margins are small: setup +6.1 ps at SS (from
+  ``upd_data`` into the update writer), hold +6.1 ps at SS and +5.0 ps at
+  FF (scan hops inside the top), each below release 1.1's (+12.2, +11.4
+  and +5.2 ps; ``runs/run11.rst`` gives the causes). Port-register skew is
+  32.9 ps against 50.
+* The project's flat timing comparison fails in three of its four runs on
+  run 11's layout (above), with every flat slack met.
 * The SRAMs' timing views are typical only (every corner reads them with a
   doubled derate), their power at full access is scaled from the peak
   workload, and they have no layout in the GDS.
@@ -402,10 +417,6 @@ or still open:
   ``sdf_cond``, which Liberty means to stand beside a ``when``. OpenSTA
   reads both and takes the later for setup and the earlier for hold; no
   other timer has read these models here.
-* Release 1.1's cluster layout was repaired against the tile's one-arc
-  layout views, and only its sign-off read the two-arc views. The flow now
-  reads the two-arc views throughout; a cluster laid out on them has not
-  been signed off yet.
 * The SRAMs' power is counted twice at the peak workload: the kit's
   Liberty charges every SRAM 2.82 mW whatever its access, and the
   sign-off adds the full-access estimates on top (37.58 mW in all against
