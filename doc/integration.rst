@@ -13,7 +13,10 @@ Both levels are signed off. The layouts of these notes are run 10's tile
 cluster laid out on the same tile timing views (a late and an early
 clock-to-output arc for each output) that its sign-off and the hand-off
 read. Run 10's tile sign-off and run 11's cluster sign-off each ended
-``SIGNOFF PASS``. The figures below name the run that gave them; where a
+``SIGNOFF PASS``. Run 12 (``runs/run12.rst``), one ``make signoff`` of
+release 1.2's commit from an empty build folder, rebuilt both layouts bit
+for bit and signed them off again with the same figures, and ``make
+views`` built the hand-off from them. The figures below name the run that gave them; where a
 figure names run 4 or run 6 (release 1.1's layouts), it was not taken
 again on run 11's layout. What is estimated or still open is listed at the
 end.
@@ -94,11 +97,14 @@ earlier for hold, as from a max and a min library; OpenSTA does (a single
 group would keep one delay for both checks). The early tables are the late
 ones less the gap between the late and early arrival at the output's
 driver, taken at each load of the table without derates
-(``flow/timing_views.tcl``). The tile's gap is 21.5 ps at most (SS). The
-cluster's registered outputs move by 20 ps or less at FF and TT; its
-``ray_ready``, ``ivl_valid`` and ``upd_ready`` are driven through logic
-from several registers and their early paths are up to 256.4 ps (SS),
-205.8 ps (TT) and 174.5 ps (FF) shorter. A timer that keeps only one of
+(``flow/timing_views.tcl``). In run 12's views the tile's gap is 21.9 ps
+at most (SS). The cluster's ``ray_ready``, ``ivl_valid`` and
+``upd_ready`` are driven through logic from several registers and their
+early paths are up to 256.3 ps (SS), 216.2 ps (TT) and 189.6 ps (FF)
+shorter. Its other outputs move by 20 ps or less at FF, except
+``scan_out[13]``; at TT every ``ivl_data`` output does too, and twelve
+``scan_out`` outputs do not; at SS most outputs move by more than 20 ps
+(the ``make views`` log names them). A timer that keeps only one of
 two groups between the same pins would lose one of the two checks: read
 the models with OpenSTA, or split them into a max and a min library by
 the ``sdf_cond`` marks.

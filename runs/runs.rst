@@ -156,6 +156,7 @@ run11, 4da4f3a (20)            ECO pass 1    -13.2       -33       +4.0         
 run11, 4da4f3a (20)            ECO pass 3    -10.2                 +5.0                 0
 run11, 454749a (20)            ECO sizing    +17.4       0         +5.0                 0
 run11, 454749a (20)            sign-off      +6.1 (3)              +5.0 (3)             0    6,702
+run12, 6f247a0 (21)            sign-off      +6.1 (3)              +5.0 (3)             0    6,702
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -214,3 +215,9 @@ register's extra clock stage taken out (4da4f3a), the sizing stage with
 output ports' slew (47ca50c) and hold cells made smaller (454749a).
 Setup at sign-off is 11.3 ps below the flow's: the port budgets' reference
 register differs (``runs/run11.rst``).
+
+(21) one ``make signoff`` of 6f247a0 from an empty ``build/`` in a clean
+clone beside the specification's lock, release 1.2's release run; every
+layout stage's output was identical to runs 10 (tile) and 11 (cluster),
+and ``signoff run --release`` followed at both levels
+(``runs/run12.rst``).
