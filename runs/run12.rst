@@ -25,7 +25,8 @@ ran beside it, in the same clone, each sign-off in a folder of its own:
    $ make views NUM_CORES=8
 
 The clone stayed at 6f247a0 throughout, with no change to its files
-(``git status`` clean at the end).
+(``git status`` clean at the end, so the IR maps that the checks draw into
+``runs/`` came out byte for byte as committed).
 
 Stages
 ------
@@ -87,9 +88,14 @@ Release runs
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS dda_tile: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
 
-The cluster's release run (``-j 4``, from 05:31) had passed 25 of its
-checks, its ``lock`` among them, and was still running its design-rule
-deck when this record was first committed; its verdict follows below.
+   PASS  lock         3 of 3 items passed, 0 s                       (cluster, 05:31 to 07:38)
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dda_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports carry ``release: true`` and an empty list of checks not
+run. The cluster's release run took 2 h 7 min at four cores beside the
+sign-off, ``make views`` and the checks; its design-rule deck was the
+last check to end.
 
 The release figures, each the same as recorded from runs 10 and 11:
 

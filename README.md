@@ -19,9 +19,8 @@ The routed tile of run10, with its cells, power straps and pins, is in
 `make signoff` of 6f247a0 from an empty `build/`, in a clean clone beside
 the specification's lock (run12, `runs/run12.rst`), rebuilt run10's tile
 and run11's cluster bit for bit and ended `SIGNOFF PASS` at both levels
-(lock compared, the recorded figures of `runs/signoff.csv` met), and the
-tile's `signoff run --release` passed; the cluster's release run was
-still running when this was committed (`runs/run12.rst`). Against release 1.1 it takes
+(lock compared, the recorded figures of `runs/signoff.csv` met), and
+`signoff run --release` then passed at both levels (`runs/run12.rst`). Against release 1.1 it takes
 128.04 mW at the peak workload (142.94) and 39.20 mW idle (71.66), with
 1,558 hold buffers in the top (4,212) and 622 in the tile (1,874). Of the
 project's own checks, flat timing fails its 10 ps comparison in three of
@@ -110,7 +109,7 @@ built the hand-off views. The baseline is `runs/power_baseline.rst`.
 | Level | `signoff run --release` | Layout |
 |---|---|---|
 | `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable; lock 3 of 3, record 22 of 22 | run12 (run10's layout) |
-| `dda_cluster` | running at this commit (25 checks passed, lock 3 of 3) | run12 (run11's layout) |
+| `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable; lock 3 of 3, record 24 of 24 | run12 (run11's layout) |
 
 | Figure | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|
