@@ -149,12 +149,15 @@ TILE_VIEW_SOURCE ?= $(TILE)/6_eco.odb
 $(TILE)/stamps/views: $(TILE_VIEW_SOURCE) FORCE
 	@$(STAMP) $@ $(TILE_VIEW_SOURCE) $(TILE_STAGE_INPUTS) flow/tile/views.tcl flow/timing_views.tcl
 
+# The three corners run side by side; each log is shown once all have ended.
 $(TILE)/views/dda_tile.lef: $(TILE)/stamps/views
-	mkdir -p $(TILE)/views
-	for corner in slow typical fast; do \
+	mkdir -p $(TILE)/views $(TILE)/logs
+	rm -f $(TILE)/views/dda_tile.lef
+	pids=""; for corner in slow typical fast; do \
 	  TILE_BUILD=$(TILE) VIEW_SOURCE=$(TILE_VIEW_SOURCE) VIEW_CORNER=$$corner TIMING_VIEWS=1 \
-	    $(OPENROAD) flow/tile/views.tcl 2>&1 | tee $(TILE)/logs/views_$$corner.log || exit 1; \
-	done
+	    $(OPENROAD) flow/tile/views.tcl > $(TILE)/logs/views_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typical fast; do cat $(TILE)/logs/views_$$corner.log; done; exit $$status
 	test -f $@ -a $@ -nt $<
 
 tile-views: $(TILE)/views/dda_tile.lef

@@ -277,8 +277,11 @@ proc view_input_clocks {} {
 # the data 5% late, and a top read 23 ps more hold at three scan inputs than
 # the flat netlist gave (runs/run10.rst). It also takes each constraint at
 # one input slew, the limit's; a faster edge at the pin reaches the
-# register sooner, so hold is timed here at HOLD_SLEW and setup at
-# SETUP_SLEW. Each input is launched at the clock's edge with no delay, and
+# register sooner, so hold is timed here at HOLD_SLEW and setup at each
+# slew of SETUP_SLEWS, the last of which is the limit's: the returned dict
+# holds setup at the last, and ::view_setup_table, a dict of pin,rise|fall
+# to the list of setup constraints by slew, holds all of them for
+# view_merge_clock_slews. Each input is launched at the clock's edge with no delay, and
 # the clock's uncertainty is set to zero, so that each slack is the
 # constraint: hold = -slack, setup = period - slack. Paths to outputs are
 # not register checks and are left out. CLOCKS is one clock for every
@@ -286,7 +289,11 @@ proc view_input_clocks {} {
 # the inputs named. A path to a register of another clock stops the
 # timing, as does one under a max or min delay. Returns a dict of
 # pin,setup|hold,rise|fall to the constraint in ps.
-proc view_input_checks {clocks hold_slew setup_slew} {
+proc view_input_checks {clocks hold_slew setup_slews} {
+  if {[llength $setup_slews] == 0} {
+    error "views: no setup slew given"
+  }
+  set ::view_setup_table {}
   if {[llength $clocks] == 1} {
     set inputs [all_inputs -no_clocks]
     set_input_delay 0 -clock $clocks $inputs
@@ -313,7 +320,16 @@ proc view_input_checks {clocks hold_slew setup_slew} {
     dict set periods $clock [get_property [get_clocks $clock] period]
   }
   set checks {}
-  foreach {check delay slew} [list hold min $hold_slew setup max $setup_slew] {
+  set passes [list hold min $hold_slew 0]
+  set previous ""
+  foreach slew $setup_slews {
+    if {$previous ne "" && $slew <= $previous} {
+      error "views: setup slews $setup_slews do not rise"
+    }
+    set previous $slew
+    lappend passes setup max $slew [expr {$slew == [lindex $setup_slews end]}]
+  }
+  foreach {check delay slew final} $passes {
     set_input_transition $slew $inputs
     foreach port $inputs {
       set name [get_full_name $port]
@@ -345,7 +361,11 @@ proc view_input_checks {clocks hold_slew setup_slew} {
         if {$check eq "hold"} {
           dict set checks $name,hold,$edge [expr {-$slack}]
         } else {
-          dict set checks $name,setup,$edge [expr {[dict get $periods $clock] - $slack}]
+          set setup [expr {[dict get $periods $clock] - $slack}]
+          dict lappend ::view_setup_table $name,$edge $setup
+          if {$final} {
+            dict set checks $name,setup,$edge $setup
+          }
         }
       }
     }
@@ -410,4 +430,216 @@ proc view_raise_checks {lines checks} {
     }
   }
   return [list $out $raised $worst $worst_pin]
+}
+
+# One model from the models written at each clock slew
+#
+# write_timing_model takes every arc from the clock at one slew of the
+# clock pin, the session's, which is 0 ps in a session without a driving
+# cell; the cluster's tree gave the tiles' clock pins 24 to 27 ps in run 11,
+# which the tiles' own first clock buffers turn into 4 to 13 ps of later
+# clock-to-output than the views gave (flat timing, runs/run12.rst). The
+# view is therefore written at each of CLOCK_SLEWS (ps, rising), and
+# MODELS holds those models' lines, in that order, each already raised
+# (view_raise_checks) and split into late and early arcs (view_early_late).
+# The merged model keeps every line that the models share and gives each
+# table that differs the clock pin's slew as its first index: the
+# clock-to-output tables (input_net_transition by load) and the clock's
+# tree-path arcs (input_net_transition). The input constraints become
+# tables too: hold by the clock's slew, and setup by the clock's slew and
+# the input's own, at SETUP_SLEWS (rising, the last the limit's), from
+# SETUP_TABLES (one ::view_setup_table of view_input_checks for each clock
+# slew); at the limit's slew each setup value is the model's after
+# view_raise_checks, so that no value falls below what write_timing_model
+# gave. A line that differs anywhere else, a table that differs on a
+# two-index template, or a timed input without its full row stops the
+# merge. Returns the lines and the number of tables that took the clock's
+# slew.
+proc view_merge_clock_slews {clock_slews models setup_slews setup_tables clocks} {
+  set count [llength $models]
+  if {$count != [llength $clock_slews] || $count != [llength $setup_tables] || $count < 2} {
+    error "views: [llength $clock_slews] clock slews, $count models and [llength $setup_tables] setup tables"
+  }
+  foreach list [list $clock_slews $setup_slews] {
+    set previous ""
+    foreach value $list {
+      if {$previous ne "" && $value <= $previous} {
+        error "views: slews $list do not rise"
+      }
+      set previous $value
+    }
+  }
+  set length [llength [lindex $models 0]]
+  foreach model $models {
+    if {[llength $model] != $length} {
+      error "views: the models at the clock slews have [llength $model] and $length lines"
+    }
+  }
+  set clock_index [join [lmap value $clock_slews {format %.5f $value}] {, }]
+  set setup_index [join [lmap value $setup_slews {format %.5f $value}] {, }]
+  # One-index templates by name, for the load index of the clock's tables
+  set templates {}
+  set template ""
+  foreach line [lindex $models 0] {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+      continue
+    }
+    if {$template ne "" && [regexp {^\s*variable_2} $line]} {
+      dict set templates $template two
+    }
+    if {$template ne "" && [regexp {^\s*index_1\("([^"]+)"\);} $line -> list]} {
+      if {![dict exists $templates $template]} {
+        dict set templates $template $list
+      }
+    }
+    if {[regexp {^\s*\}} $line]} {
+      set template ""
+    }
+  }
+  set out {}
+  set used {}
+  set expanded 0
+  set pin ""
+  set direction ""
+  set related ""
+  set type ""
+  set kind ""
+  set table ""
+  set header -1
+  set index -1
+  set first_template -1
+  for {set j 0} {$j < $length} {incr j} {
+    set line [lindex $models 0 $j]
+    if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> pin]} {
+      set direction ""
+      set related ""
+      set type ""
+    }
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set related ""
+      set type ""
+    }
+    regexp {^\s*direction : (\w+);} $line -> direction
+    regexp {^\s*related_pin : "([^"]+)";} $line -> related
+    regexp {^\s*timing_type : (\w+);} $line -> type
+    if {$first_template < 0 && [regexp {^\s*lu_table_template\(} $line]} {
+      set first_template [llength $out]
+    }
+    if {[regexp {^(\s*)(cell_rise|cell_fall|rise_transition|fall_transition|rise_constraint|fall_constraint)\((\w+)\)\s*\{\s*$} $line -> indent kind table]} {
+      set header [llength $out]
+      set index -1
+    } elseif {[regexp {^\s*index_1\(} $line]} {
+      set index [llength $out]
+    }
+    if {![regexp {^(\s*)values\((.*)\);\s*$} $line -> vindent body]} {
+      foreach model [lrange $models 1 end] {
+        if {[lindex $model $j] ne $line} {
+          error "views: the models at the clock slews differ at line [expr {$j + 1}]: $line"
+        }
+      }
+      lappend out $line
+      continue
+    }
+    # A values line: the models' own values, one string each
+    set rows {}
+    foreach model $models {
+      if {![regexp {^\s*values\("([^"]*)"\);\s*$} [lindex $model $j] -> row]} {
+        error "views: $pin $kind has a values line that is not one row: [lindex $model $j]"
+      }
+      lappend rows [join [lmap value [split $row ,] {string trim $value}] {, }]
+    }
+    set edge [expr {[string match rise* $kind] ? "rise" : "fall"}]
+    if {$type in {setup_rising hold_rising}} {
+      if {$table ne "scalar"} {
+        error "views: $pin has a $type constraint on a table ($table), not a scalar"
+      }
+      if {$type eq "hold_rising"} {
+        lset out $header "${indent}${kind}(view_clock_constraint) \{"
+        dict set used view_clock_constraint 1
+        lappend out "${vindent}index_1(\"$clock_index\");"
+        lappend out "${vindent}values(\"[join $rows {, }]\");"
+      } else {
+        set table_rows {}
+        foreach row $rows setup_table $setup_tables {
+          if {![dict exists $setup_table $pin,$edge]} {
+            error "views: no timed setup of $pin ($edge) at one of the clock slews"
+          }
+          set timed [dict get $setup_table $pin,$edge]
+          if {[llength $timed] != [llength $setup_slews]} {
+            error "views: $pin ($edge) has [llength $timed] timed setup values for [llength $setup_slews] slews"
+          }
+          lset timed end $row
+          lappend table_rows [join [lmap value $timed {format %.5f $value}] {, }]
+        }
+        lset out $header "${indent}${kind}(view_clock_data_constraint) \{"
+        dict set used view_clock_data_constraint 1
+        lappend out "${vindent}index_1(\"$clock_index\");"
+        lappend out "${vindent}index_2(\"$setup_index\");"
+        lappend out "${vindent}values(\"[join $table_rows {", "}]\");"
+      }
+      incr expanded
+      continue
+    }
+    if {[llength [lsort -unique $rows]] == 1} {
+      lappend out $line
+      continue
+    }
+    if {!(($direction eq "output" && $related in $clocks) || $type in {min_clock_tree_path max_clock_tree_path})} {
+      error "views: $pin $kind ($type, from $related) differs between the clock slews"
+    }
+    if {$table eq "scalar"} {
+      lset out $header "${indent}${kind}(view_clock) \{"
+      dict set used view_clock 1
+      lappend out "${vindent}index_1(\"$clock_index\");"
+      lappend out "${vindent}values(\"[join $rows {, }]\");"
+    } else {
+      if {![dict exists $templates $table] || [dict get $templates $table] eq "two"} {
+        error "views: $pin $kind differs between the clock slews on template $table, which is not one-index"
+      }
+      if {$index < 0 || $index < $header} {
+        error "views: $pin $kind has no index_1 line"
+      }
+      regexp {^(\s*)index_1\("([^"]+)"\);} [lindex $out $index] -> iindent loads
+      lset out $index "${iindent}index_1(\"$clock_index\");"
+      set out [linsert $out [expr {$index + 1}] "${iindent}index_2(\"$loads\");"]
+      lset out $header "${indent}${kind}(view_clock_$table) \{"
+      dict set used view_clock_$table $table
+      lappend out "${vindent}values(\"[join $rows {", "}]\");"
+    }
+    incr expanded
+  }
+  if {$first_template < 0} {
+    error "views: the model has no lu_table_template"
+  }
+  # The templates of the merged tables, ahead of the model's own
+  regexp {^(\s*)} [lindex $out $first_template] -> tindent
+  set added {}
+  foreach name [lsort [dict keys $used]] {
+    lappend added "${tindent}lu_table_template($name) \{"
+    switch -- $name {
+      view_clock {
+        lappend added "${tindent}  variable_1 : input_net_transition;"
+        lappend added "${tindent}  index_1(\"$clock_index\");"
+      }
+      view_clock_constraint {
+        lappend added "${tindent}  variable_1 : related_pin_transition;"
+        lappend added "${tindent}  index_1(\"$clock_index\");"
+      }
+      view_clock_data_constraint {
+        lappend added "${tindent}  variable_1 : related_pin_transition;"
+        lappend added "${tindent}  variable_2 : constrained_pin_transition;"
+        lappend added "${tindent}  index_1(\"$clock_index\");"
+        lappend added "${tindent}  index_2(\"$setup_index\");"
+      }
+      default {
+        lappend added "${tindent}  variable_1 : input_net_transition;"
+        lappend added "${tindent}  variable_2 : total_output_net_capacitance;"
+        lappend added "${tindent}  index_1(\"$clock_index\");"
+        lappend added "${tindent}  index_2(\"[dict get $templates [dict get $used $name]]\");"
+      }
+    }
+    lappend added "${tindent}\}"
+  }
+  set out [linsert $out $first_template {*}$added]
+  return [list $out $expanded]
 }

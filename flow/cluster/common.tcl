@@ -102,6 +102,24 @@ proc load_routed_stage {odb} {
   set_dont_use $dont_use
 }
 
+# The constraints read again on the parasitics that READ loads, then
+# those parasitics again. The port budgets take their reference register
+# from the clock arrivals of the moment the constraints are read
+# (flow_budget_reference in the constraints); load_routed_stage reads them
+# before any wire, and in run 11 the register so taken sat 13.5 ps below
+# the SS mean once the wires were read. The timer keeps the nets' reduced
+# models after the constraints ask for clock arrivals, so the parasitics
+# are read once more, as the sign-off does.
+proc read_constraints_again {read} {
+  read_sdc $::env(CLUSTER_SDC)
+  uplevel 1 $read
+  set keys [array names ::clock_arrival::chosen clk,*]
+  if {[llength $keys] != 1} {
+    error "read_constraints_again: clk has [llength $keys] reference registers, not one"
+  }
+  puts "constraints: port budgets refer to [lindex [split [lindex $keys 0] ,] 1] (clk)"
+}
+
 # Instances of a master, in name order
 proc insts_of {master_name} {
   set found {}

@@ -624,7 +624,12 @@ if {[repair_clock_pin_slew 45.0 clock_slew_late] > 0} {
   detailed_placement
 }
 
-# Hold, with 5 ps on scan hops. Each hold buffer keeps 30 ps of setup in
+# Hold, with 12 ps on scan hops. At 5 ps (runs 7 to 11) the sign-off read
+# hold on scan hops at +6.1 ps at SS and +5.0 ps at FF in run 11, below
+# release 1.1's +11.4 and +5.2 ps; in that layout 3 scan inputs read under
+# 12 ps at SS and 163 at FF, in func mode, where the scan input's check is
+# timed with the enable at 0. The later stages repair them to 12 ps too.
+# Each hold buffer keeps 30 ps of setup in
 # hand: hold repair otherwise spends setup down to zero as it reads it here,
 # and the routed wires then take it away (run 5's trial after the record:
 # upd_data[92] to u_update_writer.ready_q behind five hold buffers, -32.9 ps
@@ -632,7 +637,7 @@ if {[repair_clock_pin_slew 45.0 clock_slew_late] > 0} {
 # slower than this estimate; the global-route stage keeps 20 ps and the ECO
 # 10 ps, and repairs the hold that is left.
 estimate_parasitics -placement
-scan_hold_repair 20 5 -max_buffer_percent 30 -setup_margin 30
+scan_hold_repair 20 12 -max_buffer_percent 30 -setup_margin 30
 detailed_placement
 check_placement -verbose
 

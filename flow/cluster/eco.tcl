@@ -53,11 +53,15 @@ proc read_routed_parasitics {spef} {
   read_spef -corner fast $spef
 }
 if {$pass == 1} {
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  set read_parasitics {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  }
 } else {
-  read_routed_parasitics $spef
+  set read_parasitics {read_routed_parasitics $spef}
 }
+eval $read_parasitics
+read_constraints_again $read_parasitics
 puts "eco: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -290,9 +294,10 @@ if {$pass == 1} {
 # Hold repair on the routed parasitics, with 10 ps in hand for the typical
 # corner, which lies between the two repaired here, and for the detours of
 # the new wires. Each hold buffer keeps 10 ps of setup in hand for the
-# rerouted wires (see the tree stage).
+# rerouted wires (see the tree stage). Scan hops keep 12 ps (see the tree
+# stage).
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
-scan_hold_repair 10 5 -max_buffer_percent 10 -setup_margin 10
+scan_hold_repair 10 12 -max_buffer_percent 10 -setup_margin 10
 puts "eco: pass $pass repaired"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -19,6 +19,10 @@ load_routed_stage $build/$eco_in.odb
 set block [ord::get_db_block]
 read_spef -corner slow $build/$eco_in.spef
 read_spef -corner fast $build/$eco_in.spef
+read_constraints_again {
+  read_spef -corner slow $build/$eco_in.spef
+  read_spef -corner fast $build/$eco_in.spef
+}
 puts "eco size: before"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -174,17 +178,19 @@ repair_timing -setup -setup_margin 20 -skip_buffering -skip_gate_cloning -skip_p
 
 # Hold cells on paths short of setup made smaller where hold allows, one
 # size at a time, each kept only while hold through it keeps HOLD_MARGIN.
-# INPUT_EXTRA is meant for paths from an input port, but the test reads
-# the path's first pin, which is its endpoint, so every path is held to
-# SETUP_MARGIN; run 11 was laid out so, and the fix waits for a new layout.
-# The paths are read before any cell changes, since a change voids them.
+# Paths that start at an input port are held to SETUP_MARGIN plus
+# INPUT_EXTRA. Until run 13 the test read the path's first pin, which is
+# its endpoint, so every path was held to SETUP_MARGIN (run 11); it now
+# reads the path's startpoint. The paths are read before any cell
+# changes, since a change voids them.
 proc shrink_hold_cells {setup_margin input_extra hold_margin} {
   set ladder {HB4xp67 HB3xp67 HB2xp67 HB1xp67}
   set work {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
                       -slack_max [expr {$setup_margin + $input_extra}]] {
     set pins [[$path_end path] pins]
-    set margin [expr {[[lindex $pins 0] is_top_level_port] ? $setup_margin + $input_extra : $setup_margin}]
+    set start [get_property $path_end startpoint]
+    set margin [expr {[$start is_top_level_port] ? $setup_margin + $input_extra : $setup_margin}]
     if {[$path_end slack] * 1e12 >= $margin} {
       continue
     }
@@ -236,9 +242,12 @@ proc shrink_hold_cells {setup_margin input_extra hold_margin} {
   return $shrunk
 }
 
-# The port budgets refer to the register nearest the mean clock arrival
-# (the sign-off's at_mean_arrival), which this session picks over both of
-# its corners and the sign-off over each corner alone. A register below
+# The port budgets refer to a register at the mean clock arrival. Until
+# run 13 the flow took at_mean_arrival's, picked over both of this
+# session's corners, where the sign-off picks over each corner alone; the
+# flow's constraints now take the register nearest the SS mean
+# (flow_budget_reference in the cluster's constraints), so the lag below
+# should read near zero, and the step keeps measuring it. A register below
 # the SS mean makes every path from an input look that much shorter here:
 # in run 11 the flow's register sat 13.5 ps below it, and this stage's
 # hold repair, with 10 ps of setup in hand in this session's view, put a
@@ -259,7 +268,7 @@ proc reference_lag {clock corner} {
 set lag [reference_lag clk slow]
 puts [format "eco size: reference register %.1f ps below the mean at SS" $lag]
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
-scan_hold_repair 10 5 -max_buffer_percent 5 -setup_margin 10
+scan_hold_repair 10 12 -max_buffer_percent 5 -setup_margin 10
 # Hold cells made smaller after the hold repair, which keeps setup in hand
 # only in this session's view
 puts "eco size: [shrink_hold_cells 20.0 [expr {max(0.0, $lag)}] 10.0] hold cells made smaller"

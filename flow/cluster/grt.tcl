@@ -20,11 +20,12 @@ global_route -congestion_iterations 30 -allow_congestion -verbose \
 # and hold fell from +5.0 ps after the tree to -8.0 ps here and -31.8 ps
 # once routed, so that the ECO had 343 hold endpoints to repair on the
 # routed database. Slew gets a quarter in hand, as in the tile, for the
-# detailed route's detours; hold gets 20 ps on functional paths and 5 on
+# detailed route's detours; hold gets 20 ps on functional paths and 12 on
 # scan hops, as at the tree stage. Setup is not repaired here (its repair
 # on these parasitics ran for 30 minutes in the first pass of this stage);
 # each hold buffer keeps 20 ps of setup in hand for the routed wires.
 estimate_parasitics -global_routing
+read_constraints_again {estimate_parasitics -global_routing}
 puts "grt: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -48,13 +49,13 @@ if {[catch {repair_design -slew_margin 25 -cap_margin 10} message]} {
   repair_design -slew_margin 25 -cap_margin 10
 }
 source [file join [file dirname [info script]] .. scan_restitch.tcl]
-if {[catch {scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20} message]} {
+if {[catch {scan_hold_repair 20 12 -max_buffer_percent 10 -setup_margin 20} message]} {
   if {![string match *GRT-0183* $message]} {
     error $message
   }
   puts "grt: hold repair stopped ($message); it goes on with placement estimates"
   estimate_parasitics -placement
-  scan_hold_repair 20 5 -max_buffer_percent 10 -setup_margin 20
+  scan_hold_repair 20 12 -max_buffer_percent 10 -setup_margin 20
 }
 # Legalize the new cells and keep the repaired database. Every net is
 # routed again in a session of its own (flow/cluster/grt_route.tcl): in a

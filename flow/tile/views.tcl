@@ -29,24 +29,61 @@ if {[regexp {/[56]_[a-z]+\.odb$} $::env(VIEW_SOURCE)]} {
   estimate_parasitics -placement
 }
 
-write_timing_model -library_name dda_tile_$corner $build/views/dda_tile_$corner.lib
+source flow/timing_views.tcl
+
+# The model at each clock slew of CLOCK_SLEWS, merged below into one whose
+# clock tables take the clock pin's slew as an index (view_merge_clock_slews
+# in flow/timing_views.tcl); the cluster's tree gave the tiles' clock pins
+# 24 to 27 ps at SS in run 11.
+set clock_slews {5 20 40 80}
+set models {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew [get_ports clk]
+  set model_file $build/views/dda_tile_${corner}_clock$clock_slew.lib
+  write_timing_model -library_name dda_tile_$corner $model_file
+  lappend models [view_read $model_file]
+  file delete $model_file
+}
 
 # Each input's setup and hold constraint timed again with the derates, hold
-# at a 5 ps edge and setup at the limit's slew, and the model's raised to
-# it where it is smaller (flow/timing_views.tcl). The session's constraints
-# change here (inputs at the clock's edge, no uncertainty), which the steps
-# below do not read.
-source flow/timing_views.tcl
-set view_file $build/views/dda_tile_$corner.lib
-set checks [view_input_checks clk 5 $pin_slew]
-lassign [view_raise_checks [view_read $view_file] $checks] lines raised rise rise_pin
-view_write $view_file $lines
-puts [format "views: %d input constraints timed, %d raised, by up to %.1f ps (%s) at %s" \
-  [dict size $checks] $raised $rise $rise_pin $corner]
+# at a 5 ps edge and setup at four slews up to the limit's, at each clock
+# slew, and the model's raised to it at the limit's slew where it is
+# smaller (flow/timing_views.tcl). The session's constraints change here
+# (inputs at the clock's edge, no uncertainty), which the steps below do
+# not read.
+set setup_slews [lmap part {0.0625 0.25 0.5 1} {expr {$pin_slew * $part}}]
+set raised_models {}
+set setup_tables {}
+foreach clock_slew $clock_slews model $models {
+  set_input_transition $clock_slew [get_ports clk]
+  set checks [view_input_checks clk 5 $setup_slews]
+  lappend setup_tables $::view_setup_table
+  lassign [view_raise_checks $model $checks] lines raised rise rise_pin
+  lappend raised_models $lines
+  puts [format "views: clock at %s ps: %d input constraints timed, %d raised, by up to %.1f ps (%s) at %s" \
+    $clock_slew [dict size $checks] $raised $rise $rise_pin $corner]
+}
 
-# Give each data input the slew that its constraints were taken at as its
-# limit, so that the cluster's repair and sign-off hold the top to it
+# Give each output a late and an early clock-to-output arc
+# (flow/timing_views.tcl), at each clock slew. The cluster's layout flow,
+# its sign-off and the hand-off all read this one view.
+set split_models {}
+foreach clock_slew $clock_slews lines $raised_models {
+  set_input_transition $clock_slew [get_ports clk]
+  view_gaps $lines
+  lassign [view_early_late [view_walk $lines] clk] out doubled
+  lappend split_models $out
+  puts [format "views: clock at %s ps: %d outputs carry a late and an early clock-to-output arc at %s, early by up to %.1f ps (%s)" \
+    $clock_slew $doubled $corner $::view_worst $::view_worst_pin]
+}
+lassign [view_merge_clock_slews $clock_slews $split_models $setup_slews $setup_tables clk] lines expanded
 set view_file $build/views/dda_tile_$corner.lib
+view_write $view_file $lines
+puts [format "views: %d tables take the clock's slew (%s ps), setup the input's (%s ps) at %s" \
+  $expanded [join $clock_slews {, }] [join $setup_slews {, }] $corner]
+
+# Give each data input the slew that its setup table ends at as its limit,
+# so that the cluster's repair and sign-off hold the top to it
 set handle [open $view_file]
 set text [read $handle]
 close $handle
@@ -69,12 +106,3 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/dda_tile.lef
 }
 
-# Give each output a late and an early clock-to-output arc
-# (flow/timing_views.tcl). The cluster's layout flow, its sign-off and the
-# hand-off all read this one view.
-set lines [view_read $view_file]
-view_gaps $lines
-lassign [view_early_late [view_walk $lines] clk] out doubled
-view_write $view_file $out
-puts [format "views: %d outputs carry a late and an early clock-to-output arc at %s, early by up to %.1f ps (%s)" \
-  $doubled $corner $::view_worst $::view_worst_pin]
