@@ -194,7 +194,8 @@ $(CLUSTER)/6_final.gds: $(CLUSTER)/6_final.odb $(TILE)/6_eco.gds
 cluster-final: $(CLUSTER)/6_final.gds
 
 # Hand-off views: the abstract, a timing model for each mode and corner
-# (one session each), each mode's constraints as the timer holds them, and
+# (one session each, the three corners of a mode side by side), each mode's
+# constraints as the timer holds them, and
 # the final netlist and parasitics of each corner
 $(CLUSTER)/stamps/views: $(CLUSTER)/6_final.odb FORCE
 	@$(STAMP) $@ $(CLUSTER)/6_final.odb $(CLUSTER_INPUTS) $(foreach corner,slow typical fast,$(CLUSTER_VIEWS)/dda_tile_$(corner).lib) \
@@ -204,12 +205,15 @@ $(CLUSTER)/views/dda_cluster.lef: $(CLUSTER)/stamps/views
 	rm -rf $(CLUSTER)/views
 	mkdir -p $(CLUSTER)/views
 	for mode in func shift; do \
-	  for corner in slow typical fast; do \
+	  pids=""; for corner in slow typical fast; do \
 	    $(CLUSTER_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner TIMING_VIEWS=1 \
-	      $(CLUSTER_OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$${mode}_$$corner.log || exit 1; \
-	  done; \
+	      $(CLUSTER_OPENROAD) flow/cluster/views.tcl > $(CLUSTER)/logs/views_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for corner in slow typical fast; do cat $(CLUSTER)/logs/views_$${mode}_$$corner.log; done; \
+	  test $$status -eq 0 || exit 1; \
 	  $(CLUSTER_ENV) VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_SDC=1 \
-	    $(CLUSTER_OPENROAD) flow/cluster/views.tcl 2>&1 | tee $(CLUSTER)/logs/views_$${mode}_sdc.log || exit 1; \
+	    $(CLUSTER_OPENROAD) flow/cluster/views.tcl > $(CLUSTER)/logs/views_$${mode}_sdc.log 2>&1 || exit 1; \
+	  cat $(CLUSTER)/logs/views_$${mode}_sdc.log; \
 	done
 	cp $(CLUSTER)/6_final_slow.spef $(CLUSTER)/views/dda_cluster_slow.spef
 	cp $(CLUSTER)/6_final_slow.spef $(CLUSTER)/views/dda_cluster_typical.spef

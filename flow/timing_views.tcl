@@ -277,11 +277,13 @@ proc view_input_clocks {} {
 # the data 5% late, and a top read 23 ps more hold at three scan inputs than
 # the flat netlist gave (runs/run10.rst). It also takes each constraint at
 # one input slew, the limit's; a faster edge at the pin reaches the
-# register sooner, so hold is timed here at HOLD_SLEW and setup at each
-# slew of SETUP_SLEWS, the last of which is the limit's: the returned dict
-# holds setup at the last, and ::view_setup_table, a dict of pin,rise|fall
-# to the list of setup constraints by slew, holds all of them for
-# view_merge_clock_slews. Each input is launched at the clock's edge with no delay, and
+# register sooner, so hold is timed here at each slew of HOLD_SLEWS, the
+# first of which is the fastest edge, and setup at each slew of
+# SETUP_SLEWS, the last of which is the limit's. The returned dict holds
+# hold at the first and setup at the last; ::view_hold_table and
+# ::view_setup_table, dicts of pin,rise|fall to the list of constraints by
+# slew, hold all of them for view_merge_clock_slews. Each input is
+# launched at the clock's edge with no delay, and
 # the clock's uncertainty is set to zero, so that each slack is the
 # constraint: hold = -slack, setup = period - slack. Paths to outputs are
 # not register checks and are left out. CLOCKS is one clock for every
@@ -289,10 +291,11 @@ proc view_input_clocks {} {
 # the inputs named. A path to a register of another clock stops the
 # timing, as does one under a max or min delay. Returns a dict of
 # pin,setup|hold,rise|fall to the constraint in ps.
-proc view_input_checks {clocks hold_slew setup_slews} {
-  if {[llength $setup_slews] == 0} {
-    error "views: no setup slew given"
+proc view_input_checks {clocks hold_slews setup_slews} {
+  if {[llength $hold_slews] == 0 || [llength $setup_slews] == 0} {
+    error "views: no hold or setup slew given"
   }
+  set ::view_hold_table {}
   set ::view_setup_table {}
   if {[llength $clocks] == 1} {
     set inputs [all_inputs -no_clocks]
@@ -320,14 +323,17 @@ proc view_input_checks {clocks hold_slew setup_slews} {
     dict set periods $clock [get_property [get_clocks $clock] period]
   }
   set checks {}
-  set passes [list hold min $hold_slew 0]
-  set previous ""
-  foreach slew $setup_slews {
-    if {$previous ne "" && $slew <= $previous} {
-      error "views: setup slews $setup_slews do not rise"
+  set passes {}
+  foreach {check delay slews} [list hold min $hold_slews setup max $setup_slews] {
+    set previous ""
+    foreach slew $slews {
+      if {$previous ne "" && $slew <= $previous} {
+        error "views: $check slews $slews do not rise"
+      }
+      set previous $slew
+      set final [expr {$slew == [lindex $slews [expr {$check eq "hold" ? 0 : "end"}]]}]
+      lappend passes $check $delay $slew $final
     }
-    set previous $slew
-    lappend passes setup max $slew [expr {$slew == [lindex $setup_slews end]}]
   }
   foreach {check delay slew final} $passes {
     set_input_transition $slew $inputs
@@ -359,7 +365,10 @@ proc view_input_checks {clocks hold_slew setup_slews} {
         # The timer's slack is in seconds
         set slack [expr {$worst * 1e12}]
         if {$check eq "hold"} {
-          dict set checks $name,hold,$edge [expr {-$slack}]
+          dict lappend ::view_hold_table $name,$edge [expr {-$slack}]
+          if {$final} {
+            dict set checks $name,hold,$edge [expr {-$slack}]
+          }
         } else {
           set setup [expr {[dict get $periods $clock] - $slack}]
           dict lappend ::view_setup_table $name,$edge $setup
@@ -446,21 +455,23 @@ proc view_raise_checks {lines checks} {
 # table that differs the clock pin's slew as its first index: the
 # clock-to-output tables (input_net_transition by load) and the clock's
 # tree-path arcs (input_net_transition). The input constraints become
-# tables too: hold by the clock's slew, and setup by the clock's slew and
-# the input's own, at SETUP_SLEWS (rising, the last the limit's), from
-# SETUP_TABLES (one ::view_setup_table of view_input_checks for each clock
-# slew); at the limit's slew each setup value is the model's after
-# view_raise_checks, so that no value falls below what write_timing_model
-# gave. A line that differs anywhere else, a table that differs on a
-# two-index template, or a timed input without its full row stops the
-# merge. Returns the lines and the number of tables that took the clock's
-# slew.
-proc view_merge_clock_slews {clock_slews models setup_slews setup_tables clocks} {
+# tables too, by the clock's slew and the input's own: hold at HOLD_SLEWS
+# (rising, the first the fastest edge) from HOLD_TABLES, and setup at
+# SETUP_SLEWS (rising, the last the limit's) from SETUP_TABLES, one
+# ::view_hold_table and ::view_setup_table of view_input_checks for each
+# clock slew. At the fastest edge each hold value, and at the limit's slew
+# each setup value, is the model's after view_raise_checks, so that none
+# falls below what write_timing_model gave. A line that differs anywhere
+# else, a table that differs on a two-index template, or a timed input
+# without its full row stops the merge. Returns the lines and the number
+# of tables that took the clock's slew.
+proc view_merge_clock_slews {clock_slews models hold_slews hold_tables setup_slews setup_tables clocks} {
   set count [llength $models]
-  if {$count != [llength $clock_slews] || $count != [llength $setup_tables] || $count < 2} {
-    error "views: [llength $clock_slews] clock slews, $count models and [llength $setup_tables] setup tables"
+  if {$count != [llength $clock_slews] || $count != [llength $setup_tables]
+      || $count != [llength $hold_tables] || $count < 2} {
+    error "views: [llength $clock_slews] clock slews, $count models, [llength $hold_tables] hold tables and [llength $setup_tables] setup tables"
   }
-  foreach list [list $clock_slews $setup_slews] {
+  foreach list [list $clock_slews $hold_slews $setup_slews] {
     set previous ""
     foreach value $list {
       if {$previous ne "" && $value <= $previous} {
@@ -477,6 +488,7 @@ proc view_merge_clock_slews {clock_slews models setup_slews setup_tables clocks}
   }
   set clock_index [join [lmap value $clock_slews {format %.5f $value}] {, }]
   set setup_index [join [lmap value $setup_slews {format %.5f $value}] {, }]
+  set hold_index [join [lmap value $hold_slews {format %.5f $value}] {, }]
   # One-index templates by name, for the load index of the clock's tables
   set templates {}
   set template ""
@@ -554,29 +566,35 @@ proc view_merge_clock_slews {clock_slews models setup_slews setup_tables clocks}
         error "views: $pin has a $type constraint on a table ($table), not a scalar"
       }
       if {$type eq "hold_rising"} {
-        lset out $header "${indent}${kind}(view_clock_constraint) \{"
-        dict set used view_clock_constraint 1
-        lappend out "${vindent}index_1(\"$clock_index\");"
-        lappend out "${vindent}values(\"[join $rows {, }]\");"
+        set check hold
+        set tables $hold_tables
+        set slews $hold_slews
+        set slew_index $hold_index
+        set position 0
       } else {
-        set table_rows {}
-        foreach row $rows setup_table $setup_tables {
-          if {![dict exists $setup_table $pin,$edge]} {
-            error "views: no timed setup of $pin ($edge) at one of the clock slews"
-          }
-          set timed [dict get $setup_table $pin,$edge]
-          if {[llength $timed] != [llength $setup_slews]} {
-            error "views: $pin ($edge) has [llength $timed] timed setup values for [llength $setup_slews] slews"
-          }
-          lset timed end $row
-          lappend table_rows [join [lmap value $timed {format %.5f $value}] {, }]
-        }
-        lset out $header "${indent}${kind}(view_clock_data_constraint) \{"
-        dict set used view_clock_data_constraint 1
-        lappend out "${vindent}index_1(\"$clock_index\");"
-        lappend out "${vindent}index_2(\"$setup_index\");"
-        lappend out "${vindent}values(\"[join $table_rows {", "}]\");"
+        set check setup
+        set tables $setup_tables
+        set slews $setup_slews
+        set slew_index $setup_index
+        set position end
       }
+      set table_rows {}
+      foreach row $rows check_table $tables {
+        if {![dict exists $check_table $pin,$edge]} {
+          error "views: no timed $check of $pin ($edge) at one of the clock slews"
+        }
+        set timed [dict get $check_table $pin,$edge]
+        if {[llength $timed] != [llength $slews]} {
+          error "views: $pin ($edge) has [llength $timed] timed $check values for [llength $slews] slews"
+        }
+        lset timed $position $row
+        lappend table_rows [join [lmap value $timed {format %.5f $value}] {, }]
+      }
+      lset out $header "${indent}${kind}(view_clock_${check}_constraint) \{"
+      dict set used view_clock_${check}_constraint 1
+      lappend out "${vindent}index_1(\"$clock_index\");"
+      lappend out "${vindent}index_2(\"$slew_index\");"
+      lappend out "${vindent}values(\"[join $table_rows {", "}]\");"
       incr expanded
       continue
     }
@@ -621,15 +639,11 @@ proc view_merge_clock_slews {clock_slews models setup_slews setup_tables clocks}
         lappend added "${tindent}  variable_1 : input_net_transition;"
         lappend added "${tindent}  index_1(\"$clock_index\");"
       }
-      view_clock_constraint {
-        lappend added "${tindent}  variable_1 : related_pin_transition;"
-        lappend added "${tindent}  index_1(\"$clock_index\");"
-      }
-      view_clock_data_constraint {
+      view_clock_hold_constraint - view_clock_setup_constraint {
         lappend added "${tindent}  variable_1 : related_pin_transition;"
         lappend added "${tindent}  variable_2 : constrained_pin_transition;"
         lappend added "${tindent}  index_1(\"$clock_index\");"
-        lappend added "${tindent}  index_2(\"$setup_index\");"
+        lappend added "${tindent}  index_2(\"[expr {$name eq "view_clock_hold_constraint" ? $hold_index : $setup_index}]\");"
       }
       default {
         lappend added "${tindent}  variable_1 : input_net_transition;"

@@ -45,18 +45,20 @@ foreach clock_slew $clock_slews {
   file delete $model_file
 }
 
-# Each input's setup and hold constraint timed again with the derates, hold
-# at a 5 ps edge and setup at four slews up to the limit's, at each clock
-# slew, and the model's raised to it at the limit's slew where it is
-# smaller (flow/timing_views.tcl). The session's constraints change here
-# (inputs at the clock's edge, no uncertainty), which the steps below do
-# not read.
-set setup_slews [lmap part {0.0625 0.25 0.5 1} {expr {$pin_slew * $part}}]
+# Each input's setup and hold constraint timed again with the derates, at
+# four input slews up to the limit's (1/16 to 1), at each clock slew; the
+# model's value is raised to the timed one where it is smaller, for hold
+# at the fastest edge and for setup at the limit's slew
+# (flow/timing_views.tcl). The session's constraints change here (inputs
+# at the clock's edge, no uncertainty), which the steps below do not read.
+set input_slews [lmap part {0.0625 0.25 0.5 1} {expr {$pin_slew * $part}}]
 set raised_models {}
+set hold_tables {}
 set setup_tables {}
 foreach clock_slew $clock_slews model $models {
   set_input_transition $clock_slew [get_ports clk]
-  set checks [view_input_checks clk 5 $setup_slews]
+  set checks [view_input_checks clk $input_slews $input_slews]
+  lappend hold_tables $::view_hold_table
   lappend setup_tables $::view_setup_table
   lassign [view_raise_checks $model $checks] lines raised rise rise_pin
   lappend raised_models $lines
@@ -76,13 +78,14 @@ foreach clock_slew $clock_slews lines $raised_models {
   puts [format "views: clock at %s ps: %d outputs carry a late and an early clock-to-output arc at %s, early by up to %.1f ps (%s)" \
     $clock_slew $doubled $corner $::view_worst $::view_worst_pin]
 }
-lassign [view_merge_clock_slews $clock_slews $split_models $setup_slews $setup_tables clk] lines expanded
+lassign [view_merge_clock_slews $clock_slews $split_models $input_slews $hold_tables \
+  $input_slews $setup_tables clk] lines expanded
 set view_file $build/views/dda_tile_$corner.lib
 view_write $view_file $lines
-puts [format "views: %d tables take the clock's slew (%s ps), setup the input's (%s ps) at %s" \
-  $expanded [join $clock_slews {, }] [join $setup_slews {, }] $corner]
+puts [format "views: %d tables take the clock's slew (%s ps), hold and setup the input's (%s ps) at %s" \
+  $expanded [join $clock_slews {, }] [join $input_slews {, }] $corner]
 
-# Give each data input the slew that its setup table ends at as its limit,
+# Give each data input the slew that its constraint tables end at as its limit,
 # so that the cluster's repair and sign-off hold the top to it
 set handle [open $view_file]
 set text [read $handle]

@@ -271,46 +271,63 @@ proc clock_model {tree setup hold rise} {
 set slow_clock [clock_model 300.0 5.0 20.0 100.0,110.0]
 set fast_clock [clock_model 306.0 3.0 26.0 106.0,116.0]
 set setup_tables [list [dict create d,rise {1.0 2.0 4.0}] [dict create d,rise {-1.0 0.0 2.5}]]
-lassign [view_merge_clock_slews {5 40} [list $slow_clock $fast_clock] {10 20 80} $setup_tables clk] out expanded
+set hold_tables [list [dict create d,rise {18.0 15.0}] [dict create d,rise {24.0 21.0}]]
+proc merge {models {hold_tables ""} {setup_tables ""} {clock_slews {5 40}}} {
+  if {$hold_tables eq ""} {
+    set hold_tables $::hold_tables
+  }
+  if {$setup_tables eq ""} {
+    set setup_tables $::setup_tables
+  }
+  view_merge_clock_slews $clock_slews $models {5 60} $hold_tables {10 20 80} $setup_tables clk
+}
+lassign [merge [list $slow_clock $fast_clock]] out expanded
 set text [join $out \n]
 expect "clock slews: four tables take the clock's slew" {$expanded == 4}
 expect "clock slews: tree path by the clock's slew" {[regexp {cell_rise\(view_clock\) \{\n\s*index_1\("5.00000, 40.00000"\);\n\s*values\("300.0, 306.0"\);} $text]}
 expect "clock slews: clock-to-output by clock slew and load" {[regexp {cell_rise\(view_clock_template_1\) \{\n\s*index_1\("5.00000, 40.00000"\);\n\s*index_2\("1.00000,  2.00000"\);\n\s*values\("100.0, 110.0", "106.0, 116.0"\);} $text]}
 expect "clock slews: an equal table kept on its template" {[regexp {rise_transition\(template_1\) \{\n\s*index_1\("1.00000,  2.00000"\);\n\s*values\("7.00000,8.00000"\);} $text]}
-expect "clock slews: hold by the clock's slew" {[regexp {rise_constraint\(view_clock_constraint\) \{\n\s*index_1\("5.00000, 40.00000"\);\n\s*values\("20.0, 26.0"\);} $text]}
-expect "clock slews: setup by both slews, the model's value at the limit" {[regexp {rise_constraint\(view_clock_data_constraint\) \{\n\s*index_1\("5.00000, 40.00000"\);\n\s*index_2\("10.00000, 20.00000, 80.00000"\);\n\s*values\("1.00000, 2.00000, 5.00000", "-1.00000, 0.00000, 3.00000"\);} $text]}
+expect "clock slews: hold by both slews, the model's value at the fastest edge" {[regexp {rise_constraint\(view_clock_hold_constraint\) \{\n\s*index_1\("5.00000, 40.00000"\);\n\s*index_2\("5.00000, 60.00000"\);\n\s*values\("20.00000, 15.00000", "26.00000, 21.00000"\);} $text]}
+expect "clock slews: setup by both slews, the model's value at the limit" {[regexp {rise_constraint\(view_clock_setup_constraint\) \{\n\s*index_1\("5.00000, 40.00000"\);\n\s*index_2\("10.00000, 20.00000, 80.00000"\);\n\s*values\("1.00000, 2.00000, 5.00000", "-1.00000, 0.00000, 3.00000"\);} $text]}
 expect "clock slews: four templates added ahead of the model's" {[regexp {lu_table_template\(view_clock\) \{\n\s*variable_1 : input_net_transition;} $text]
-  && [regexp {lu_table_template\(view_clock_data_constraint\) \{\n\s*variable_1 : related_pin_transition;\n\s*variable_2 : constrained_pin_transition;} $text]
+  && [regexp {lu_table_template\(view_clock_setup_constraint\) \{\n\s*variable_1 : related_pin_transition;\n\s*variable_2 : constrained_pin_transition;\n[^\n]*\n\s*index_2\("10.00000, 20.00000, 80.00000"\);} $text]
+  && [regexp {lu_table_template\(view_clock_hold_constraint\) \{\n\s*variable_1 : related_pin_transition;\n\s*variable_2 : constrained_pin_transition;\n[^\n]*\n\s*index_2\("5.00000, 60.00000"\);} $text]
   && [regexp {lu_table_template\(view_clock_template_1\) \{\n\s*variable_1 : input_net_transition;\n\s*variable_2 : total_output_net_capacitance;\n[^\n]*\n\s*index_2\("1.00000,  2.00000"\);} $text]
   && [string first "lu_table_template(view_clock)" $text] < [string first "lu_table_template(template_1)" $text]}
 expect "clock slews: braces balance" {[regexp -all {\{} $text] == [regexp -all {\}} $text]}
 expect_error "clock slews: models that differ outside a table" {
-  view_merge_clock_slews {5 40} [list $slow_clock [lreplace $fast_clock 9 9 "      direction : output;"]] {10 20 80} $setup_tables clk
+  merge [list $slow_clock [lreplace $fast_clock 9 9 "      direction : output;"]]
 } "views: the models at the clock slews differ at line 10:*"
 set data_arc {{related_pin : "clk";
         timing_type : rising_edge;} {related_pin : "d";
         timing_type : combinational;}}
 expect_error "clock slews: a data input's table that differs" {
-  view_merge_clock_slews {5 40} [list [split [string map $data_arc [join $slow_clock \n]] \n] \
-    [split [string map $data_arc [join $fast_clock \n]] \n]] {10 20 80} $setup_tables clk
+  merge [list [split [string map $data_arc [join $slow_clock \n]] \n] \
+    [split [string map $data_arc [join $fast_clock \n]] \n]]
 } "views: q cell_rise (combinational, from d) differs between the clock slews"
 expect_error "clock slews: a timed setup row too short" {
-  view_merge_clock_slews {5 40} [list $slow_clock $fast_clock] {10 20 80} [list [dict create d,rise {1.0 2.0}] [lindex $setup_tables 1]] clk
+  merge [list $slow_clock $fast_clock] "" [list [dict create d,rise {1.0 2.0}] [lindex $setup_tables 1]]
 } "views: d (rise) has 2 timed setup values for 3 slews"
+expect_error "clock slews: a timed hold row too long" {
+  merge [list $slow_clock $fast_clock] [list [lindex $hold_tables 0] [dict create d,rise {1.0 2.0 3.0}]]
+} "views: d (rise) has 3 timed hold values for 2 slews"
 expect_error "clock slews: an input without timed setup" {
-  view_merge_clock_slews {5 40} [list $slow_clock $fast_clock] {10 20 80} [list [dict create] [lindex $setup_tables 1]] clk
+  merge [list $slow_clock $fast_clock] "" [list [dict create] [lindex $setup_tables 1]]
 } "views: no timed setup of d (rise) at one of the clock slews"
+expect_error "clock slews: an input without timed hold" {
+  merge [list $slow_clock $fast_clock] [list [dict create] [lindex $hold_tables 1]]
+} "views: no timed hold of d (rise) at one of the clock slews"
 expect_error "clock slews: slews that do not rise" {
-  view_merge_clock_slews {40 5} [list $slow_clock $fast_clock] {10 20 80} $setup_tables clk
+  merge [list $slow_clock $fast_clock] "" "" {40 5}
 } "views: slews 40 5 do not rise"
 expect_error "clock slews: one model" {
-  view_merge_clock_slews {5} [list $slow_clock] {10 20 80} [lrange $setup_tables 0 0] clk
-} "views: 1 clock slews, 1 models and 1 setup tables"
+  merge [list $slow_clock] [lrange $hold_tables 0 0] [lrange $setup_tables 0 0] {5}
+} "views: 1 clock slews, 1 models, 1 hold tables and 1 setup tables"
 set two_index {template_1 template_2 {variable_1 : total_output_net_capacitance;} {variable_1 : total_output_net_capacitance;
     variable_2 : input_net_transition;}}
 expect_error "clock slews: a clock table that differs on a two-index template" {
-  view_merge_clock_slews {5 40} [list [split [string map $two_index [join $slow_clock \n]] \n] \
-    [split [string map $two_index [join $fast_clock \n]] \n]] {10 20 80} $setup_tables clk
+  merge [list [split [string map $two_index [join $slow_clock \n]] \n] \
+    [split [string map $two_index [join $fast_clock \n]] \n]]
 } "views: q cell_rise differs between the clock slews on template template_2, which is not one-index"
 
 if {$failures} {
