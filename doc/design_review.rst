@@ -152,3 +152,34 @@ script that covers the finding.
        raised constraints.
      - ``scripts/flat_timing.py`` (hierarchical against flat slack);
        ``tests/views/test_timing_views.tcl`` (the rewrite and its stops)
+   * - C3
+     - The tile's timing views were written with the clock pin at 0 ps of
+       slew, where the cluster's tree gives the tiles' clock pins 24 to
+       27 ps at SS, and with one setup and one hold value for each input,
+       taken at the limit's slew and at a 5 ps edge. On release 1.2's
+       layout, flat timing read ``u_tile5/scan_out[0]`` to
+       ``scan_out[10]`` 12.6 ps later than the views (the views were the
+       optimistic side), and setup into tile inputs 11 to 25 ps better.
+     - minor
+     - The views are written at four clock slews and merged: clock-to-output
+       by clock slew and load, hold and setup by clock slew and input slew.
+       On release 1.2's layout the largest difference fell from 24.6 ps to
+       9.4 ps with setup tables alone; hold tables were added for that
+       9.4 ps, a hold into ``u_tile3`` taken at the 5 ps edge.
+     - ``scripts/flat_timing.py`` (hierarchical against flat slack);
+       ``tests/views/test_timing_views.tcl`` (the merge and its stops)
+   * - C4
+     - The cluster flow's routed stages read the constraints before any
+       wire, so the port budgets' reference register was taken from
+       wire-less clock arrivals: in release 1.2's layout 13.5 ps below the
+       SS mean once the wires were read. The flow read every path from an
+       input that much shorter than the sign-off: paths from ``upd_data``
+       read about +20 ps in the flow's last stage and +6.1 ps at sign-off.
+     - minor
+     - The global-route, ECO and sizing stages read the constraints again
+       on their parasitics; in the flow mode the budgets refer to the
+       register nearest the SS mean, the sign-off's own, with the minimum
+       budgets moved to the safe side of the FF mean. On release 1.2's
+       layout the flow then launches ``upd_data[47]`` at 741.5 ps against
+       the sign-off's 741.4 ps and reads its +6.1 ps.
+     - sign-off slack against the flow's last stage (run record)

@@ -34,8 +34,11 @@ source flow/timing_views.tcl
 # The model at each clock slew of CLOCK_SLEWS, merged below into one whose
 # clock tables take the clock pin's slew as an index (view_merge_clock_slews
 # in flow/timing_views.tcl); the cluster's tree gave the tiles' clock pins
-# 24 to 27 ps at SS in run 11.
-set clock_slews {5 20 40 80}
+# 24 to 27 ps at SS in run 11. Views of a placed tile, which serve only
+# the cluster's early checks (CI), take two clock slews and two input
+# slews, the ends of the ranges below, to keep CI short.
+set routed [regexp {/[56]_[a-z]+\.odb$} $::env(VIEW_SOURCE)]
+set clock_slews [expr {$routed ? {5 20 40 80} : {5 80}}]
 set models {}
 foreach clock_slew $clock_slews {
   set_input_transition $clock_slew [get_ports clk]
@@ -51,7 +54,7 @@ foreach clock_slew $clock_slews {
 # at the fastest edge and for setup at the limit's slew
 # (flow/timing_views.tcl). The session's constraints change here (inputs
 # at the clock's edge, no uncertainty), which the steps below do not read.
-set input_slews [lmap part {0.0625 0.25 0.5 1} {expr {$pin_slew * $part}}]
+set input_slews [lmap part [expr {$routed ? {0.0625 0.25 0.5 1} : {0.0625 1}}] {expr {$pin_slew * $part}}]
 set raised_models {}
 set hold_tables {}
 set setup_tables {}
