@@ -82,7 +82,7 @@ cluster-groute: $(CLUSTER)/3_groute.odb
 
 # Clock tree, with repair at both corners
 $(CLUSTER)/stamps/cts: $(CLUSTER)/3_place.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/3_place.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/cts.tcl flow/scan_restitch.tcl
+	@$(STAMP) $@ $(CLUSTER)/3_place.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/cts.tcl flow/scan_restitch.tcl flow/view_tree_path.tcl
 
 $(CLUSTER)/4_cts.odb: $(CLUSTER)/stamps/cts
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/cts.tcl 2>&1 | tee $(CLUSTER)/logs/4_cts.log

@@ -58,16 +58,25 @@ set out [file join $::env(OFFSET_OUT) ${mode}_$corner]
 file mkdir $out
 progress [format "%s %s timed: worst setup %.1f ps, worst hold %.1f ps" $mode $corner $worst_setup $worst_hold]
 
-# Clock tree paths of the tile's view (rise), in ps
+# Clock tree paths of the tile's view (rise), in ps, at the mean slew of
+# the tiles' clock pins (tables by that slew from run 13's views)
+source [file join [file dirname [info script]] .. flow view_tree_path.tcl]
 set stream [open $::env(TILE_LIB)]
 set text [read $stream]
 close $stream
-set clock_pin [string range $text [string first {pin("clk")} $text] end]
+set clock_slews {}
+foreach pin [get_pins -hierarchical u_tile*/clk] {
+  lappend clock_slews [get_property $pin slew_max]
+}
+if {![llength $clock_slews]} {
+  puts "tile_clock_offset: no tile clock pin"
+  exit 1
+}
+set clock_slew [expr {[tcl::mathop::+ {*}$clock_slews] / [llength $clock_slews]}]
 set tree {}
 foreach type {min_clock_tree_path max_clock_tree_path} {
-  set at [string range $clock_pin [string first $type $clock_pin] end]
-  if {![regexp {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $at -> value]} {
-    puts "tile_clock_offset: no $type in $::env(TILE_LIB)"
+  if {[catch {view_tree_path $text clk $type $clock_slew} value]} {
+    puts "tile_clock_offset: $value in $::env(TILE_LIB)"
     exit 1
   }
   dict set tree $type $value

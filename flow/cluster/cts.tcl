@@ -277,20 +277,26 @@ foreach iterm $tile_pins {
 update_timing
 
 # Insertion delay of the tile at the slow corner: the mean of the early and
-# late clock tree paths of its Liberty view (rise), read from the view
-set tile_insertion 0.0
+# late clock tree paths of its Liberty view (rise), read from the view at
+# the mean slew of the tiles' clock pins here. From run 13 the view's tree
+# paths are tables by the clock pin's slew; up to run 12 they were single
+# values at a 0 ps edge.
+source [file join [file dirname [info script]] .. view_tree_path.tcl]
 set tile_lib [open $::env(TILE_LIB_SLOW)]
 set text [read $tile_lib]
 close $tile_lib
-set clock_pin [string range $text [string first {pin("clk")} $text] end]
+set tile_slew 0.0
+foreach end $chain_ends {
+  set tile_slew [expr {$tile_slew + [get_property [sta_pin [lindex $end 0]] slew_max]}]
+}
+set tile_slew [expr {$tile_slew / [llength $chain_ends]}]
 set values {}
 foreach type {min_clock_tree_path max_clock_tree_path} {
-  set at [string range $clock_pin [string first $type $clock_pin] end]
-  regexp {cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $at -> value
-  lappend values $value
+  lappend values [view_tree_path $text clk $type $tile_slew]
 }
 set tile_insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-puts [format "tile insertion delay %.1f ps (early %.1f, late %.1f)" $tile_insertion {*}$values]
+puts [format "tile insertion delay %.1f ps (early %.1f, late %.1f) at a clock slew of %.1f ps" \
+  $tile_insertion {*}$values $tile_slew]
 
 # Delay the register tree until the latest tile's flops no longer lead it.
 # The tile branch root stays on the port, ahead of that delay.

@@ -10,6 +10,7 @@
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 source [file join $root flow timing_views.tcl]
+source [file join $root flow view_tree_path.tcl]
 
 set model {library("m") {
   cell("m") {
@@ -329,6 +330,19 @@ expect_error "clock slews: a clock table that differs on a two-index template" {
   merge [list [split [string map $two_index [join $slow_clock \n]] \n] \
     [split [string map $two_index [join $fast_clock \n]] \n]]
 } "views: q cell_rise differs between the clock slews on template template_2, which is not one-index"
+
+# Clock tree paths read from a view (view_tree_path), one value or a table
+set tree_text [join $out \n]
+expect "tree path: a table read between its slews" {abs([view_tree_path $tree_text clk max_clock_tree_path 22.5] - 303.0) < 1e-9}
+expect "tree path: a table read beyond its last slew" {abs([view_tree_path $tree_text clk max_clock_tree_path 75.0] - 306.0 - 6.0) < 1e-9}
+expect "tree path: one value as it is" {[view_tree_path [join $slow_clock \n] clk max_clock_tree_path 22.5] == 300.0}
+expect_error "tree path: an arc that is missing" {view_tree_path $tree_text clk min_clock_tree_path 20} \
+  "views: no min_clock_tree_path at pin clk"
+expect_error "tree path: a pin that is missing" {view_tree_path $tree_text ck max_clock_tree_path 20} \
+  "views: no pin ck in the view"
+expect_error "tree path: an arc on a load table" {
+  view_tree_path [string map {cell_rise(scalar) cell_rise(template_1)} [join $slow_clock \n]] clk max_clock_tree_path 20
+} "views: the max_clock_tree_path arc of clk is neither a value nor a table by slew"
 
 if {$failures} {
   puts "timing views self-test: $failures failed"
