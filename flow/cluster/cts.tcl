@@ -278,18 +278,16 @@ update_timing
 
 # Insertion delay of the tile at the slow corner: the mean of the early and
 # late clock tree paths of its Liberty view (rise), read from the view at
-# the mean slew of the tiles' clock pins here. From run 13 the view's tree
-# paths are tables by the clock pin's slew; up to run 12 they were single
-# values at a 0 ps edge.
+# 25 ps of slew at the tile's clock pin, where run 11's tree left the tiles
+# (24 to 27 ps at SS). From run 13 the view's tree paths are tables by the
+# clock pin's slew; up to run 12 they were single values at a 0 ps edge.
+# The pins' own slew is not read here: before the clock-slew repair below
+# it stood at 123 ps in run 13's first try.
 source [file join [file dirname [info script]] .. view_tree_path.tcl]
 set tile_lib [open $::env(TILE_LIB_SLOW)]
 set text [read $tile_lib]
 close $tile_lib
-set tile_slew 0.0
-foreach end $chain_ends {
-  set tile_slew [expr {$tile_slew + [get_property [sta_pin [lindex $end 0]] slew_max]}]
-}
-set tile_slew [expr {$tile_slew / [llength $chain_ends]}]
+set tile_slew 25.0
 set values {}
 foreach type {min_clock_tree_path max_clock_tree_path} {
   lappend values [view_tree_path $text clk $type $tile_slew]
