@@ -139,6 +139,10 @@ module dda_cluster
   logic [7:0]                        bist_addr;
   logic                              bist_wbit;
   logic                              cluster_idle;
+  logic                              status_frame_open;
+  logic                              status_bist_waiting;
+  logic                              status_bist_done;
+  logic                              status_bist_fail;
   logic                              creg_valid;
   logic                              creg_write;
   logic [3:0]                        creg_index;
@@ -766,12 +770,22 @@ module dda_cluster
 
   // registers
   // Idle is gathered from the whole center, so it is registered there
-  // before it enters the status link to the west end
+  // before it enters the status link to the west end. The other STATUS
+  // bits are registered beside it, so that every bit of a read comes
+  // from the same cycle.
   always_ff @(posedge clk) begin
     if (rst_center) begin
       cluster_idle <= 1'b0;
+      status_frame_open <= 1'b0;
+      status_bist_waiting <= 1'b0;
+      status_bist_done <= 1'b0;
+      status_bist_fail <= 1'b0;
     end else begin
       cluster_idle <= writer_idle && drained && collector_empty && arbiter_empty;
+      status_frame_open <= frame_open;
+      status_bist_waiting <= bist_waiting;
+      status_bist_done <= bist_done;
+      status_bist_fail <= bist_fail;
     end
   end
 
@@ -812,10 +826,10 @@ module dda_cluster
     .error_index(error_index),
     .error_parity(error_parity),
     .frame_closed(frame_closed),
-    .frame_open(frame_open),
-    .bist_waiting(bist_waiting),
-    .bist_done(bist_done),
-    .bist_fail(bist_fail),
+    .frame_open(status_frame_open),
+    .bist_waiting(status_bist_waiting),
+    .bist_done(status_bist_done),
+    .bist_fail(status_bist_fail),
     .cluster_idle(cluster_idle),
     .bist_request(bist_request)
   );
@@ -886,5 +900,13 @@ module dda_cluster
     .rst(rst_center),
     .checking(checking)
   );
+
+  // STATUS bit 1 (BIST pending or running) is low in the cycle in which
+  // bit 2 (BIST done) rises
+  always_ff @(posedge clk) begin
+    if (checking) begin
+      assert (!(bist_done && !status_bist_done && bist_waiting));
+    end
+  end
 
 endmodule

@@ -376,7 +376,8 @@ module dda_update_writer
 
   // report the state
   assign frame_open = (state == STATE_DRAIN) || (state == STATE_OPEN) || (state == STATE_CLOSE);
-  assign bist_waiting = pending || (state == STATE_BIST);
+  // a test is no longer pending or running from the cycle that sees it end
+  assign bist_waiting = pending || ((state == STATE_BIST) && !bist_over);
   assign writer_idle = (state == STATE_IDLE) && !pending;
 
   // beats arrive only inside an open frame

@@ -859,6 +859,10 @@ module dda_cluster_tb;
     if (abandoned) begin
       fail($sformatf("APB read of %03h abandoned by an unplanned APB reset", address));
     end
+    // the cluster is idle only with no frame open and no BIST pending or running
+    if (address == REG_STATUS && !error && data[STATUS_IDLE] && (data[STATUS_FRAME] || data[STATUS_BIST_BUSY])) begin
+      fail($sformatf("STATUS %08h shows the cluster idle with a frame open or a BIST pending or running", data));
+    end
   endtask
 
   task automatic apb_write_register(input logic [11:0] address, input logic [31:0] data, output bit error);
@@ -1153,10 +1157,19 @@ module dda_cluster_tb;
     logic [31:0] status;
     real poll_start;
     int polls;
+    bit running_seen;
     polls = 0;
+    running_seen = 1'b0;
     forever begin
       poll_start = $realtime;
       read_value(REG_STATUS, status);
+      // with no second request, done never shows beside pending or running once the test has started
+      if (status[STATUS_BIST_BUSY] && status[STATUS_BIST_DONE] && running_seen) begin
+        fail($sformatf("STATUS %08h shows BIST done while still pending or running", status));
+      end
+      if (status[STATUS_BIST_BUSY] && !status[STATUS_BIST_DONE]) begin
+        running_seen = 1'b1;
+      end
       if (status[STATUS_BIST_BUSY]) begin
         check_blocked(poll_start, "pending or running");
       end else if (status[STATUS_BIST_DONE]) begin
@@ -1433,6 +1446,29 @@ module dda_cluster_tb;
     send_rays(last, 0, (phase_rays[last] < 128) ? phase_rays[last] : 128, 16'h4000, 1'b0, 0);
     wait_records("rays after the bad beats");
     check_counters();
+
+    // STATUS bits taken from one moment as a frame opens
+    status_frame_sweep();
+    check_counters();
+  endtask
+
+  // Read STATUS with a one-beat frame offered at each clk cycle of the read
+  task automatic status_frame_sweep();
+    logic [31:0] status;
+    note("STATUS read against a frame offered at each cycle of the read");
+    for (int offset = 0; offset < 48; offset++) begin
+      @(posedge pclk);
+      fork
+        begin
+          read_value(REG_STATUS, status);
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          send_single_beat(END_OF_FRAME, "a one-beat frame against a STATUS read");
+        end
+      join
+      wait_frame_closed("of one beat against a STATUS read");
+    end
   endtask
 
   task automatic test_apb();
