@@ -97,7 +97,7 @@
     ]
   },
   "goal": {
-    "figure": "sustained_steps_per_cycle_at_8_contexts",
+    "figure": "sustained_steps_per_cycle",
     "claimed": null
   },
   "lineage": {

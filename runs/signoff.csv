@@ -17,7 +17,7 @@ dda_cluster,max_delays_ns,1
 dda_cluster,period_ns,1
 dda_cluster,power_mw,128.036
 dda_cluster,setup_slack_ns,0.006093
-dda_cluster,sustained_steps_per_cycle_at_8_contexts,7.212
+dda_cluster,sustained_steps_per_cycle,5.409
 dda_cluster,synth_cells,31555
 dda_cluster,timed_endpoints,42319
 dda_cluster,wire_length_um,1.12127e+06

@@ -71,9 +71,11 @@ macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_128x64 = 1.0
 
+# Exit criterion: the sustained run shows at least 5 steps per cycle, measured
+# at the contexts built
 [[goal]]
-figure = "sustained_steps_per_cycle_at_8_contexts"
-value = "bench_sustained_steps_per_cycle * 8 / bench_contexts"
+figure = "sustained_steps_per_cycle"
+value = "bench_sustained_steps_per_cycle"
 min = 5.0
 
 # Outline at RTL freeze: two rows of 2:1 tiles at 58% starting utilization,
