@@ -132,7 +132,8 @@ $(TILE)/6_final.odb: $(TILE)/stamps/final
 
 tile-final: $(TILE)/6_final.odb
 
-# Tile ECO on the routed database: constant drivers sized for slew
+# Tile ECO on the routed database: constant drivers sized for slew, and
+# threshold swaps on setup paths under 15 ps and hold paths under 5 ps
 $(TILE)/stamps/eco: $(TILE)/6_final.odb FORCE
 	@$(STAMP) $@ $(TILE)/6_final.odb $(TILE)/5_route.spef $(TILE_STAGE_INPUTS) flow/tile/eco.tcl
 

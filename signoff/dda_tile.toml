@@ -7,7 +7,8 @@ synth = "build/dda_tile/synth.v"
 odb = "build/dda_tile/6_eco.odb"
 gds = "build/dda_tile/6_eco.gds"
 
-# The ECO on the routed tile changes only the sizes of constant drivers
+# The ECO on the routed tile sizes constant drivers and swaps thresholds on
+# setup paths under 15 ps and hold paths under 5 ps
 [frozen]
 start = "build/dda_tile/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]

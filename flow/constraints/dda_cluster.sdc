@@ -182,11 +182,12 @@ if {$mode eq "func"} {
 }
 
 # Resets
-# rst_n and presetn are asynchronous and enter two-flop synchronizers, so
-# they keep a one-cycle bound and no hold check. In shift mode test_mode
-# bypasses the core reset synchronizer, so rst_n would reach the reset
-# stages as data. The tester holds it high for the whole shift, and every
-# flop then takes SI, so shift mode holds it at 1 like scan_en.
+# In func, rst_n and presetn are asynchronous and enter two-flop
+# synchronizers, so they keep a one-cycle bound and no hold check. In shift
+# mode test_mode bypasses both synchronizers, and each pin reaches its reset
+# stages as data. Both pins are held high for the whole shift. With rst_n
+# high every flop takes SI, so shift mode holds it at 1 like scan_en.
+# presetn keeps the bound and no hold check, as it is steady during a shift.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports rst_n]
   set async_resets [get_ports presetn]
@@ -194,7 +195,7 @@ if {$mode eq "shift"} {
   set async_resets [get_ports {rst_n presetn}]
 }
 set_max_delay 1000 -ignore_clock_latency -from $async_resets
-# Asynchronous resets are synchronized on entry, so they have no hold check.
+# Synchronized in func and steady during a shift, so no hold check.
 set_false_path -hold -from $async_resets
 
 # Clock crossings
