@@ -63,9 +63,9 @@ Bits       Field        Format
 [31:0]     origin x     FP32, grid units (one voxel is 1.0)
 [63:32]    origin y     FP32
 [95:64]    origin z     FP32
-[127:96]   inverse x    FP32, 1 / direction x
-[159:128]  inverse y    FP32
-[191:160]  inverse z    FP32
+[127:96]   inverse x    FP32, 1 / direction x, supported magnitude 1 to 4096
+[159:128]  inverse y    FP32, as x
+[191:160]  inverse z    FP32, as x
 [223:192]  t_min        FP32
 [255:224]  t_max        FP32
 [271:256]  ray ID       unsigned, returned in every interval of the ray
@@ -146,7 +146,9 @@ Updates are taken in frames between ray batches.
    harmless.
 4. An end-of-frame beat closes the frame. ``ray_ready`` rises again only after
    every beat before it has been written. Rays taken after that see every
-   beat of the frame.
+   beat of the frame. With ``upd_valid`` already high as a frame closes,
+   ``ray_ready`` is high for one cycle before the next frame opens, and a ray
+   taken then sees the closed frame.
 
 Beats are written in the order in which they are taken. Two beats to the same
 word, back to back, leave the second one's enabled bytes over the first
@@ -187,6 +189,8 @@ The cluster is idle (``STATUS`` bit 4) when no frame is open, no BIST is
 pending or running, every context credit is home, and dispatch, spine,
 request queues and collector are empty. ``STATUS`` passes through a short
 pipeline to the west end of the spine, so it lags the core by a few cycles.
+Every bit of one read comes from the same core cycle, and bit 1 falls in
+the cycle in which bit 2 rises.
 
 ``STEPS`` counts every pass of a context through a step unit that is not a
 descent (see the specification), summed over the eight tiles. The counters
@@ -194,11 +198,22 @@ are 32 bits wide and wrap. They are cleared by a core reset and by writing 1
 to ``CONTROL`` bit 1. ``ERRORS`` is cleared the same way.
 
 Registers on the core side are reached through a request and acknowledge
-handshake between the clock domains. Such an access takes 4 to 7 ``pclk``
-cycles in its access phase, depending on where the synchronizers resolve.
-An access to ``ID``, ``CONTEXTS`` or an unlisted address takes 2. While the core is in reset, as seen through the reset
-status synchronizer, an access to a core-side register completes in its
-access phase with ``apb_slverr``, returns zero and has no effect.
+handshake between the clock domains. While the core is in reset, as seen
+through the reset status synchronizer, an access to a core-side register
+completes with ``apb_slverr``, returns zero and has no effect. The access
+phase lasts as below, the spread depending on where the synchronizers
+resolve.
+
+===============================================  ============================================
+Access                                           Access phase, ``pclk`` cycles
+===============================================  ============================================
+``ID``, ``CONTEXTS`` or an unlisted address      2, or 3 directly after a core-side access
+Core side                                        4 to 7
+Core side, core in reset (``apb_slverr``)        2 to 7
+===============================================  ============================================
+
+An access set up in the ``pclk`` cycle in which ``presetn`` rises, or in the
+next, takes up to two cycles more.
 
 BIST
 ~~~~

@@ -81,8 +81,10 @@ its origin cell ``ofix_a >> 12`` outside 0 to 127; or the slab clip below
 leaves no time inside the grid.
 
 The supported range is therefore a ray parameter below 4096, origin
-components below 4096 in magnitude and inverse directions from 2^-12 to
-4096. An axis whose inverse direction is 4096 or more moves less than one
+components below 4096 in magnitude and inverse directions from 1 to 4096 in
+magnitude (a direction of at most one voxel per unit of t on each axis). A
+smaller inverse is traced along its direction rounded to a multiple of
+2^-12, which can pass cells several voxels from the ray. An axis whose inverse direction is 4096 or more moves less than one
 voxel over the whole time range. It is taken as parallel to its planes: its
 cell is the origin's and it never crosses. All other arithmetic below is
 exact, so no crossing time wraps.
@@ -537,10 +539,9 @@ rays. At 6 contexts the demand is about ``6 * 5.6 / 37 = 0.91`` passes a
 cycle, or 0.75 steps, 6.0 for the cluster. The bench measured 6.311 steps
 per cycle at 8 contexts and 5.409 at 6, in ``+test=sustained`` at the RTL
 commit that set the value.
-The requirement is 5 steps per cycle at 8 contexts, scaled by
-``CONTEXTS / 8`` at other sizes. ``CONTEXTS`` is chosen within 6 to 10
-after the first synthesis, which caps the scaled target at 6.25, below the
-ceilings.
+The target is at least 5 steps per cycle in ``+test=sustained``, measured at
+the contexts built. ``CONTEXTS`` is chosen within 6 to 10 after the first
+synthesis.
 
 Power and IR drop
 -----------------
