@@ -113,28 +113,22 @@ The models of both levels are written at four slews of the clock pins
 (5, 20, 40 and 80 ps; ``clk`` and ``pclk`` together at the cluster) and
 merged into one model, whose tables from a clock take the clock pin's own
 slew as their first index: the clock-to-output tables by clock slew and
-load, the clock-tree-path arcs and the hold constraints by clock slew, and
-the setup constraints by clock slew and input slew
-(``view_merge_clock_slews`` in ``flow/timing_views.tcl``).
-``write_timing_model`` takes every arc at one clock slew, the session's,
-which is 0 ps without a driving cell; up to run 12 the views were written
-so, and the cluster's tree gave the tiles' clock pins 24 to 27 ps at SS,
-which made their clock-to-output 4 to 13 ps later than the views gave.
+load, the clock-tree-path arcs by clock slew, and the setup and hold
+constraints by clock slew and input slew (``view_merge_clock_slews`` in
+``flow/timing_views.tcl``). ``write_timing_model`` takes every arc at one
+clock slew, the session's, which is 0 ps without a driving cell, while
+the cluster's tree gave the tiles' clock pins 24 to 27 ps at SS in run 11.
 
 Each input's setup and hold constraint in the models of both levels is
 timed again in the model's session with the derates of the constraints,
-since ``write_timing_model`` leaves them out, at each clock slew
-(``flow/timing_views.tcl``). Hold is timed at a 5 ps input edge, and the
-model's value is raised to it where it is smaller. Setup is timed at four
-input slews up to the tile's input slew limit (80, 60 and 45 ps at SS, TT
-and FF), and up to 115, 70 and 50 ps at the cluster's inputs: the slowest
-edge that the ``BUFx4_ASAP7_75t_R`` driver of the constraints gave at a
-cluster input (``upd_data[95]``) in run 10, rounded up. The slews are
-1/16, 1/4, 1/2 and 1 of that limit; at the limit, the model's own value
-is raised to the timed one where it is smaller. Up to run 12 each setup
-constraint was one value at the limit, pessimistic by up to 25 ps at the
-tile inputs that the top drives faster (flat timing, run 11) and up to
-38 ps at most cluster inputs (median slew 18 ps at SS).
+since ``write_timing_model`` leaves them out, at each clock slew and at
+four input slews (``flow/timing_views.tcl``). The input slews are 1/16,
+1/4, 1/2 and 1 of a limit: the tile's input slew limit (80, 60 and 45 ps
+at SS, TT and FF), and 115, 70 and 50 ps at the cluster's inputs, the
+slowest edge that the ``BUFx4_ASAP7_75t_R`` driver of the constraints gave
+at a cluster input (``upd_data[95]``) in run 10, rounded up. Hold at the
+fastest edge and setup at the limit raise the model's own value where it
+is smaller, and the timed values fill the rest of each table.
 Each cluster input is timed against its own clock: the ``apb_`` inputs,
 ``presetn`` and ``scan_in[19]`` against ``pclk``, the rest against
 ``clk``. The models hold no check for an input that reaches no register
