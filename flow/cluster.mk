@@ -163,11 +163,24 @@ $(CLUSTER)/5_5_eco.odb: $(CLUSTER)/stamps/eco_size
 	done
 	test -f $@ -a $@ -nt $<
 
-cluster-eco: $(CLUSTER)/5_5_eco.odb
+# Last hold and slew misses on the sizing stage's routed wires
+# (flow/cluster/eco_close.tcl)
+$(CLUSTER)/stamps/eco_close: $(CLUSTER)/5_5_eco.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_5_eco.odb $(CLUSTER)/5_5_eco.spef $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/eco_close.tcl flow/eco_route.tcl
+
+$(CLUSTER)/5_6_eco.odb: $(CLUSTER)/stamps/eco_close
+	rm -f $(CLUSTER)/5_6_eco_extra_nets.txt
+	for try in 1 2 3; do \
+	  $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_close.tcl 2>&1 | tee $(CLUSTER)/logs/5_6_eco.log && break; \
+	  grep -q "DRT-1231" $(CLUSTER)/logs/5_6_eco.log || exit 1; \
+	done
+	test -f $@ -a $@ -nt $<
+
+cluster-eco: $(CLUSTER)/5_6_eco.odb
 
 # Fill, final netlist and the parasitics of each corner
-$(CLUSTER)/stamps/final: $(CLUSTER)/5_5_eco.odb FORCE
-	@$(STAMP) $@ $(CLUSTER)/5_5_eco.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
+$(CLUSTER)/stamps/final: $(CLUSTER)/5_6_eco.odb FORCE
+	@$(STAMP) $@ $(CLUSTER)/5_6_eco.odb $(CLUSTER_INPUTS) $(CLUSTER_VIEWS)/dda_tile_fast.lib flow/cluster/final.tcl
 
 $(CLUSTER)/6_final.odb: $(CLUSTER)/stamps/final
 	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/final.tcl 2>&1 | tee $(CLUSTER)/logs/6_final.log

@@ -1,7 +1,7 @@
 # Cluster fill, netlist and parasitics
 
 source [file join [file dirname [info script]] common.tcl]
-load_routed_stage $build/5_5_eco.odb
+load_routed_stage $build/5_6_eco.odb
 
 # Fill the empty sites. Each threshold flavor has its own implant, so every
 # row gap needs fill of its neighbours' flavor.
