@@ -146,7 +146,8 @@ read_routed_parasitics $spef
 # reaches it through its own AOI21 input. At each place the largest
 # HBnxp67 up to the one that meets HOLD_TARGET is taken while setup through
 # the cell keeps SETUP_MARGIN, and a place whose setup could not pay for
-# the smallest (SETUP_MARGIN plus 40 ps) is passed over. An endpoint left
+# the smallest (SETUP_MARGIN plus 40 ps), or whose net has other loads
+# (below), is passed over. An endpoint left
 # below zero stops the stage.
 set hold_target 8.0
 set setup_margin 15.0
@@ -178,12 +179,14 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpo
   }
   dict set ends [get_full_name $pin] [list $pin $places]
 }
-# A net whose pins change loses its parasitics, and reads as a wire of no
-# length until they are read again: in a trial of this stage the hold cell
-# on u_ready_mask's input from upd_valid left the rest of that input's
-# fan-out reading 32 ps faster, so u_update_writer.state[1] took an HB4xp67
-# for a hold miss it did not have and missed setup by 48 ps once routed.
-# The routed parasitics are therefore read again after each new cell.
+# A net whose pins change loses its parasitics and reads as a wire of no
+# length, and reading them again over estimates stops the timer
+# (EST-0104). A hold cell is therefore put only on a net with one load, so
+# that no other endpoint's reading changes: in a trial of this stage the
+# hold cell on u_ready_mask's input from upd_valid, a net of seven loads,
+# left the rest of that net's fan-out reading 32 ps faster, and
+# u_update_writer.state[1] took an HB4xp67 for a hold miss it did not have
+# and missed setup by 48 ps once routed.
 set held 0
 foreach end [lsort [dict keys $ends]] {
   lassign [dict get $ends $end] pin places
@@ -193,13 +196,13 @@ foreach end [lsort [dict keys $ends]] {
     if {[get_property $pin slack_min] >= $hold_target} {
       break
     }
-    if {[get_property $place slack_max] < $setup_margin + 40.0} {
+    if {[get_property $place slack_max] < $setup_margin + 40.0
+        || [llength [get_pins -of_objects [get_nets -of_objects $place] -filter "direction==input"]] != 1} {
       continue
     }
     lassign [pin_xy $place] x y
     insert_buffer -buffer_cell [lindex $ladder 0] -load_pins [list $place] -location [list $x $y] \
       -buffer_name eco_hold_$held -net_name eco_hold_net_$held
-    read_routed_parasitics $spef
     # insert_buffer adds a number to the name, so the cell is found as the
     # place's new driver
     set cell [[lindex [get_pins -of_objects [get_nets -of_objects $place] -filter "direction==output"] 0] instance]
