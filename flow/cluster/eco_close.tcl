@@ -146,9 +146,9 @@ read_routed_parasitics $spef
 # reaches it through its own AOI21 input. At each place the largest
 # HBnxp67 up to the one that meets HOLD_TARGET is taken while setup through
 # the cell keeps SETUP_MARGIN, and a place whose setup could not pay for
-# the smallest (SETUP_MARGIN plus 40 ps), or whose net has other loads
-# (below), is passed over. An endpoint left
-# below zero stops the stage.
+# the smallest (SETUP_MARGIN plus 40 ps), or whose net does not suit the
+# round (below), is passed over. An endpoint left below zero stops the
+# stage.
 set hold_target 8.0
 set setup_margin 15.0
 set ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -181,23 +181,27 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100 -endpo
 }
 # A net whose pins change loses its parasitics and reads as a wire of no
 # length, and reading them again over estimates stops the timer
-# (EST-0104). A hold cell is therefore put only on a net with one load, so
-# that no other endpoint's reading changes: in a trial of this stage the
-# hold cell on u_ready_mask's input from upd_valid, a net of seven loads,
-# left the rest of that net's fan-out reading 32 ps faster, and
-# u_update_writer.state[1] took an HB4xp67 for a hold miss it did not have
-# and missed setup by 48 ps once routed.
-set held 0
-foreach end [lsort [dict keys $ends]] {
-  lassign [dict get $ends $end] pin places
-  set hold_before [get_property $pin slack_min]
-  set setup_before [get_property $pin slack_max]
+# (EST-0104). The first round therefore puts hold cells only on nets of
+# one load, where no other endpoint's reading changes, and not on an input
+# port's net, whose lost wire and driver read far too fast: in a trial a
+# cell on upd_valid's net read 32.7 ps of setup through it and routed to
+# -5.1 ps. Endpoints still under the target then take cells on nets of
+# several loads, last and with 40 ps more setup in hand, since the other
+# loads of such a net read faster from then on: in another trial a cell on
+# u_ready_mask's input from upd_valid, a net of seven loads, made
+# u_update_writer.state[1] read a hold miss it did not have, and the HB4xp67
+# that it took routed to -48 ps of setup.
+proc place_hold_cells {end pin places shared extra} {
+  global hold_target setup_margin ladder held
   foreach place $places {
     if {[get_property $pin slack_min] >= $hold_target} {
       break
     }
-    if {[get_property $place slack_max] < $setup_margin + 40.0
-        || [llength [get_pins -of_objects [get_nets -of_objects $place] -filter "direction==input"]] != 1} {
+    set net [get_nets -of_objects $place]
+    set loads [llength [get_pins -of_objects $net -filter "direction==input"]]
+    set from_port [llength [get_ports -quiet -of_objects $net]]
+    if {$from_port || ($loads == 1) == $shared
+        || [get_property $place slack_max] < $setup_margin + $extra + 40.0} {
       continue
     }
     lassign [pin_xy $place] x y
@@ -210,7 +214,7 @@ foreach end [lsort [dict keys $ends]] {
     set chosen [lindex $ladder 0]
     foreach master $ladder {
       replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      if {[get_property $output slack_max] < $setup_margin} {
+      if {[get_property $output slack_max] < $setup_margin + $extra} {
         break
       }
       set chosen $master
@@ -223,11 +227,26 @@ foreach end [lsort [dict keys $ends]] {
       $end [get_full_name $place] [get_full_name $cell] $chosen [get_property $pin slack_min] [get_property $output slack_max]]
     incr held
   }
+}
+set held 0
+set hold_before {}
+foreach end [lsort [dict keys $ends]] {
+  lassign [dict get $ends $end] pin places
+  dict set hold_before $end [list [get_property $pin slack_min] [get_property $pin slack_max]]
+  place_hold_cells $end $pin $places 0 0.0
+}
+foreach end [lsort [dict keys $ends]] {
+  lassign [dict get $ends $end] pin places
+  place_hold_cells $end $pin $places 1 40.0
+}
+foreach end [lsort [dict keys $ends]] {
+  lassign [dict get $ends $end] pin places
+  lassign [dict get $hold_before $end] hold setup
   if {[get_property $pin slack_min] < 0.0} {
     error [format "eco close: %s reads hold %.1f ps after its hold cells" $end [get_property $pin slack_min]]
   }
   puts [format "eco close: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-    $end $hold_before [get_property $pin slack_min] $setup_before [get_property $pin slack_max]]
+    $end $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
 }
 puts "eco close: $held hold cells"
 puts "eco close: repaired"
