@@ -147,8 +147,8 @@ read_routed_parasitics $spef
 # HBnxp67 up to the one that meets HOLD_TARGET is taken while setup through
 # the cell keeps SETUP_MARGIN, and a place whose setup could not pay for
 # the smallest (SETUP_MARGIN plus 40 ps), or whose net does not suit the
-# round (below), is passed over. An endpoint left below zero stops the
-# stage.
+# round (below), is passed over. A setup or hold miss once routed stops
+# the stage.
 set hold_target 8.0
 set setup_margin 15.0
 set ladder {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -239,13 +239,12 @@ foreach end [lsort [dict keys $ends]] {
   lassign [dict get $ends $end] pin places
   place_hold_cells $end $pin $places 1 40.0
 }
+# These readings are the timer's before routing, wrong on the nets that
+# lost their parasitics; the stage is judged on the new extraction below.
 foreach end [lsort [dict keys $ends]] {
   lassign [dict get $ends $end] pin places
   lassign [dict get $hold_before $end] hold setup
-  if {[get_property $pin slack_min] < 0.0} {
-    error [format "eco close: %s reads hold %.1f ps after its hold cells" $end [get_property $pin slack_min]]
-  }
-  puts [format "eco close: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+  puts [format "eco close: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps, before routing" \
     $end $hold [get_property $pin slack_min] $setup [get_property $pin slack_max]]
 }
 puts "eco close: $held hold cells"
@@ -340,3 +339,11 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
+
+# Stop where the routed stage misses setup or hold
+foreach {type name} {max setup min hold} {
+  set worst [sta::worst_slack_cmd $type]
+  if {$worst < 0.0} {
+    error [format "eco close: %s misses by %.1f ps once routed" $name [expr {-$worst * 1e12}]]
+  }
+}
