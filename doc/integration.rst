@@ -8,7 +8,9 @@ accelerator places four of them, each as a strip between the shader array
 defined in the interface document, and the sizes and budgets are derived
 in the specification.
 
-Both levels are signed off. The layouts of these notes are run 10's tile
+The figures of these notes are release 1.2's, whose two levels are
+signed off, and the methods are those of the current sources. The
+layouts of these notes are run 10's tile
 (``runs/run10.rst``) and run 11's cluster (``runs/run11.rst``), the first
 cluster laid out on the same tile timing views (a late and an early
 clock-to-output arc for each output) that its sign-off and the hand-off
@@ -18,8 +20,11 @@ release 1.2's commit from an empty build folder, rebuilt both layouts bit
 for bit and signed them off again with the same figures, and ``make
 views`` built the hand-off from them. The figures below name the run that gave them; where a
 figure names run 4 or run 6 (release 1.1's layouts), it was not taken
-again on run 11's layout. What is estimated or still open is listed at the
-end.
+again on run 11's layout. The cluster of the current sources differs:
+its STATUS bits are registered beside the idle bit, and its layout is
+made by the flow of runs 13 and 14 (``runs/run13.rst``,
+``runs/run14.rst``), whose figures are not repeated here. What is
+estimated or still open is listed at the end.
 
 Outline and pins
 ----------------
@@ -118,6 +123,9 @@ constraints by clock slew and input slew (``view_merge_clock_slews`` in
 ``flow/timing_views.tcl``). ``write_timing_model`` takes every arc at one
 clock slew, the session's, which is 0 ps without a driving cell, while
 the cluster's tree gave the tiles' clock pins 24 to 27 ps at SS in run 11.
+Release 1.2's views, and the figures of run 12's views above, were
+written at that one clock slew, with each setup constraint at the
+limit's input slew and each hold constraint at a 5 ps edge.
 
 Each input's setup and hold constraint in the models of both levels is
 timed again in the model's session with the derates of the constraints,

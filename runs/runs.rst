@@ -157,6 +157,12 @@ run11, 4da4f3a (20)            ECO pass 3    -10.2                 +5.0         
 run11, 454749a (20)            ECO sizing    +17.4       0         +5.0                 0
 run11, 454749a (20)            sign-off      +6.1 (3)              +5.0 (3)             0    6,702
 run12, 6f247a0 (21)            sign-off      +6.1 (3)              +5.0 (3)             0    6,702
+run13, 2b67c41 (22)            clock tree    -27.7       -231      -52.5
+run13, 2b67c41 (22)            detail route  -95.2       -5,709    -35.9                0
+run13, 2b67c41 (22)            ECO pass 1    +7.5                  -12.4                0
+run13, 2b67c41 (22)            ECO pass 3    +8.0        0         -14.5                0
+run13, 2b67c41 (22)            ECO sizing    +0.7        0         -11.1                0
+run13, 2b67c41 (22)            sign-off      +0.7 (3)              -10.0 (3)            0    6,843
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -221,3 +227,8 @@ clone beside the specification's lock, release 1.2's release run; every
 layout stage's output was identical to runs 10 (tile) and 11 (cluster),
 and ``signoff run --release`` followed at both levels
 (``runs/run12.rst``).
+
+(22) one ``make signoff`` of 2b67c41 (the STATUS repair and the flow
+since release 1.2) from an empty ``build/`` in a clean clone beside the
+specification's lock; the cluster's sign-off failed on hold at FF and one
+slew pin (``runs/run13.rst``).

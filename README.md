@@ -15,28 +15,33 @@ columns drawn as their abstracts (`runs/cluster_routed.png`, run11).
 The routed tile of run10, with its cells, power straps and pins, is in
 `runs/dda_tile_routed.png`.
 
-**Status: release 1.2 (6f247a0) is signed off at both levels.** One
-`make signoff` of 6f247a0 from an empty `build/`, in a clean clone beside
-the specification's lock (run12, `runs/run12.rst`), rebuilt run10's tile
-and run11's cluster bit for bit and ended `SIGNOFF PASS` at both levels
-(lock compared, the recorded figures of `runs/signoff.csv` met), and
-`signoff run --release` then passed at both levels (`runs/run12.rst`). Against release 1.1 it takes
-128.04 mW at the peak workload (142.94) and 39.20 mW idle (71.66), with
-1,558 hold buffers in the top (4,212) and 622 in the tile (1,874). Of the
-project's own checks, flat timing fails its 10 ps comparison in three of
-its four runs (every flat slack met), and the cluster's setup at SS and
-hold at SS and FF come out below release 1.1's margins; both are listed
-below. Release 1.1 (ddd8983) stays as it was released.
+**Status: `main` is not signed off at the cluster level; release 1.2
+(6f247a0) is the last release signed off at both levels.** `main` adds
+the STATUS repair (a153fca) and the flow changes since release 1.2. One
+`make signoff` of 2b67c41 from an empty `build/`, in a clean clone beside
+the specification's lock (run13, `runs/run13.rst`), rebuilt release 1.2's
+tile with the same recorded figures and ended `SIGNOFF PASS` for it, and `signoff run
+--release` passed for the tile; the cluster's sign-off failed on hold at
+FF (-10.0 ps, `upd_valid` to `u_update_writer.ready_q`) and on one slew
+pin (366 ps against 320). The closing ECO stage (`flow/cluster/eco_close.tcl`)
+was added for both; run14 (`runs/run14.rst`) records its tries in the
+same build. The figures in the tables below are release 1.2's unless a
+row names run13 or run14. Release 1.1 (ddd8983) and release 1.2 stay as
+they were released.
 
-**RTL freeze: 546f497**, with three changes since: 2f0f212 narrows the step
+**RTL freeze: 546f497**, with four changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
 run3's electrical report, an inverter on the tied bit with 39 loads),
 5337dcd arms the ray setup's queue-credit assertion after the first reset
 (reason: run4's gate-level runs of the final netlist, which stopped on it
-2 ns in; the tile's netlist is unchanged), and 1f838d2 puts the step
+2 ns in; the tile's netlist is unchanged), 1f838d2 puts the step
 unit's stage payloads and the level switch's registers behind clock gates
 (reason: `runs/power_baseline.rst`, 1,832 of the tile's 7,063 flip-flops
-clocked at idle).
+clocked at idle), and a153fca registers the cluster's STATUS bits beside
+its idle bit and ends BIST pending or running in the cycle that sees the
+test end (reason: the cluster testbench's `+test=frames` read STATUS
+0x00000011, idle beside frame open, and a read at a BIST's end could
+return 0x00000006, done beside running).
 Later RTL changes need a reason from a report, a review or a failing
 test, named in the commit message.
 
@@ -56,7 +61,7 @@ with). "ci" is the CI steps (`make ci`).
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bench runs on the RTL | all pass | 14 of 14 items (cluster), 13 of 13 (tile) | run12 |
-| Sustained steps per cycle, scaled to 8 contexts | 5.0 or more | 5.409 at 6 contexts, 7.21 scaled | bench, `+test=sustained` |
+| Sustained steps per cycle | 5.0 or more | 5.409 at 6 contexts | bench, `+test=sustained` |
 | Memory return latency without contention | 8 cycles | 7 cycles (RTL assertion) | bench |
 | Tile cells | plan 26,000; size check 52,000 planned, at most 78,000 | 44,981 synthesized (40,574 by the size check) (44,717) | run12 |
 | Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,555 synthesized (28,603 by the size check, buffers and ties aside) | run12 |
@@ -84,7 +89,7 @@ with). "ci" is the CI steps (`make ci`).
 | Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run12 |
 | Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run12 |
 | SLVT share | 28% at most | tile 25.3%; cluster top 0% (L and R only) (24.4%, 0%) | `scripts/slvt_share.py`, run12 |
-| Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`), cluster 100% / 100% | run12, ci |
+| Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`); cluster 96.7% / 100% on `main` (survivor 23, listed), 100% / 100% in release 1.2 | run13, run12, ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run12, ci |
 
 ## Release 1.2
@@ -189,32 +194,43 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 | `doc/integration.rst` | notes for chip integration |
 | `runs/` | the table of runs and a record of each run that decided something |
 
+## Pending
+
+| Item | Best value | Reason |
+|---|---|---|
+| `main` signed off at the cluster level | run13: hold at FF -10.0 ps, one slew pin at 366 ps | the flow as it stood left both; the closing ECO stage is in run14 |
+| One `make signoff` of `main` from an empty `build/`, with `signoff run --release` at both levels | run13 (2b67c41): tile `SIGNOFF PASS` and its release run passed, cluster `SIGNOFF FAIL` | the closing ECO stage came after it |
+| Cluster setup at SS at release 1.1's margin (+12.2 ps) | +0.7 ps in run13, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | the sizing stage's repair, with 20 ps asked, left it; not reworked |
+| Flat timing's 10 ps comparison | release 1.2: fails in three of four runs | not run on `main`'s layout |
+
 ## Known weaknesses
 
-- The tile's timing views gave each input a hold constraint without the
-  derates and at the largest input slew; run10's cluster, laid out on
-  them, read hold -8.5 ps flat in shift mode at FF where the sign-off read
-  +14.4 ps (`runs/run10.rst`). b24baa9 times each input's constraints
-  again with the derates, and run11's cluster is laid out on those views.
-  6a09721 does the same for the cluster's own hand-off models, with a
-  setup slew of 115 ps at SS for every input, the slowest that the
-  constraints' driver gave in run 10: pessimistic by up to 38 ps for most
-  inputs (`doc/integration.rst`).
+- The timing models of both levels hold each input's setup and hold as
+  tables by clock slew (5 to 80 ps) and input slew (1/16 to 1 of a
+  limit); a timer extrapolates beyond those ends. The cluster's own input
+  slew limit (115 ps at SS) is the slowest edge that the constraints'
+  driver gave in run 10, not a figure of the chip's drivers
+  (`doc/integration.rst`).
 - The project's flat timing fails its 10 ps comparison on run11's layout
   in three of its four runs, with every flat slack met: setup into tile
   inputs reads 11 to 25 ps better flat than by the tile views, which take
   each input's setup at the limit's slew (80 ps at SS), and
   `u_tile5/scan_out[0]` to `scan_out[10]` reads 12.6 ps worse flat, as in
   run10 (`runs/run11.rst`).
-- The flow's port budgets refer to the register nearest the mean clock
-  arrival over SS and FF together, the sign-off's to the one nearest it at
-  each corner alone. In run11 the flow's register sat 13.5 ps below the SS
-  mean, so the flow read every path from an input 13.5 ps shorter than the
-  sign-off (-2.8 ps at sign-off on `upd_valid` where the flow read
-  +12.5 ps). The sizing stage now makes hold cells smaller on paths under
-  20 ps of setup; the extra margin that it means to give paths from inputs
-  is not applied, since it reads the path's endpoint for its start
-  (`runs/run11.rst`).
+- The tree stage reads its port budgets with the reference register
+  picked before the tree exists; the later stages read the constraints
+  again on their wires. In run13 that register
+  (`u_dispatch.entry_head[142]`) clocked 46 ps after the register mean at
+  SS once the tree stood, so the stage read paths from the inputs 46 ps
+  tighter, stopped its setup repair at -27.7 ps and inserted 16 hold
+  buffers, where a try of the same flow at 803d80c inserted 586
+  (`runs/run13.rst`).
+- The closing ECO stage reads a net whose pins it changed as a wire of
+  no length until it routes: reading the routed parasitics again over
+  estimates stops the timer (`EST-0104`). Its choices of hold cells on
+  nets of several loads, and its readings of their other loads, are
+  therefore wrong before routing, and it is judged only on its own
+  extraction after routing (`runs/run14.rst`).
 - The tree stage's clock-slew repair moves all loads of a slow leaf onto
   one new buffer below it, which adds a stage. The ECO takes such a stage
   out only for port registers more than 35 ps late (13 `ivl_data`
@@ -227,8 +243,10 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   kept unrepaired in the second, 17 pins over the slew limit, repaired in
   the ECO's third pass). The second full route runs in a session of its
   own, which cured the GRT-0187 stop of run9 (`runs/run10.rst`). In
-  run11 it stopped the first session's repair again (`_23610_`). The
-  router's cause was not found.
+  run11 it stopped the first session's repair again (`_23610_`), and in
+  run13 both sessions' repairs (`_24050_`, `net31989`); the second left
+  one pin at 366 ps, which the closing ECO stage splits. The router's
+  cause was not found.
 - Release 1.2's cluster (run11's layout) keeps less margin than release
   1.1 in three figures: setup at SS +6.1 ps (+12.2), on paths from
   `upd_data` that the flow reads 13.5 ps longer (the reference register
@@ -250,6 +268,9 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   both levels are told apart only by `sdf_cond`, which Liberty means to
   stand beside a `when`. OpenSTA reads both (the later for setup, the
   earlier for hold); no other timer has read them here.
+- The cluster's mutant 23 (`u_mbist.fail` stuck at 0 into the STATUS
+  register) survives: no bench makes an SRAM fail, so STATUS bit 3 is
+  never seen set. The bars pass at 96.7% (29 of 30), run13.
 - The tile's surviving mutant 92 is proved equivalent only under the rule
   that a return follows its context's request (`tests/formal/README.rst`);
   with free inputs it is not equivalent, so the sign-off's draw still
@@ -260,9 +281,10 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 22 minutes in a clean clone of 50c7736 with an empty
-  HOME (`.ci/run`, exit 0, 1,291 s); most of it is the mutant runs and the
-  tile flow through global placement. Its `lock` check reads N/A in a
+- `make ci` took 1,291 s in a clean clone of 1636e19 with an empty HOME
+  (`.ci/run`, exit 0), with run13's tile flow beside it on the same
+  machine; most of it is the mutant runs and the tile flow through global
+  placement. Its `lock` check reads N/A in a
   clone without the specification's lock beside it.
 - `make` takes `BUILD` relative to the checkout: an absolute path is
   prefixed with the project's root in the synthesis targets.
