@@ -163,6 +163,8 @@ run13, 2b67c41 (22)            ECO pass 1    +7.5                  -12.4        
 run13, 2b67c41 (22)            ECO pass 3    +8.0        0         -14.5                0
 run13, 2b67c41 (22)            ECO sizing    +0.7        0         -11.1                0
 run13, 2b67c41 (22)            sign-off      +0.7 (3)              -10.0 (3)            0    6,843
+run14, 81998cd (23)            closing ECO   +0.7        0         +8.6                 0
+run14, 81998cd (23)            sign-off      +0.7 (3)              +8.6 (3)             0    6,844
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -232,3 +234,7 @@ and ``signoff run --release`` followed at both levels
 since release 1.2) from an empty ``build/`` in a clean clone beside the
 specification's lock; the cluster's sign-off failed on hold at FF and one
 slew pin (``runs/run13.rst``).
+
+(23) run 13's build carried on with the closing ECO stage
+(``flow/cluster/eco_close.tcl``) after the sizing stage; both sign-offs
+pass (``runs/run14.rst``).

@@ -7,20 +7,20 @@ dda_cluster,bench_peak_start_ns,8648.9
 dda_cluster,bench_peak_steps_per_cycle,5.078
 dda_cluster,bench_sustained_rays_per_cycle,0.16
 dda_cluster,bench_sustained_steps_per_cycle,5.409
-dda_cluster,cell_area_um2,6701.76
+dda_cluster,cell_area_um2,6844.11
 dda_cluster,core_area_um2,174544
 dda_cluster,die_area_um2,175556
 dda_cluster,excepted_endpoints,308
 dda_cluster,exceptions,13
-dda_cluster,hold_slack_ns,0.005028
+dda_cluster,hold_slack_ns,0.008648
 dda_cluster,max_delays_ns,1
 dda_cluster,period_ns,1
-dda_cluster,power_mw,128.036
-dda_cluster,setup_slack_ns,0.006093
+dda_cluster,power_mw,128.054
+dda_cluster,setup_slack_ns,0.00066
 dda_cluster,sustained_steps_per_cycle,5.409
-dda_cluster,synth_cells,31555
-dda_cluster,timed_endpoints,42319
-dda_cluster,wire_length_um,1.12127e+06
+dda_cluster,synth_cells,31673
+dda_cluster,timed_endpoints,42335
+dda_cluster,wire_length_um,1.12389e+06
 dda_tile,bench_contexts,6
 dda_tile,bench_cycles,19598
 dda_tile,bench_peak_end_ns,17208.9

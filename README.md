@@ -11,22 +11,28 @@ writer, BIST, APB registers and eight SRAMs.
 ![routed cluster](runs/cluster_routed.png)
 
 The routed cluster, 936.9 x 187.4 um, with the eight tiles and the SRAM
-columns drawn as their abstracts (`runs/cluster_routed.png`, run11).
+columns drawn as their abstracts (`runs/cluster_routed.png`, run14, drawn by `make cluster-image`).
 The routed tile of run10, with its cells, power straps and pins, is in
 `runs/dda_tile_routed.png`.
 
-**Status: `main` is not signed off at the cluster level; release 1.2
-(6f247a0) is the last release signed off at both levels.** `main` adds
-the STATUS repair (a153fca) and the flow changes since release 1.2. One
-`make signoff` of 2b67c41 from an empty `build/`, in a clean clone beside
-the specification's lock (run13, `runs/run13.rst`), rebuilt release 1.2's
-tile with the same recorded figures and ended `SIGNOFF PASS` for it, and `signoff run
+**Status: `main` (81998cd) is signed off at both levels, by runs that
+were not one `make signoff` from an empty `build/`; release 1.2
+(6f247a0) is the last release.** `main` adds the STATUS repair (a153fca)
+and the flow changes since release 1.2. One `make signoff` of 2b67c41
+from an empty `build/`, in a clean clone beside the specification's lock
+(run13, `runs/run13.rst`), rebuilt release 1.2's tile with the same
+recorded figures, ended `SIGNOFF PASS` for it, and `signoff run
 --release` passed for the tile; the cluster's sign-off failed on hold at
 FF (-10.0 ps, `upd_valid` to `u_update_writer.ready_q`) and on one slew
-pin (366 ps against 320). The closing ECO stage (`flow/cluster/eco_close.tcl`)
-was added for both; run14 (`runs/run14.rst`) records its tries in the
-same build. The figures in the tables below are release 1.2's unless a
-row names run13 or run14. Release 1.1 (ddd8983) and release 1.2 stay as
+pin (366 ps against 320). The closing ECO stage
+(`flow/cluster/eco_close.tcl`) was added for both, and run14
+(`runs/run14.rst`), `make signoff` of 81998cd in run13's build, remade
+that stage and the final stage and ended `SIGNOFF PASS` at both levels,
+with the figures recorded in `runs/signoff.csv`, and the project's own
+checks passed, flat timing among them (4 of 4, within 4.2 ps). The cluster's setup at
+SS is +0.7 ps, hold +8.6 ps at FF. A `make signoff` of `main` from an
+empty `build/`, and `signoff run --release` of the cluster, have not
+run; both are pending. Release 1.1 (ddd8983) and release 1.2 stay as
 they were released.
 
 **RTL freeze: 546f497**, with four changes since: 2f0f212 narrows the step
@@ -46,6 +52,27 @@ Later RTL changes need a reason from a report, a review or a failing
 test, named in the commit message.
 
 ## Targets and results
+
+The cluster's figures on `main` (81998cd), from run14's sign-off, where
+they differ from release 1.2's below:
+
+| Target | Limit | Measured on `main` | Run |
+|---|---|---|---|
+| Cluster setup at SS, func and shift | 0 ps or more | +0.7 ps, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | run14 |
+| Cluster hold at SS, TT, FF | 0 ps or more | +28.1, +20.0, +8.6 ps | run14 |
+| Cluster slew, each corner | 320 ps | 0 pins over | run14 |
+| Cluster port-register skew | 50 ps | 38.8 ps | run14 |
+| Cluster clock slew at TT | 60 ps | 37.1 ps | run14 |
+| Cluster power, peak workload (TT) | for the grid | 128.05 mW | run14 |
+| Cluster static IR drop, own | 1.8% | VDD 1.330% | run14 |
+| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,673 synthesized | run13 |
+| Hold buffers in the top | fewer toggling cells | 1,580 (`hold*`), and 13 from the closing ECO | `scripts/hold_buffers.tcl`, run14 |
+| Cluster DRC, LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run14 |
+| Bench runs on the RTL | all pass | 14 of 14 items (cluster) | run14 |
+| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | passes in all four runs: setup +0.7 ps at SS, hold +5.3 ps at FF (inside the tiles); largest difference 4.2 ps (`u_tile6/scan_out[0]` to `scan_out[12]`, shift at FF) | `scripts/flat_timing.py`, run14 |
+| Tile | as release 1.2 | the same recorded figures, `SIGNOFF PASS`, release run passed | run13, run14 |
+
+The rest of this section holds release 1.2's figures.
 
 The table holds release 1.2's signed-off figures, with release 1.1's in
 parentheses where they differ. Figures come from the runs named in the
@@ -176,7 +203,7 @@ Verilog, KLayout and Python 3.
 | `make tile-place`, `make cluster-place` | a level through placement |
 | `make final` | both levels to GDS |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF with a late and an early clock-to-output arc for each output, netlist, SPEF, the SDC of each mode; `doc/integration.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run12 used `make signoff NUM_CORES=8`: 5 h 52 min here (tile to its views 36 min, cluster layout 3 h 53 min, cluster sign-off 61 min beside its release run and `make views`, checks 23 min); run7, with `SIGNOFF_FLAGS=--record`, 5 h 23 min; run8, the same command in run7's build after a change to the tile's views script, took 95 min (views 4 min, the two sign-offs, checks) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run13, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from empty, took 3 h 53 min to the cluster's failed sign-off (tile to its views 44 min, cluster layout 2 h 40 min, cluster sign-off 29 min); run12 used `make signoff NUM_CORES=8`: 5 h 52 min here (tile to its views 36 min, cluster layout 3 h 53 min, cluster sign-off 61 min beside its release run and `make views`, checks 23 min); run7, with `SIGNOFF_FLAGS=--record`, 5 h 23 min; run8, the same command in run7's build after a change to the tile's views script, took 95 min (views 4 min, the two sign-offs, checks) |
 | `make power-breakdown`, `make power-idle`, `make power-peak` | power by group of both levels' final databases: the sign-off's peak tables, an idle cluster (`tests/power/idle_tb.sv`), and the peak run again by the project's own method, in `build/power/` (`POWER_OUT`) |
 | `make formal` | the proof that the tile's surviving mutant 92 cannot change the tile's ports while returns follow their requests (about 6 minutes) |
 | `make image` | the tile's pictures, placed and routed; `make cluster-image` the cluster's |
@@ -198,10 +225,9 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 | Item | Best value | Reason |
 |---|---|---|
-| `main` signed off at the cluster level | run13: hold at FF -10.0 ps, one slew pin at 366 ps | the flow as it stood left both; the closing ECO stage is in run14 |
-| One `make signoff` of `main` from an empty `build/`, with `signoff run --release` at both levels | run13 (2b67c41): tile `SIGNOFF PASS` and its release run passed, cluster `SIGNOFF FAIL` | the closing ECO stage came after it |
-| Cluster setup at SS at release 1.1's margin (+12.2 ps) | +0.7 ps in run13, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | the sizing stage's repair, with 20 ps asked, left it; not reworked |
-| Flat timing's 10 ps comparison | release 1.2: fails in three of four runs | not run on `main`'s layout |
+| One `make signoff` of `main` from an empty `build/`, and `signoff run --release` of the cluster | run13 (2b67c41, from empty): tile `SIGNOFF PASS` and its release run passed, cluster `SIGNOFF FAIL`; run14 (81998cd, in run13's build): `SIGNOFF PASS` at both levels | the closing ECO stage came after run13; a run from empty (about four hours to the end of the checks) has not been made since |
+| `make views` of `main` | release 1.2's views (run12) | not run on run14's layout |
+| Cluster setup at SS at release 1.1's margin (+12.2 ps) | +0.7 ps in run14, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | the sizing stage's repair, with 20 ps asked, left it; not reworked |
 
 ## Known weaknesses
 
@@ -211,12 +237,11 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   slew limit (115 ps at SS) is the slowest edge that the constraints'
   driver gave in run 10, not a figure of the chip's drivers
   (`doc/integration.rst`).
-- The project's flat timing fails its 10 ps comparison on run11's layout
-  in three of its four runs, with every flat slack met: setup into tile
-  inputs reads 11 to 25 ps better flat than by the tile views, which take
-  each input's setup at the limit's slew (80 ps at SS), and
-  `u_tile5/scan_out[0]` to `scan_out[10]` reads 12.6 ps worse flat, as in
-  run10 (`runs/run11.rst`).
+- The project's flat timing failed its 10 ps comparison on release 1.2's
+  layout in three of its four runs (setup into tile inputs up to 24.6 ps
+  more pessimistic in the single-slew views, `runs/run12.rst`). On
+  `main`'s layout, with views by clock slew and input slew, it passes
+  all four within 4.2 ps (run14).
 - The tree stage reads its port budgets with the reference register
   picked before the tree exists; the later stages read the constraints
   again on their wires. In run13 that register
@@ -247,12 +272,13 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   run13 both sessions' repairs (`_24050_`, `net31989`); the second left
   one pin at 366 ps, which the closing ECO stage splits. The router's
   cause was not found.
-- Release 1.2's cluster (run11's layout) keeps less margin than release
-  1.1 in three figures: setup at SS +6.1 ps (+12.2), on paths from
-  `upd_data` that the flow reads 13.5 ps longer (the reference register
-  above); hold at SS +6.1 ps (+11.4) and at FF +5.0 ps (+5.2), on scan
-  hops, which the flow repairs to 5 ps in its own view.
-- The top's remaining hold buffers (1,558) are mostly scan hops (954
+- The cluster's setup at SS keeps +0.7 ps on `main` (run14; release 1.2
+  +6.1, release 1.1 +12.2), from `u_update_writer.broadcast_valid` across
+  the spine to `u_dispatch.u_bus_east.data_out[15]`; the sizing stage's
+  repair asks for 20 ps and left it there. Release 1.2's cluster kept less
+  margin than release 1.1 in hold at SS (+6.1 ps against +11.4) and FF
+  (+5.0 against +5.2), on scan hops; on `main` they read +28.1 and +8.6 ps.
+- Release 1.2's remaining top hold buffers (1,558; 1,580 on `main`) are mostly scan hops (954
   chains behind a register, 414 into a scan input) and port inputs (381),
   whose minimum budget carries the derates of both clock paths with no
   common-path credit. The offset sweep finds 300 of them unneeded with
