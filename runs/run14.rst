@@ -165,3 +165,6 @@ What is left open
 - The closing ECO stage's readings before routing are wrong on the nets
   whose pins it changes; ``u_update_writer.state[1]`` took an HB2xp67 for
   a hold miss that such a reading showed.
+- The closing ECO stage's own stop on a setup or hold miss after routing
+  has not been seen to fail: the try that routed to -5.1 ps (258b707)
+  came before it.

@@ -255,7 +255,8 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   estimates stops the timer (`EST-0104`). Its choices of hold cells on
   nets of several loads, and its readings of their other loads, are
   therefore wrong before routing, and it is judged only on its own
-  extraction after routing (`runs/run14.rst`).
+  extraction after routing (`runs/run14.rst`). That stop on a routed
+  setup or hold miss has not yet been seen to fail on a bad input.
 - The tree stage's clock-slew repair moves all loads of a slow leaf onto
   one new buffer below it, which adds a stage. The ECO takes such a stage
   out only for port registers more than 35 ps late (13 `ivl_data`
