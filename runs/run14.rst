@@ -165,6 +165,7 @@ What is left open
 - The closing ECO stage's readings before routing are wrong on the nets
   whose pins it changes; ``u_update_writer.state[1]`` took an HB2xp67 for
   a hold miss that such a reading showed.
-- The closing ECO stage's own stop on a setup or hold miss after routing
-  has not been seen to fail: the try that routed to -5.1 ps (258b707)
-  came before it.
+- The closing ECO stage's own stop on a routed miss was seen to fail
+  once, beside this run's checks, on the same input with the constraints'
+  ``clk`` period at 990 ps in a copy outside the repository: ``eco close:
+  setup misses by 20.8 ps once routed``. No other bad input was tried.

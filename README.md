@@ -255,8 +255,9 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   estimates stops the timer (`EST-0104`). Its choices of hold cells on
   nets of several loads, and its readings of their other loads, are
   therefore wrong before routing, and it is judged only on its own
-  extraction after routing (`runs/run14.rst`). That stop on a routed
-  setup or hold miss has not yet been seen to fail on a bad input.
+  extraction after routing (`runs/run14.rst`). Its stop on a routed miss
+  was seen to fail once, on run14's input with the clock at 990 ps
+  (`eco close: setup misses by 20.8 ps once routed`).
 - The tree stage's clock-slew repair moves all loads of a slow leaf onto
   one new buffer below it, which adds a stage. The ECO takes such a stage
   out only for port registers more than 35 ps late (13 `ivl_data`
@@ -304,13 +305,14 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   lists it.
 - Release 1.1's tile VSS drop peaked at its east core edge (0.493% against
   0.6%), 3.5 um from the last VSS strap; run10's tile reads 0.316%.
-- The cluster's top has 31,555 own cells against the plan's 15,000, and
+- The cluster's top has 31,673 own cells on `main` (31,555 in release
+  1.2) against the plan's 15,000, and
   the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 1,291 s in a clean clone of 1636e19 with an empty HOME
-  (`.ci/run`, exit 0), with run13's tile flow beside it on the same
-  machine; most of it is the mutant runs and the tile flow through global
+- `make ci` took 1,398 s in a clean clone of 732cb76 with an empty HOME
+  (`.ci/run`, exit 0), with a run of the closing ECO stage beside it on
+  the same machine; most of it is the mutant runs and the tile flow through global
   placement. Its `lock` check reads N/A in a
   clone without the specification's lock beside it.
 - `make` takes `BUILD` relative to the checkout: an absolute path is
