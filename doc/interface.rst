@@ -204,13 +204,13 @@ completes with ``apb_slverr``, returns zero and has no effect. The access
 phase lasts as below, the spread depending on where the synchronizers
 resolve.
 
-===============================================  ============================================
+===============================================  ===============================================================================================
 Access                                           Access phase, ``pclk`` cycles
-===============================================  ============================================
-``ID``, ``CONTEXTS`` or an unlisted address      2, or 3 directly after a core-side access
+===============================================  ===============================================================================================
+``ID``, ``CONTEXTS`` or an unlisted address      2, or 3 directly after a core-side access (2 or 3 if that access ended with ``apb_slverr``)
 Core side                                        4 to 7
 Core side, core in reset (``apb_slverr``)        2 to 7
-===============================================  ============================================
+===============================================  ===============================================================================================
 
 An access set up in the ``pclk`` cycle in which ``presetn`` rises, or in the
 next, takes up to two cycles more.
