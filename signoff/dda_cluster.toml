@@ -15,6 +15,13 @@ synth = "$cluster_build/synth.v"
 odb = "$cluster_build/6_final.odb"
 gds = "$cluster_build/6_final.gds"
 
+# A bench of the BIST's outcome with a stuck SRAM cell (+sram_fault, read by
+# the SRAM models), which the locked bench cannot give; not counted at a release
+[[extra_bench]]
+top = "dda_cluster_bist_tb"
+files = ["tests/bist/dda_cluster_bist_tb.sv"]
+plusargs = ["+sram_fault=0", "+sram_fault=1", "+sram_fault=2", "+sram_fault=3"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/dda_cluster.sdc"]

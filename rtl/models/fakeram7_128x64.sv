@@ -11,6 +11,12 @@ module fakeram7_128x64 (
 
   logic [63:0] memory [128];
 
+  // A cell stuck at 1 for the BIST bench (tests/bist): with +sram_fault=2
+  // on the command line, bit 5 of word 0x21 of every fakeram7_128x64 reads 1.
+  // Without it the model is exact.
+  logic stuck;
+  initial stuck = $test$plusargs("sram_fault=2");
+
   // replace the word on a write, register the old word on every access
   always_ff @(posedge clk) begin
     if (ce_in) begin
@@ -18,6 +24,9 @@ module fakeram7_128x64 (
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+      if (stuck && addr_in == 7'h21) begin
+        rd_out[5] <= 1'b1;
+      end
     end
   end
 

@@ -297,8 +297,12 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   stand beside a `when`. OpenSTA reads both (the later for setup, the
   earlier for hold); no other timer has read them here.
 - The cluster's mutant 23 (`u_mbist.fail` stuck at 0 into the STATUS
-  register) survives: no bench makes an SRAM fail, so STATUS bit 3 is
-  never seen set. The bars pass at 96.7% (29 of 30), run13.
+  register) survives the specification's bench, where no run makes an
+  SRAM fail, so STATUS bit 3 is never seen set: 96.7% (29 of 30) there,
+  which is the figure that binds at a release. The BIST bench
+  (`tests/bist/dda_cluster_bist_tb.sv`, an extra bench in the sign-off
+  configuration) gives the SRAM models a cell stuck at 1 by
+  `+sram_fault` and catches it.
 - The tile's surviving mutant 92 is proved equivalent only under the rule
   that a return follows its context's request (`tests/formal/README.rst`);
   with free inputs it is not equivalent, so the sign-off's draw still
