@@ -20,11 +20,31 @@ release 1.2's commit from an empty build folder, rebuilt both layouts bit
 for bit and signed them off again with the same figures, and ``make
 views`` built the hand-off from them. The figures below name the run that gave them; where a
 figure names run 4 or run 6 (release 1.1's layouts), it was not taken
-again on run 11's layout. The cluster of the current sources differs:
-its STATUS bits are registered beside the idle bit, and its layout is
-made by the flow of runs 13 and 14 (``runs/run13.rst``,
-``runs/run14.rst``), whose figures are not repeated here. What is
-estimated or still open is listed at the end.
+again on run 11's layout. What is estimated or still open is listed at
+the end.
+
+The cluster of the current sources (784da74) differs: its STATUS bits are
+registered beside the idle bit, and its layout is made by the flow of run
+15 (``runs/run15.rst``), one ``make signoff`` from an empty build folder
+that ended ``SIGNOFF PASS`` at both levels with the same tile as release
+1.2. Its outline, pins and power grid are release 1.2's. Its figures
+that differ from those below:
+
+==================================  ==================  ==================
+Figure                              Release 1.2         Run 15
+==================================  ==================  ==================
+setup at SS                         +6.1 ps             +0.7 ps
+hold at SS, TT, FF                  +6.1, +10.3,        +28.1, +20.0,
+                                    +5.0 ps             +8.6 ps
+port-register skew                  32.9 ps             38.8 ps
+clock slew at TT                    38.9 ps             37.1 ps
+peak power (TT)                     128.04 mW           128.05 mW
+static IR drop, own (VDD)           1.346%              1.330%
+own cells, synthesized              31,555              31,673
+==================================  ==================  ==================
+
+Its hand-off views (``make views``) and the cluster's release run have
+not been made; the views and view figures below are release 1.2's.
 
 Outline and pins
 ----------------
@@ -396,8 +416,12 @@ requested on an idle cluster   2,590.0 ns  0x00000005  done, frame open
 
 Bit 3 stayed clear in every case. The run also passed on the synthesized
 and final netlists from three random start states and an all-ones start.
-The SRAMs are the project's own simulation models, and no run injects a
-memory fault. The fail flag has not been seen set in a recorded run.
+The SRAMs are the project's own simulation models. The BIST bench
+(``tests/bist/dda_cluster_bist_tb.sv``) gives them a cell stuck at 1
+(``+sram_fault``, one run for each SRAM type): in run 15's cluster
+sign-off each such run read ``STATUS`` 0x0000001C (done, failed, idle)
+after both of its tests on the RTL, and the run without a fault
+0x00000014.
 
 Estimates
 ---------

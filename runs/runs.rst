@@ -165,6 +165,8 @@ run13, 2b67c41 (22)            ECO sizing    +0.7        0         -11.1        
 run13, 2b67c41 (22)            sign-off      +0.7 (3)              -10.0 (3)            0    6,843
 run14, 81998cd (23)            closing ECO   +0.7        0         +8.6                 0
 run14, 81998cd (23)            sign-off      +0.7 (3)              +8.6 (3)             0    6,844
+run15, 784da74 (24)            closing ECO   +0.7        0         +8.6                 0
+run15, 784da74 (24)            sign-off      +0.7 (3)              +8.6 (3)             0    6,844
 =============================  ============  ==========  ========  =========  ========  ===  ==========
 
 (4) after the tree stage's repair with a 40 ps setup margin, as the repair
@@ -238,3 +240,9 @@ slew pin (``runs/run13.rst``).
 (23) run 13's build carried on with the closing ECO stage
 (``flow/cluster/eco_close.tcl``) after the sizing stage; both sign-offs
 pass (``runs/run14.rst``).
+
+(24) one ``make signoff`` of 784da74 (the STATUS repair, the flow since
+release 1.2 and the closing ECO stage) from an empty ``build/`` in a clean
+clone beside the specification's lock; every cluster database from
+placement on has the content of runs 13 and 14, and both sign-offs pass
+(``runs/run15.rst``).

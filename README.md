@@ -11,29 +11,25 @@ writer, BIST, APB registers and eight SRAMs.
 ![routed cluster](runs/cluster_routed.png)
 
 The routed cluster, 936.9 x 187.4 um, with the eight tiles and the SRAM
-columns drawn as their abstracts (`runs/cluster_routed.png`, run14, drawn by `make cluster-image`).
+columns drawn as their abstracts (`runs/cluster_routed.png`, run14, the same database as run15, drawn by `make cluster-image`).
 The routed tile of run10, with its cells, power straps and pins, is in
 `runs/dda_tile_routed.png`.
 
-**Status: `main` (81998cd) is signed off at both levels, by runs that
-were not one `make signoff` from an empty `build/`; release 1.2
-(6f247a0) is the last release.** `main` adds the STATUS repair (a153fca)
-and the flow changes since release 1.2. One `make signoff` of 2b67c41
-from an empty `build/`, in a clean clone beside the specification's lock
-(run13, `runs/run13.rst`), rebuilt release 1.2's tile with the same
-recorded figures, ended `SIGNOFF PASS` for it, and `signoff run
---release` passed for the tile; the cluster's sign-off failed on hold at
-FF (-10.0 ps, `upd_valid` to `u_update_writer.ready_q`) and on one slew
-pin (366 ps against 320). The closing ECO stage
-(`flow/cluster/eco_close.tcl`) was added for both, and run14
-(`runs/run14.rst`), `make signoff` of 81998cd in run13's build, remade
-that stage and the final stage and ended `SIGNOFF PASS` at both levels,
-with the figures recorded in `runs/signoff.csv`, and the project's own
-checks passed, flat timing among them (4 of 4, within 4.2 ps). The cluster's setup at
-SS is +0.7 ps, hold +8.6 ps at FF. A `make signoff` of `main` from an
-empty `build/`, and `signoff run --release` of the cluster, have not
-run; both are pending. Release 1.1 (ddd8983) and release 1.2 stay as
-they were released.
+**Status: `main` (784da74) is signed off at both levels by one `make
+signoff` from an empty `build/`; release 1.2 (6f247a0) is the last
+release.** `main` adds the STATUS repair (a153fca), the flow changes since
+release 1.2, the closing ECO stage (`flow/cluster/eco_close.tcl`) and the
+BIST bench (`tests/bist/dda_cluster_bist_tb.sv`). Run15
+(`runs/run15.rst`), `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of
+784da74 in a clean clone beside the specification's lock, ended
+`SIGNOFF PASS` at both levels, the tile's `signoff run --release` passed
+(record 22 of 22), and the project's own checks passed, flat timing among
+them. Every cluster database from placement to `6_final.odb` has the same
+content as the steps of run13 and run14 that made it first, and
+`runs/signoff.csv` came out as committed. The cluster's setup at SS is
++0.7 ps, hold +8.6 ps at FF. `signoff run --release` of the cluster and
+`make views` have not run on this layout; both are pending. Release 1.1
+(ddd8983) and release 1.2 stay as they were released.
 
 **RTL freeze: 546f497**, with four changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -53,24 +49,25 @@ test, named in the commit message.
 
 ## Targets and results
 
-The cluster's figures on `main` (81998cd), from run14's sign-off, where
+The cluster's figures on `main` (784da74), from run15's sign-off, where
 they differ from release 1.2's below:
 
 | Target | Limit | Measured on `main` | Run |
 |---|---|---|---|
-| Cluster setup at SS, func and shift | 0 ps or more | +0.7 ps, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | run14 |
-| Cluster hold at SS, TT, FF | 0 ps or more | +28.1, +20.0, +8.6 ps | run14 |
-| Cluster slew, each corner | 320 ps | 0 pins over | run14 |
-| Cluster port-register skew | 50 ps | 38.8 ps | run14 |
-| Cluster clock slew at TT | 60 ps | 37.1 ps | run14 |
-| Cluster power, peak workload (TT) | for the grid | 128.05 mW | run14 |
-| Cluster static IR drop, own | 1.8% | VDD 1.330% | run14 |
-| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,673 synthesized | run13 |
-| Hold buffers in the top | fewer toggling cells | 1,580 (`hold*`), and 13 from the closing ECO | `scripts/hold_buffers.tcl`, run14 |
-| Cluster DRC, LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run14 |
-| Bench runs on the RTL | all pass | 14 of 14 items (cluster) | run14 |
-| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | passes in all four runs: setup +0.7 ps at SS, hold +5.3 ps at FF (inside the tiles); largest difference 4.2 ps (`u_tile6/scan_out[0]` to `scan_out[12]`, shift at FF) | `scripts/flat_timing.py`, run14 |
-| Tile | as release 1.2 | the same recorded figures, `SIGNOFF PASS`, release run passed | run13, run14 |
+| Cluster setup at SS, func and shift | 0 ps or more | +0.7 ps, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | run15 |
+| Cluster hold at SS, TT, FF | 0 ps or more | +28.1, +20.0, +8.6 ps | run15 |
+| Cluster slew, each corner | 320 ps | 0 pins over | run15 |
+| Cluster port-register skew | 50 ps | 38.8 ps | run15 |
+| Cluster clock slew at TT | 60 ps | 37.1 ps | run15 |
+| Cluster power, peak workload (TT) | for the grid | 128.05 mW | run15 |
+| Cluster static IR drop, own | 1.8% | VDD 1.330% | run15 |
+| Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,673 synthesized | run15 |
+| Hold buffers in the top | fewer toggling cells | 1,580 (`hold*`), and 13 from the closing ECO | `scripts/hold_buffers.tcl`, run14 (the same database as run15) |
+| Cluster DRC, LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run15 |
+| Bench runs on the RTL | all pass | 14 of 14 items (cluster) | run15 |
+| Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | passes in all four runs: setup +0.7 ps at SS, hold +5.3 ps at FF (inside the tiles); largest difference 4.2 ps (`u_tile6/scan_out[0]` to `scan_out[12]`, shift at FF) | `scripts/flat_timing.py`, run15 |
+| Tile | as release 1.2 | the same recorded figures, `SIGNOFF PASS`, release run passed (record 22 of 22) | run15 |
+| Mutants caught, cluster (all / control) | 85% / 70% | 100% / 100% with the BIST bench; 96.7% / 100% by the specification's bench alone, which binds at a release (survivor 23) | run15 |
 
 The rest of this section holds release 1.2's figures.
 
@@ -116,7 +113,7 @@ with). "ci" is the CI steps (`make ci`).
 | Scan shift through every chain | all 20 | 20 chains, 65,101 flops; tile alone 2 chains, 7,063 flops | `scripts/scan_shift.py`, run12 |
 | Control outputs known after reset | all | all, at both levels | `scripts/fourstate.py`, run12 |
 | SLVT share | 28% at most | tile 25.3%; cluster top 0% (L and R only) (24.4%, 0%) | `scripts/slvt_share.py`, run12 |
-| Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`); cluster 96.7% / 100% on `main` (survivor 23, listed), 100% / 100% in release 1.2 | run13, run12, ci |
+| Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`); cluster 100% / 100% in release 1.2 | run12, ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run12, ci |
 
 ## Release 1.2
@@ -203,7 +200,7 @@ Verilog, KLayout and Python 3.
 | `make tile-place`, `make cluster-place` | a level through placement |
 | `make final` | both levels to GDS |
 | `make views` | the hand-off views of both levels in `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF with a late and an early clock-to-output arc for each output, netlist, SPEF, the SDC of each mode; `doc/integration.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run13, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from empty, took 3 h 53 min to the cluster's failed sign-off (tile to its views 44 min, cluster layout 2 h 40 min, cluster sign-off 29 min); run12 used `make signoff NUM_CORES=8`: 5 h 52 min here (tile to its views 36 min, cluster layout 3 h 53 min, cluster sign-off 61 min beside its release run and `make views`, checks 23 min); run7, with `SIGNOFF_FLAGS=--record`, 5 h 23 min; run8, the same command in run7's build after a change to the tile's views script, took 95 min (views 4 min, the two sign-offs, checks) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` and the project's own checks; the tile's sign-off runs beside the cluster's layout and ends before the cluster's sign-off starts. Run15, `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` from empty, took 4 h 34 min (tile to its views 43 min, cluster layout 2 h 56 min, cluster sign-off 39 min, checks 16 min); run13, the same command, 3 h 53 min to the cluster's failed sign-off; run12 used `make signoff NUM_CORES=8`: 5 h 52 min here (tile to its views 36 min, cluster layout 3 h 53 min, cluster sign-off 61 min beside its release run and `make views`, checks 23 min); run7, with `SIGNOFF_FLAGS=--record`, 5 h 23 min; run8, the same command in run7's build after a change to the tile's views script, took 95 min (views 4 min, the two sign-offs, checks) |
 | `make power-breakdown`, `make power-idle`, `make power-peak` | power by group of both levels' final databases: the sign-off's peak tables, an idle cluster (`tests/power/idle_tb.sv`), and the peak run again by the project's own method, in `build/power/` (`POWER_OUT`) |
 | `make formal` | the proof that the tile's surviving mutant 92 cannot change the tile's ports while returns follow their requests (about 6 minutes) |
 | `make image` | the tile's pictures, placed and routed; `make cluster-image` the cluster's |
@@ -225,9 +222,8 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 | Item | Best value | Reason |
 |---|---|---|
-| One `make signoff` of `main` from an empty `build/`, and `signoff run --release` of the cluster | run13 (2b67c41, from empty): tile `SIGNOFF PASS` and its release run passed, cluster `SIGNOFF FAIL`; run14 (81998cd, in run13's build): `SIGNOFF PASS` at both levels | the closing ECO stage came after run13; a run from empty (about four hours to the end of the checks) has not been made since |
-| `make views` of `main` | release 1.2's views (run12) | not run on run14's layout |
-| Cluster setup at SS at release 1.1's margin (+12.2 ps) | +0.7 ps in run14, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | the sizing stage's repair, with 20 ps asked, left it; not reworked |
+| `signoff run --release` of the cluster, and `make views`, on `main` | release 1.2's (run12); run15 signed `main` off at both levels and passed the tile's release run | not run on run15's layout (about two hours for the cluster's release run at `-j 4`) |
+| Cluster setup at SS at release 1.1's margin (+12.2 ps) | +0.7 ps in run15, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | the sizing stage's repair, with 20 ps asked, left it; not reworked |
 
 ## Known weaknesses
 
@@ -241,7 +237,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   layout in three of its four runs (setup into tile inputs up to 24.6 ps
   more pessimistic in the single-slew views, `runs/run12.rst`). On
   `main`'s layout, with views by clock slew and input slew, it passes
-  all four within 4.2 ps (run14).
+  all four within 4.2 ps (run15).
 - The tree stage reads its port budgets with the reference register
   picked before the tree exists; the later stages read the constraints
   again on their wires. In run13 that register
@@ -274,7 +270,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   run13 both sessions' repairs (`_24050_`, `net31989`); the second left
   one pin at 366 ps, which the closing ECO stage splits. The router's
   cause was not found.
-- The cluster's setup at SS keeps +0.7 ps on `main` (run14; release 1.2
+- The cluster's setup at SS keeps +0.7 ps on `main` (run15; release 1.2
   +6.1, release 1.1 +12.2), from `u_update_writer.broadcast_valid` across
   the spine to `u_dispatch.u_bus_east.data_out[15]`; the sizing stage's
   repair asks for 20 ps and left it there. Release 1.2's cluster kept less
@@ -314,9 +310,9 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
-- `make ci` took 1,398 s in a clean clone of 732cb76 with an empty HOME
-  (`.ci/run`, exit 0), with a run of the closing ECO stage beside it on
-  the same machine; most of it is the mutant runs and the tile flow through global
+- `make ci` took 1,099 s in a clean clone of 784da74 with an empty HOME
+  (`.ci/run`, exit 0), beside run15's cluster layout on the same
+  machine; most of it is the mutant runs and the tile flow through global
   placement. Its `lock` check reads N/A in a
   clone without the specification's lock beside it.
 - `make` takes `BUILD` relative to the checkout: an absolute path is
