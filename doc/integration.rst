@@ -43,8 +43,9 @@ static IR drop, own (VDD)           1.346%              1.330%
 own cells, synthesized              31,555              31,673
 ==================================  ==================  ==================
 
-Its hand-off views (``make views``) and the cluster's release run have
-not been made; the views and view figures below are release 1.2's.
+Run 15's ``make views`` built its hand-off views and its release run
+passed; the view figures below are release 1.2's and were not read again
+from run 15's views.
 
 Outline and pins
 ----------------

@@ -128,11 +128,27 @@ The largest difference, 4.2 ps, is on ``u_tile6/scan_out[0]`` to
 ``scan_out[12]`` in shift at FF, as in run 14. The IR maps that the check
 writes to ``runs/`` came out byte for byte as committed (run 14's).
 
+Release run of the cluster and hand-off views
+---------------------------------------------
+
+After the checks, in the same clone, each in a folder of its own:
+
+.. code-block:: text
+
+   $ signoff run signoff/dda_cluster.toml -j 8 --release --out build/signoff/dda_cluster_release
+   PASS  drc          3 of 3 items passed, 3210 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS dda_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   $ make views NUM_CORES=8
+
+The release run took from 14:43 to about 15:36; ``make views`` beside it
+ended at 15:32 with exit 0 and wrote both levels' views to
+``build/handoff/``.
+
 What is left open
 -----------------
 
-- ``signoff run --release`` of the cluster (about two hours at ``-j 4``)
-  and ``make views`` have not run on this layout.
 - Setup at SS keeps +0.7 ps, below release 1.2's +6.1 and release 1.1's
   +12.2 ps, from ``u_update_writer.broadcast_valid`` to
   ``u_dispatch.u_bus_east.data_out[15]``.

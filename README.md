@@ -27,8 +27,9 @@ BIST bench (`tests/bist/dda_cluster_bist_tb.sv`). Run15
 them. Every cluster database from placement to `6_final.odb` has the same
 content as the steps of run13 and run14 that made it first, and
 `runs/signoff.csv` came out as committed. The cluster's setup at SS is
-+0.7 ps, hold +8.6 ps at FF. `signoff run --release` of the cluster and
-`make views` have not run on this layout; both are pending. Release 1.1
++0.7 ps, hold +8.6 ps at FF. In the same clone `signoff run --release`
+of the cluster then ended `SIGNOFF PASS` (30 passed, record 24 of 24) and
+`make views` built both levels' hand-off views. Release 1.1
 (ddd8983) and release 1.2 stay as they were released.
 
 **RTL freeze: 546f497**, with four changes since: 2f0f212 narrows the step
@@ -222,7 +223,6 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 
 | Item | Best value | Reason |
 |---|---|---|
-| `signoff run --release` of the cluster, and `make views`, on `main` | release 1.2's (run12); run15 signed `main` off at both levels and passed the tile's release run | not run on run15's layout (about two hours for the cluster's release run at `-j 4`) |
 | Cluster setup at SS at release 1.1's margin (+12.2 ps) | +0.7 ps in run15, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | the sizing stage's repair, with 20 ps asked, left it; not reworked |
 
 ## Known weaknesses
