@@ -398,7 +398,8 @@ The memory BIST runs March C- on all eight SRAMs. To run it:
    request made inside a frame waits for its end-of-frame beat, and an
    update offered while the test runs waits until it ends.
 3. Read ``STATUS`` (0x00C) until bit 1 (pending or running) is clear.
-   Bit 2 is then set, and bit 3 is set if any read compared wrong.
+   Bit 2 is then set, and bit 3 is set if any read compared wrong. Bit 3
+   rises as soon as a read compares wrong, so it can be seen beside bit 1.
 4. Write a full frame before you trace rays, because the test leaves every
    SRAM word zero and the macrocell bitmaps empty.
 

@@ -224,12 +224,12 @@ lets the frame go on to its end-of-frame beat, and no new frame opens while
 the request is pending, so ``upd_ready`` is low outside that frame. The test
 starts when no frame is open and the cluster is idle. An update offered
 while the request is pending or the test runs waits, and its frame opens
-when the test ends. At the start, the
-macrocell bitmap in every tile is cleared, as after a core reset, and
-``STATUS`` bit 2 and bit 3 are cleared. When the test ends, ``STATUS`` bit 2
-is set, bit 3 is set if any read compared wrong, and both streams are
-released. The test leaves every SRAM word zero. Because the macrocell bitmap
-is empty, rays traced after BIST see an empty grid until a frame writes a
+when the test ends. At the start, the macrocell bitmap in every tile is
+cleared, as after a core reset, and ``STATUS`` bit 2 and bit 3 are cleared.
+Bit 3 is set as soon as a read compares wrong, so it can be seen beside
+bit 1 while the test runs. When the test ends, ``STATUS`` bit 2 is set and
+both streams are released. The test leaves every SRAM word zero. Because
+the macrocell bitmap is empty, rays traced after BIST see an empty grid until a frame writes a
 new scene. A full frame (macrocell bitmap, brick bitmaps, bases and pool)
 must follow before rays are traced on a scene.
 
@@ -241,7 +241,9 @@ Reset        Minimum length   What it does
 ===========  ===============  =================================================================
 ``rst_n``    32 ``clk``       resets every core-domain flip-flop: contexts, queues, counters,
                               frame state, BIST, macrocell bitmaps (all empty), the core side of
-                              the APB handshake. SRAM contents are kept.
+                              the APB handshake. SRAM contents are kept, except the word of a
+                              beat in progress, which is left old or new, and every word during
+                              a BIST, which is left undefined.
 ``presetn``  4 ``pclk``       resets the APB block and the ``pclk`` side of the handshake.
 ===========  ===============  =================================================================
 
@@ -250,7 +252,8 @@ specification. Each reset passes a two-flop synchronizer first, so it acts
 from the third rising edge after its pin falls. From then on, ``ray_ready``,
 ``upd_ready`` and ``ivl_valid`` are low until at least the fifth ``clk`` edge
 after ``rst_n`` rises, by which time the reset has left every tile, and
-``apb_ready`` is low until ``presetn`` has risen.
+``apb_ready`` is low until ``presetn`` has risen. A frame offered while the
+core is in reset opens as the core comes up, before any ray is taken.
 A core reset alone drops every ray and record inside the cluster. A reset of
 the APB side alone abandons an access in progress and leaves the core
 running. In neither case is a register access repeated or completed
@@ -270,6 +273,8 @@ APB access while the core is in reset       ``apb_slverr``, read data zero, no e
 BIST request inside a frame                 waits for the end of the frame
 BIST request while rays are in flight       streams stop; the test starts when the cluster is idle
 ``upd_valid`` during BIST                   waits; the frame opens after the test
+BIST request and ``upd_valid`` together     either goes first: the frame is written and then zeroed by
+                                            the test, or the test runs and the frame opens after it
 two writes of ``CONTROL`` bit 0             a request while one is pending or running is ignored
 ==========================================  ===========================================================
 

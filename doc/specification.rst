@@ -84,8 +84,9 @@ The supported range is therefore a ray parameter below 4096, origin
 components below 4096 in magnitude and inverse directions from 1 to 4096 in
 magnitude (a direction of at most one voxel per unit of t on each axis). A
 smaller inverse is traced along its direction rounded to a multiple of
-2^-12, which can pass cells several voxels from the ray. An axis whose inverse direction is 4096 or more moves less than one
-voxel over the whole time range. It is taken as parallel to its planes: its
+2^-12, which can pass cells several voxels from the ray. An axis whose
+inverse direction is 4096 or more moves less than one voxel over the whole
+time range. It is taken as parallel to its planes: its
 cell is the origin's and it never crosses. All other arithmetic below is
 exact, so no crossing time wraps.
 
@@ -387,7 +388,8 @@ after ``rst_n`` falls, as the interface states, while the unit's flip-flops
 reset at the fourth. The handshake inside the unit uses the closed port, so
 no transfer is taken or sent that the port did not show. ``presetn`` is synchronized at
 the west end for the APB block. In scan test (``test_mode`` high) both
-synchronizers are bypassed, so the reset is controlled from its pin.
+synchronizers are bypassed, so the reset is controlled from its pin, and the
+ports close from the first rising edge after the pin falls.
 
 The minimum core reset is set by the APB side, which must see it. The core
 drives a ``core_up`` flag, low in reset, that the APB block reads through a
@@ -520,7 +522,10 @@ gains the same amount.
 Throughput
 ----------
 
-Three ceilings bound the cluster:
+The sustained workload is the case ``sustained`` (``+test=sustained``): a
+scene of smooth blobs thresholded at the lowest level that fits at most
+2,000 bricks (1,943), and 64 x 64 camera rays from (-70.5, 150.25, 190.75) towards
+(64, 64, 64). Three ceilings bound the cluster:
 
 * the step units, one step per cycle per tile: 8 steps per cycle;
 * ray setup, one ray per 8 cycles per tile: ``steps per ray`` steps per
@@ -539,9 +544,8 @@ rays. At 6 contexts the demand is about ``6 * 5.6 / 37 = 0.91`` passes a
 cycle, or 0.75 steps, 6.0 for the cluster. The bench measured 6.311 steps
 per cycle at 8 contexts and 5.409 at 6, in ``+test=sustained`` at the RTL
 commit that set the value.
-The target is at least 5 steps per cycle in ``+test=sustained``, measured at
-the contexts built. ``CONTEXTS`` is chosen within 6 to 10 after the first
-synthesis.
+The requirement is 5 steps per cycle on the sustained workload.
+``CONTEXTS`` is chosen within 6 to 10 after the first synthesis.
 
 Power and IR drop
 -----------------
