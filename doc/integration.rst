@@ -8,55 +8,28 @@ accelerator places four of them, each as a strip between the shader array
 defined in the interface document, and the sizes and budgets are derived
 in the specification.
 
-The figures of these notes are release 1.2's, whose two levels are
-signed off, and the methods are those of the current sources. The
-layouts of these notes are run 10's tile
-(``runs/run10.rst``) and run 11's cluster (``runs/run11.rst``), the first
-cluster laid out on the same tile timing views (a late and an early
-clock-to-output arc for each output) that its sign-off and the hand-off
-read. Run 10's tile sign-off and run 11's cluster sign-off each ended
-``SIGNOFF PASS``. Run 12 (``runs/run12.rst``), one ``make signoff`` of
-release 1.2's commit from an empty build folder, rebuilt both layouts bit
-for bit and signed them off again with the same figures, and ``make
-views`` built the hand-off from them. The figures below name the run that gave them; where a
-figure names run 4 or run 6 (release 1.1's layouts), it was not taken
-again on run 11's layout. What is estimated or still open is listed at
-the end.
-
-The cluster of the current sources (784da74) differs: its STATUS bits are
-registered beside the idle bit, and its layout is made by the flow of run
-15 (``runs/run15.rst``), one ``make signoff`` from an empty build folder
-that ended ``SIGNOFF PASS`` at both levels with the same tile as release
-1.2. Its outline, pins and power grid are release 1.2's. Its figures
-that differ from those below:
-
-==================================  ==================  ==================
-Figure                              Release 1.2         Run 15
-==================================  ==================  ==================
-setup at SS                         +6.1 ps             +0.7 ps
-hold at SS, TT, FF                  +6.1, +10.3,        +28.1, +20.0,
-                                    +5.0 ps             +8.6 ps
-port-register skew                  32.9 ps             38.8 ps
-clock slew at TT                    38.9 ps             37.1 ps
-peak power (TT)                     128.04 mW           128.05 mW
-static IR drop, own (VDD)           1.346%              1.330%
-own cells, synthesized              31,555              31,673
-==================================  ==================  ==================
-
-Run 15's ``make views`` built its hand-off views and its release run
-passed; the view figures below are release 1.2's and were not read again
-from run 15's views.
+The figures of these notes are run 15's (``runs/run15.rst``), one ``make
+signoff`` of 784da74 from an empty build folder: the tile, with the same
+recorded figures as in release 1.2 and its views written by clock slew,
+and the cluster laid out on those tile views (a late and an early
+clock-to-output arc for each output), which its sign-off and the hand-off
+read as well. Both levels ended ``SIGNOFF PASS``,
+``signoff run --release`` passed at both, and ``make views`` built the
+hand-off from them. Later commits change documents only. The figures
+below name the run that gave them; where a figure names an earlier run,
+it was not taken again on run 15's layout. What is estimated or still open
+is listed at the end.
 
 Outline and pins
 ----------------
 
-The macro is 936.9 x 187.38 um (175,556 um2, runs 4 and 11). Positions
+The macro is 936.9 x 187.38 um (175,556 um2, run 15). Positions
 below are taken from its lower left corner. The tiles stand in two rows
 of four on either side of a 36.2 um spine, and the SRAMs stand in columns
 at the center, between x = 369.3 and 567.6 um.
 
 =====================  =====  =====  =============================================
-Ports                  Edge   Layer  Position in runs 4 and 11
+Ports                  Edge   Layer  Position in run 15
 =====================  =====  =====  =============================================
 ``ray_*`` (274 pins)   north  M5     x = 369.7 to 567.3 um, 0.72 um apart
 ``ivl_*`` (98 pins)    south  M5     x = 369.8 to 465.9 um, 0.99 um apart
@@ -78,7 +51,7 @@ carried by the LEF abstract that ``make views`` writes
 (``build/dda_cluster/6_final.def``), which gave the figures above.
 
 Inside the macro the tiles route signals on M1 to M6 and the top on M1 to
-M7. M8 and M9 carry only the power mesh, and in runs 4 and 11 no signal
+M7. M8 and M9 carry only the power mesh, and in run 15 no signal
 wire was routed on them. The abstract is written with every occupied
 layer blocked over the whole macro (``write_abstract_lef
 -bloat_occupied_layers``). Plan none of your routing over it.
@@ -111,9 +84,10 @@ The tile's folder (``build/handoff/dda_tile/``) holds ``dda_tile.gds``,
 that the cluster is laid out and signed off against (the tile build's
 ``views/dda_tile_CORNER.lib``). They are written in a mode of
 their own that times ``func`` with the scan ports as well, so that one
-model serves the cluster in both modes. The tables of hierarchical against
-flat slacks of the same paths are in ``runs/run8.rst`` (release 1.1's
-layouts) and ``runs/run11.rst``.
+model serves the cluster in both modes. The flat timing check compares
+hierarchical against flat slacks of the same paths; its summary for run
+15's layouts is in ``runs/run15.rst``, and tables of path slacks for
+earlier layouts in ``runs/run8.rst`` and ``runs/run11.rst``.
 
 Every model of both levels carries two clock-to-output arcs for each
 output: one timing group with the late path and one with the early path,
@@ -123,14 +97,14 @@ earlier for hold, as from a max and a min library; OpenSTA does (a single
 group would keep one delay for both checks). The early tables are the late
 ones less the gap between the late and early arrival at the output's
 driver, taken at each load of the table without derates
-(``flow/timing_views.tcl``). In run 12's views the tile's gap is 21.9 ps
+(``flow/timing_views.tcl``). In run 15's views the tile's gap is 21.9 ps
 at most (SS). The cluster's ``ray_ready``, ``ivl_valid`` and
 ``upd_ready`` are driven through logic from several registers and their
-early paths are up to 256.3 ps (SS), 216.2 ps (TT) and 189.6 ps (FF)
-shorter. Its other outputs move by 20 ps or less at FF, except
-``scan_out[13]``; at TT every ``ivl_data`` output does too, and twelve
-``scan_out`` outputs do not; at SS most outputs move by more than 20 ps
-(the ``make views`` log names them). A timer that keeps only one of
+early paths are up to 252.3 ps (SS), 214.3 ps (TT) and 189.7 ps (FF)
+shorter. Its other outputs move by 20 ps or less at FF; at TT all but
+three ``ivl_data`` outputs and ten ``scan_out`` outputs do too; at SS
+every ``ivl_data`` output and 16 of the 20 ``scan_out`` outputs move by
+more than 20 ps (the ``make views`` log names them). A timer that keeps only one of
 two groups between the same pins would lose one of the two checks: read
 the models with OpenSTA, or split them into a max and a min library by
 the ``sdf_cond`` marks.
@@ -143,10 +117,10 @@ load, the clock-tree-path arcs by clock slew, and the setup and hold
 constraints by clock slew and input slew (``view_merge_clock_slews`` in
 ``flow/timing_views.tcl``). ``write_timing_model`` takes every arc at one
 clock slew, the session's, which is 0 ps without a driving cell, while
-the cluster's tree gave the tiles' clock pins 24 to 27 ps at SS in run 11.
-Release 1.2's views, and the figures of run 12's views above, were
-written at that one clock slew, with each setup constraint at the
-limit's input slew and each hold constraint at a 5 ps edge.
+the cluster's tree gives the tiles' clock pins 26.2 to 26.5 ps at SS
+(run 15's final database, read with the sign-off's constraints). The
+figures of run 15's views above are the same at each of the four clock
+slews within 0.2 ps.
 
 Each input's setup and hold constraint in the models of both levels is
 timed again in the model's session with the derates of the constraints,
@@ -236,21 +210,23 @@ registers (the SDC takes the port register nearest that mean as its
 reference pin). Balance your tree so that the registers on your side of
 the ports see each clock at the same time as those port registers, with the
 insertion delays below inside the macro. The figures are the mean arrival
-at the port registers (758 on ``clk``, 44 on ``pclk``) in run 11's cluster
-sign-off, and are the same in both modes:
+at the port registers (758 on ``clk``, 763 in ``shift`` with the scan
+ports, and 44 on ``pclk``) in run 15's cluster sign-off, and are the same
+in both modes:
 
 =========  ========  ========  ========
 Clock      SS        TT        FF
 =========  ========  ========  ========
-``clk``    696.9 ps  521.8 ps  422.8 ps
-``pclk``   59.0 ps   43.5 ps   34.9 ps
+``clk``    725.1 ps  549.1 ps  449.0 ps
+``pclk``   58.9 ps   43.3 ps   34.6 ps
 =========  ========  ========  ========
 
-The ``clk`` port register furthest from the mean is
-``u_update_writer.state[1]``, 32.9 ps late at FF (455.7 ps); at SS it is
-``u_collector.ivl_data[21]``, 31.3 ps late (728.1 ps). The port budgets
-allow 50 ps. Release 1.1's cluster (run 6) had 675.6, 506.9 and 411.6 ps
-on ``clk`` and its latest port register 49.1 ps from the mean at SS.
+In ``func`` the ``clk`` port register furthest from the mean is the
+collector's reset stage (``u_collector_reset/rst_out``), 36.4 ps late at
+FF (485.4 ps) and 35.0 ps late at TT; at SS it is
+``u_dispatch.entry_skid[99]``, 34.6 ps early (690.6 ps). The port budgets
+allow 50 ps. In ``shift`` the furthest is ``core_up_link[0]``, 38.8 ps
+late at FF, against 500 ps.
 
 Start-up and reset
 ------------------
@@ -266,7 +242,8 @@ Both clocks must run during a reset. Bring the macro up as follows:
 3. If you want a memory test, run the BIST (see Test).
 4. Write a full frame (macrocell bitmap, brick bitmaps, bases and pool)
    before you trace rays. A core reset leaves every tile's macrocell bitmap
-   empty and keeps the SRAM contents.
+   empty and keeps the SRAM contents, but for the cases that the interface
+   document lists (section Resets).
 
 The interface document (section Resets) gives what the ports show during
 and after each reset and what a reset of one domain alone does.
@@ -274,9 +251,9 @@ and after each reset and what a reset of one domain alone does.
 The testbench run ``test=resets`` applies the resets at these minimum
 lengths, alone and together, in mid-traffic, in mid-frame and in each cycle
 of a core-side APB access, with an access in the first cycle after each
-reset. In run 11's cluster sign-off (as in run 6) it passed on the RTL,
-on the synthesized netlist and on the final netlist, each from three
-random start states and an all-ones start.
+reset. In run 15's cluster sign-off it passed on the RTL, on the
+synthesized netlist and on the final netlist, each from three random
+start states and an all-ones start.
 
 Loading a scene
 ---------------
@@ -300,17 +277,17 @@ your side a frame goes as follows:
 A beat with a bad target, index or parity is dropped and counted in
 ``ERRORS`` (0x020). A dropped end-of-frame beat does not close the frame.
 ``FRAMES`` (0x024) counts the frames closed. The run ``test=frames``
-passed in run 11's cluster sign-off on the RTL and on the synthesized and
+passed in run 15's cluster sign-off on the RTL and on the synthesized and
 final netlists.
 
 Power and bumps
 ---------------
 
-Peak power is 128.04 mW at TT on ``test=peak`` in run 11's cluster
-sign-off, with each tile at 9.86 mW from run 10's tile sign-off (release
-1.1: 142.94 mW and 11.69 mW). An idle cluster (clock running, no ray in
-flight) takes 39.20 mW (``make power-idle``, run 11). Power at SS and FF is not
-recorded. The activity comes from a simulation without cell delays, so
+Peak power is 128.05 mW at TT on ``test=peak`` in run 15's cluster
+sign-off, with each tile at 9.86 mW from run 15's tile sign-off. An idle
+cluster (clock running, no ray in flight) takes 39.23 mW, each tile
+1.30 mW (``make power-idle`` on run 15's final databases). Power at SS
+and FF is not recorded. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 The grid expects 76 bumps, VDD and VSS alternating in a checkerboard at
@@ -335,26 +312,26 @@ every crossing.
 
 Static drop is taken at the measured power with a 0.7 V supply at TT. The
 limit at this power is 2.4% per rail, which is the specification's 3% at
-1.25 times peak power (section Power and IR drop). In run 11 the
+1.25 times peak power (section Power and IR drop). In run 15 the
 cluster's own drop, from the bumps to the tile pins and the top's cells,
-was 1.346% on VDD (9.42 mV at the clock buffer ``clkbuf_leaf_14_clk``) and
-1.324% on VSS (9.27 mV at the clock buffer of ``u_base0``), against 1.8%.
-``make ir-instances`` adds the tile's own drop (2.21 mV on VDD, 2.20 mV on
-VSS, run 10) to the top's drop at each tile instance. In run 11 it scaled
-the top's memory path to one read per bank per cycle (4.501 mW added
-against 1.336 mW measured at 1.83 reads per cycle), and these sums are
+was 1.330% on VDD (9.31 mV at the SRAM ``u_base0.u_macro``) and 1.319% on
+VSS (9.24 mV at its clock buffer), against 1.8%. ``make ir-instances``
+adds the tile's own drop (2.21 mV on VDD, 2.20 mV on VSS, run 15's tile
+sign-off) to the top's drop at each tile instance. In run 15 it scaled
+the top's memory path to one read per bank per cycle (4.529 mW added
+against 1.344 mW measured at 1.83 reads per cycle), and these sums are
 estimates. All sixteen passed against 2.4%:
 
 ===========  ================  ======  ========  ========
 Instance     Origin (um)       Orient  VDD drop  VSS drop
 ===========  ================  ======  ========  ========
 ``u_tile0``  0, 0              R0      0.758%    0.707%
-``u_tile1``  0, 111.799        MX      0.884%    0.779%
-``u_tile2``  160.992, 0        R0      0.841%    0.618%
-``u_tile3``  160.992, 111.799  MX      0.871%    0.762%
-``u_tile4``  626.894, 0        MY      0.791%    0.634%
-``u_tile5``  626.894, 111.799  R180    0.861%    0.766%
-``u_tile6``  787.886, 0        MY      0.761%    0.712%
+``u_tile1``  0, 111.799        MX      0.885%    0.779%
+``u_tile2``  160.992, 0        R0      0.842%    0.618%
+``u_tile3``  160.992, 111.799  MX      0.872%    0.763%
+``u_tile4``  626.894, 0        MY      0.792%    0.634%
+``u_tile5``  626.894, 111.799  R180    0.863%    0.767%
+``u_tile6``  787.886, 0        MY      0.762%    0.712%
 ``u_tile7``  787.886, 111.799  R180    0.867%    0.774%
 ===========  ================  ======  ========  ========
 
@@ -370,7 +347,7 @@ so a capture cycle (``test_mode`` high, ``scan_en`` low) is timed by
 neither ``func`` nor ``shift``.
 
 Chain ``2i`` and ``2i+1`` are the two chains of tile ``u_tile<i>``
-(i = 0 to 7). Lengths are those of run 11's final netlist, as the scan
+(i = 0 to 7). Lengths are those of run 15's final netlist, as the scan
 shift simulation traced them:
 
 ==============  ======================  ======  ======  =========
@@ -378,14 +355,14 @@ Chain           Flops of                Clock   Flops   Inverting
 ==============  ======================  ======  ======  =========
 ``2i``          ``u_tile<i>``, chain 0  clk     3,531   yes
 ``2i+1``        ``u_tile<i>``, chain 1  clk     3,532   no
-16              top                     clk     2,848   no
-17              top                     clk     2,838   no
-18              top                     clk     2,860   no
+16              top                     clk     2,845   yes
+17              top                     clk     2,852   no
+18              top                     clk     2,853   yes
 19              top                     pclk    51      yes
 ==============  ======================  ======  ======  =========
 
 An inverting chain returns the complement of the bits shifted in. The 20
-chains hold 65,101 flops. In run 11 the scan shift simulation
+chains hold 65,105 flops. In run 15 the scan shift simulation
 (``make scan-cluster``) shifted through all 20 chains of the final netlist
 and passed, with both clocks at 10 ns, ``pclk`` 2.5 ns behind ``clk``, both
 resets high and the functional inputs idle. It writes the order of the
@@ -403,8 +380,8 @@ The memory BIST runs March C- on all eight SRAMs. To run it:
 4. Write a full frame before you trace rays, because the test leaves every
    SRAM word zero and the macrocell bitmaps empty.
 
-The run ``test=bist`` gave these results on the RTL in run 11's cluster
-sign-off, the same as in run 4. The time is
+The run ``test=bist`` gave these results on the RTL in run 15's cluster
+sign-off. The time is
 counted by the testbench from its request, or from the end-of-frame beat
 for the request made inside a frame.
 
@@ -437,29 +414,25 @@ These figures rest on models that are not final:
   full-access figures (2.5 mW per 256x128, 1.5 mW per 256x64 and 1.0 mW
   per 128x64), so peak power and every IR figure above are estimates.
 * Inside the cluster each tile is timed by its Liberty view.
-* Flat timing across both levels (``make flat-timing``, run 11) meets every
-  slack flat (setup +6.1 ps at SS, hold +5.0 ps at FF), but agrees with the
-  hierarchical slack of the same paths within 10 ps only in ``func`` mode
-  at FF. Setup into tile inputs reads 11 to 25 ps better flat than through
-  the tile views, which take each input's setup at the limit's slew (80 ps
-  at SS); ``u_tile5/scan_out[0]`` to ``scan_out[10]`` in ``shift`` mode
-  reads 12.6 ps worse flat (``runs/run11.rst``). Release 1.1's layouts
-  agreed within 10 ps in all four runs (``runs/run8.rst``).
+* Flat timing across both levels (``make flat-timing``, run 15) meets every
+  slack flat (setup +0.7 ps at SS, hold +5.3 ps at FF inside the tiles) and
+  agrees with the hierarchical slack of the same paths within 10 ps in all
+  four runs (``func`` and ``shift``, SS and FF); the largest difference is
+  4.2 ps, on ``u_tile6/scan_out[0]`` to ``scan_out[12]`` in ``shift`` at
+  FF.
 
 Open items
 ----------
 
-The figures of these notes are run 10's (tile) and run 11's (cluster),
-whose pending lists were empty. These items are margins, estimates or
-still open:
+The figures of these notes are run 15's, whose pending lists were empty
+at both levels. These items are margins, estimates or still open:
 
-* The cluster's timing margins are small: setup +6.1 ps at SS (from
-  ``upd_data`` into the update writer), hold +6.1 ps at SS and +5.0 ps at
-  FF (scan hops inside the top), each below release 1.1's (+12.2, +11.4
-  and +5.2 ps; ``runs/run11.rst`` gives the causes). Port-register skew is
-  32.9 ps against 50.
-* The project's flat timing comparison fails in three of its four runs on
-  run 11's layout (above), with every flat slack met.
+* The cluster's setup margin at SS is +0.7 ps, from
+  ``u_update_writer.broadcast_valid`` to
+  ``u_dispatch.u_bus_east.data_out[15]``, below release 1.1's +12.2 ps.
+  Hold is +28.1, +20.0 and +8.6 ps at SS, TT and FF (at FF from the update
+  writer's beat register into the SRAM ``u_base1``). Port-register skew is
+  36.4 ps in ``func`` against 50 (38.8 ps in ``shift``, against 500).
 * The SRAMs' timing views are typical only (every corner reads them with a
   doubled derate), their power at full access is scaled from the peak
   workload, and they have no layout in the GDS.

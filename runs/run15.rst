@@ -146,6 +146,19 @@ The release run took from 14:43 to about 15:36; ``make views`` beside it
 ended at 15:32 with exit 0 and wrote both levels' views to
 ``build/handoff/``.
 
+Readings on run 15's databases afterwards
+-----------------------------------------
+
+On 2026-12-30, in a clone of 784da74 whose ``build/`` held this run's
+folder, for the integration notes:
+
+- ``make power-idle`` (``tests/power/idle_tb.sv``, 2,000 cycles from
+  2,000.25 ns): an idle cluster takes 39.23 mW at TT, each tile 1.30 mW
+  (release 1.2: 39.20 mW in run 11, each tile 1.30 mW in run 10).
+- The tiles' clock pins read 26.2 to 26.5 ps of slew at SS on
+  ``6_final.odb`` with ``6_final_slow.spef``, in a session set up by
+  ``scripts/cluster_timer.tcl`` with the project's constraints (``func``).
+
 What is left open
 -----------------
 
