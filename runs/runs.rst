@@ -244,5 +244,6 @@ pass (``runs/run14.rst``).
 (24) one ``make signoff`` of 784da74 (the STATUS repair, the flow since
 release 1.2 and the closing ECO stage) from an empty ``build/`` in a clean
 clone beside the specification's lock; every cluster database from
-placement on has the content of runs 13 and 14, and both sign-offs pass
+placement on has the content of runs 13 and 14, both sign-offs pass, and
+``signoff run --release`` followed at both levels: release 1.3
 (``runs/run15.rst``).

@@ -15,22 +15,15 @@ columns drawn as their abstracts (`runs/cluster_routed.png`, run14, the same dat
 The routed tile of run10, with its cells, power straps and pins, is in
 `runs/dda_tile_routed.png`.
 
-**Status: `main` (784da74) is signed off at both levels by one `make
-signoff` from an empty `build/`; release 1.2 (6f247a0) is the last
-release.** `main` adds the STATUS repair (a153fca), the flow changes since
-release 1.2, the closing ECO stage (`flow/cluster/eco_close.tcl`) and the
-BIST bench (`tests/bist/dda_cluster_bist_tb.sv`). Run15
-(`runs/run15.rst`), `make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record` of
-784da74 in a clean clone beside the specification's lock, ended
-`SIGNOFF PASS` at both levels, the tile's `signoff run --release` passed
-(record 22 of 22), and the project's own checks passed, flat timing among
-them. Every cluster database from placement to `6_final.odb` has the same
-content as the steps of run13 and run14 that made it first, and
-`runs/signoff.csv` came out as committed. The cluster's setup at SS is
-+0.7 ps, hold +8.6 ps at FF. In the same clone `signoff run --release`
-of the cluster then ended `SIGNOFF PASS` (30 passed, record 24 of 24) and
-`make views` built both levels' hand-off views. Release 1.1
-(ddd8983) and release 1.2 stay as they were released.
+**Status: release 1.3 (784da74) is signed off at both levels by one `make
+signoff` from an empty `build/`, and `signoff run --release` passed at
+both levels (run15).** Commits after 784da74 change documents only. Release
+1.3 adds to release 1.2 the STATUS repair (a153fca), the flow changes since
+release 1.2 (timing views by clock slew and input slew, the tree stage
+reading the tile's insertion delay from them), the closing ECO stage
+(`flow/cluster/eco_close.tcl`) and the BIST bench
+(`tests/bist/dda_cluster_bist_tb.sv`). Release 1.1 (ddd8983) and release
+1.2 (6f247a0) stay as they were released.
 
 **RTL freeze: 546f497**, with four changes since: 2f0f212 narrows the step
 unit's write-back context port to the width that `CONTEXTS` needs (reason:
@@ -50,24 +43,26 @@ test, named in the commit message.
 
 ## Targets and results
 
-The cluster's figures on `main` (784da74), from run15's sign-off, where
-they differ from release 1.2's below:
+Release 1.3's cluster figures (784da74, run15's sign-off), where they
+differ from release 1.2's below:
 
-| Target | Limit | Measured on `main` | Run |
+| Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
 | Cluster setup at SS, func and shift | 0 ps or more | +0.7 ps, `u_update_writer.broadcast_valid` to `u_dispatch.u_bus_east.data_out[15]` | run15 |
 | Cluster hold at SS, TT, FF | 0 ps or more | +28.1, +20.0, +8.6 ps | run15 |
 | Cluster slew, each corner | 320 ps | 0 pins over | run15 |
-| Cluster port-register skew | 50 ps | 38.8 ps | run15 |
+| Cluster port-register skew | 50 ps in func, 500 ps in shift | 36.4 ps in func (`u_collector_reset/rst_out`, FF); 38.8 ps in shift (`core_up_link[0]`, FF), the recorded figure | run15 |
 | Cluster clock slew at TT | 60 ps | 37.1 ps | run15 |
 | Cluster power, peak workload (TT) | for the grid | 128.05 mW | run15 |
-| Cluster static IR drop, own | 1.8% | VDD 1.330% | run15 |
+| Cluster static IR drop, own | 1.8% | VDD 1.330% at the SRAM `u_base0.u_macro`, VSS 1.319% | run15 |
+| Cluster power, idle | for information | 39.23 mW, each tile 1.30 mW | `make power-idle` on run15's databases |
 | Top cells | plan 15,000; size check 30,000 planned, at most 45,000 | 31,673 synthesized | run15 |
 | Hold buffers in the top | fewer toggling cells | 1,580 (`hold*`), and 13 from the closing ECO | `scripts/hold_buffers.tcl`, run14 (the same database as run15) |
 | Cluster DRC, LVS, equivalence, gate-level runs | clean | clean; gate-level 20 of 20 | run15 |
 | Bench runs on the RTL | all pass | 14 of 14 items (cluster) | run15 |
 | Flat timing, both levels, func and shift | 0 ps, within 10 ps of the hierarchical slack | passes in all four runs: setup +0.7 ps at SS, hold +5.3 ps at FF (inside the tiles); largest difference 4.2 ps (`u_tile6/scan_out[0]` to `scan_out[12]`, shift at FF) | `scripts/flat_timing.py`, run15 |
 | Tile | as release 1.2 | the same recorded figures, `SIGNOFF PASS`, release run passed (record 22 of 22) | run15 |
+| Release runs | `SIGNOFF PASS` | tile 29 passed, record 22 of 22; cluster 30 passed, record 24 of 24 | run15 |
 | Mutants caught, cluster (all / control) | 85% / 70% | 100% / 100% with the BIST bench; 96.7% / 100% by the specification's bench alone, which binds at a release (survivor 23) | run15 |
 
 The rest of this section holds release 1.2's figures.
@@ -116,6 +111,40 @@ with). "ci" is the CI steps (`make ci`).
 | SLVT share | 28% at most | tile 25.3%; cluster top 0% (L and R only) (24.4%, 0%) | `scripts/slvt_share.py`, run12 |
 | Mutants caught (all / control) | 85% / 70% | tile 100% / 95% (survivor 92 proved equivalent under the return rule, `make formal`); cluster 100% / 100% in release 1.2 | run12, ci |
 | Coverage (lines / branches) | 90% | tile 99.7% / 99.6%, cluster 99.7% / 99.5% | run12, ci |
+
+## Release 1.3
+
+Release 1.3 is commit 784da74 on `main` (the repository keeps no tags).
+Its layouts are run15's (`runs/run15.rst`): one `make signoff
+NUM_CORES=8 SIGNOFF_FLAGS=--record` of 784da74 from an empty `build/` in
+a clean clone beside the specification's lock, from 10:05 to 14:39 UTC on
+2026-12-29. Both sign-offs ended `SIGNOFF PASS`, the project's own checks
+passed (flat timing among them), and `runs/signoff.csv` came out as
+committed. Every cluster database from placement to `6_final.odb` has the
+same content as the steps of run13 and run14 that made it first. In the
+same clone `signoff run --release` ran at both levels, each in a folder of
+its own, and `make views` built the hand-off views.
+
+| Level | `signoff run --release` | Layout |
+|---|---|---|
+| `dda_tile` | `SIGNOFF PASS`, 29 passed, 5 not applicable; record 22 of 22 | run15 |
+| `dda_cluster` | `SIGNOFF PASS`, 30 passed, 4 not applicable; record 24 of 24 | run15 |
+
+| Figure | Release 1.2 | Release 1.3 | Source |
+|---|---|---|---|
+| Cluster setup at SS | +6.1 ps | +0.7 ps (listed) | cluster sign-off, run12, run15 |
+| Cluster hold at SS, TT, FF | +6.1, +10.3, +5.0 ps | +28.1, +20.0, +8.6 ps | cluster sign-off, run12, run15 |
+| Port-register skew, func | 32.9 ps | 36.4 ps | cluster sign-off, run12, run15 |
+| Clock slew at TT | 38.9 ps | 37.1 ps | cluster sign-off, run12, run15 |
+| Cluster power, peak workload (TT) | 128.04 mW | 128.05 mW | cluster sign-off, run12, run15 |
+| Cluster power, idle | 39.20 mW | 39.23 mW | `make power-idle`, run11, run15 |
+| Cluster static IR drop, own | 1.346% (VDD), 1.324% (VSS) | 1.330%, 1.319% | cluster sign-off, run12, run15 |
+| IR drop at each tile, top plus tile | 0.884% | 0.885% | `scripts/ir_instances.py`, run12, run15 |
+| Top cells (synthesized), cell area | 31,555, 6,702 um2 | 31,673, 6,844 um2 | synthesis, sign-off |
+| Flat timing, 10 ps comparison | fails in 3 of 4 runs | passes in 4 of 4, within 4.2 ps | `scripts/flat_timing.py`, run12, run15 |
+| Scan chains, flops | 20, 65,101 | 20, 65,105 | `scripts/scan_shift.py`, run12, run15 |
+| Mutants caught, cluster (all / control) | 100% / 100% | 96.7% / 100% by the specification's bench, which binds at a release; 100% / 100% with the BIST bench | cluster sign-off, run12, run15 |
+| Tile | release 1.2's figures | the same recorded figures | tile sign-off, run12, run15 |
 
 ## Release 1.2
 
@@ -236,8 +265,8 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 - The project's flat timing failed its 10 ps comparison on release 1.2's
   layout in three of its four runs (setup into tile inputs up to 24.6 ps
   more pessimistic in the single-slew views, `runs/run12.rst`). On
-  `main`'s layout, with views by clock slew and input slew, it passes
-  all four within 4.2 ps (run15).
+  release 1.3's layout, with views by clock slew and input slew, it
+  passes all four within 4.2 ps (run15).
 - The tree stage reads its port budgets with the reference register
   picked before the tree exists; the later stages read the constraints
   again on their wires. In run13 that register
@@ -270,13 +299,13 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   run13 both sessions' repairs (`_24050_`, `net31989`); the second left
   one pin at 366 ps, which the closing ECO stage splits. The router's
   cause was not found.
-- The cluster's setup at SS keeps +0.7 ps on `main` (run15; release 1.2
+- The cluster's setup at SS keeps +0.7 ps in release 1.3 (run15; release 1.2
   +6.1, release 1.1 +12.2), from `u_update_writer.broadcast_valid` across
   the spine to `u_dispatch.u_bus_east.data_out[15]`; the sizing stage's
   repair asks for 20 ps and left it there. Release 1.2's cluster kept less
   margin than release 1.1 in hold at SS (+6.1 ps against +11.4) and FF
-  (+5.0 against +5.2), on scan hops; on `main` they read +28.1 and +8.6 ps.
-- Release 1.2's remaining top hold buffers (1,558; 1,580 on `main`) are mostly scan hops (954
+  (+5.0 against +5.2), on scan hops; in release 1.3 they read +28.1 and +8.6 ps.
+- Release 1.2's remaining top hold buffers (1,558; 1,580 in release 1.3) are mostly scan hops (954
   chains behind a register, 414 into a scan input) and port inputs (381),
   whose minimum budget carries the derates of both clock paths with no
   common-path credit. The offset sweep finds 300 of them unneeded with
@@ -305,7 +334,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
   lists it.
 - Release 1.1's tile VSS drop peaked at its east core edge (0.493% against
   0.6%), 3.5 um from the last VSS strap; run10's tile reads 0.316%.
-- The cluster's top has 31,673 own cells on `main` (31,555 in release
+- The cluster's top has 31,673 own cells in release 1.3 (31,555 in release
   1.2) against the plan's 15,000, and
   the tile 44,981 against 26,000.
 - The kit's SRAMs have typical timing views only and no layout; their
