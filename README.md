@@ -340,7 +340,7 @@ Every build product goes under `build/`. CI runs `.ci/run`, which calls
 - The kit's SRAMs have typical timing views only and no layout; their
   paths are timed with a doubled derate, and their power is estimated.
 - `make ci` took 1,410 s in a clean clone of 1a2d64d with an empty HOME
-  (`.ci/run`, exit 0, nothing else running on the machine; 1,099 s at
+  (`.ci/run`, exit 0, beside `make power-idle` for 7 of its minutes; 1,099 s at
   784da74 beside run15's cluster layout); most of it is the mutant runs
   and the tile flow through global placement. Its `lock` check reads N/A in a
   clone without the specification's lock beside it.
